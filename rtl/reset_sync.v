@@ -1,0 +1,23 @@
+// Reset synchronizer: asserts with the pin and releases after two clock edges.
+module reset_sync (
+  input  wire clk,
+  input  wire pin_rst_n,
+  output wire rst_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge pin_rst_n) begin
+    if (!pin_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n = stage2;
+
+endmodule
