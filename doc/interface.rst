@@ -228,7 +228,9 @@ SerDes ports
 Transmit
 ~~~~~~~~
 
-``sd_tx_strobe[l]`` asks lane ``l`` for a word. The lane loads the next word
+After reset the first transmitted word starts with bit 0 of a block A, and
+the lane sends idle blocks until it has something to send. ``sd_tx_strobe[l]``
+asks lane ``l`` for a word. The lane loads the next word
 into its output register at the end of a cycle with the strobe high, and the
 SerDes takes ``sd_tx_data`` at the end of the following cycle. Strobes may come
 in consecutive cycles; back-to-back strobes give back-to-back words, each word
