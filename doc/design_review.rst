@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again from a second reading of both. Each row
+gives a case that failed on the plan, its severity, what we changed, and the
+bench run or flow run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two channels send at full rate into both slots of one lane; the lane
+       takes one beat a cycle, so half the beats are dropped.
+     - high
+     - A round-robin arbiter for each lane, and ``tp_eg{c}_ready`` as real
+       back-pressure from a two-entry input buffer.
+     - ``test=two_channels``
+   * - R2
+     - A 263-dword frame crosses a 64-bit channel with a pad dword, and the far
+       end checks the frame CRC over the pad.
+     - high
+     - ``half`` on the last beat, kept in each packet's count.
+     - ``test=frame_lengths`` (every length from 7 to 263)
+   * - R3
+     - Back-to-back strobes make a registered transmit port send a word twice.
+     - high
+     - The strobe asks for a word, the lane loads it at the end of the strobe
+       cycle, and the SerDes takes it one cycle later.
+     - ``test=strobe_bursts``
+   * - R4
+     - A strobe in every cycle overruns the decoder, and a frame-data goal of
+       19.2 Gb/s cannot be met by the packet format.
+     - high
+     - Strobes average at most one in two cycles; the goal is the 128b/150b
+       payload carried, with frame data reported beside it; two syndrome
+       accumulators.
+     - ``test=workload`` (``lane_payload_gbps``)
+   * - R5
+     - After an uncorrectable codeword the receiver cannot find the next packet
+       header, and a partial last block has no filler.
+     - high
+     - Packets start on block boundaries, a data packet fills five blocks, and
+       the sync header marks packet starts.
+     - ``test=line_errors``
+   * - R6
+     - After a reset at one end, sequence numbers and credits no longer agree,
+       and a NAK names a slot that holds stale data.
+     - high
+     - INIT exchange with a ``fresh`` flag, a flush at the other end, and the
+       transport's credits restarted with ``tp_eg*_ready``.
+     - ``test=core_reset``, ``test=link_reset``
+   * - R7
+     - A fab reset in mid-frame remaps a connection, so the rest of the frame
+       leaves on another channel and credits return on the wrong one.
+     - high
+     - A per-connection enable, off by default; channel and width change only
+       while disabled and idle; open frames finish.
+     - ``test=fab_reset``, ``test=remap``
+   * - R8
+     - A lost last packet, NAK or credit update is never recovered.
+     - high
+     - A replay timer for each connection, and running ACK and credit totals in
+       every header and in a periodic STATUS.
+     - ``test=line_errors``; message model
+   * - R9
+     - Four SRAMs turned to face north do not fit a lane, and their M4 rails
+       run parallel to the lane's M5 straps.
+     - medium
+     - Upright SRAMs in two mirrored pairs facing 15 um logic channels.
+     - Lane floorplan check; sign-off ``macros`` and ``grid``
+   * - R10
+     - The top's share of the IR-drop limit is below what its mesh drops.
+     - medium
+     - 1.5% for the top and 0.5% for a lane, with feed points on a 40 um grid.
+     - Sign-off ``ir`` at each level
+   * - R11
+     - SerDes ports wired straight to lane pins fail the port-buffer rule.
+     - medium
+     - A buffer at every top port.
+     - Sign-off ``electrical`` at the top; flat timing of rear lanes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Block lock is lost at one end while neither end resets. On relock both
+       ends restart at sequence 0, so a packet whose ACK was lost is delivered
+       twice, or dropped if the buffer is discarded, and the credit count
+       overruns a receive buffer that still holds packets.
+     - high
+     - INIT keeps sequence numbers and credit totals after a relock and resends
+       from the oldest unacknowledged packet; only an INIT with ``fresh`` set
+       (after a reset or link reset) makes the other end flush.
+     - ``test=line_errors`` (lock lost at one end); message model
+   * - S2
+     - The ends gain block lock at different times. The first end has sent and
+       received an INIT and starts traffic; the second has missed every INIT
+       and waits for one that never comes.
+     - high
+     - INIT carries ``init_seen`` and ``ready``. An INIT with ``ready`` clear is
+       always answered, and a lane is ready only after an INIT with
+       ``init_seen`` set.
+     - ``test=line_errors``, ``test=link_reset``; message model
+   * - S3
+     - An error burst destroys the last credit updates while nothing is
+       outstanding; the periodic control packet has stopped and the sender
+       waits for ever with free slots at the far end.
+     - high
+     - A STATUS with both slots' totals goes out at least every 256 cycles while
+       the link is ready, whether or not anything is outstanding.
+     - ``test=line_errors`` (credit-bearing STATUS lost); message model
+   * - S4
+     - After a core reset the transport sends before the connection table has
+       crossed; after a fab reset or a disable it still holds credits and
+       starts frames that no rule handles.
+     - high
+     - ``tp_eg*_ready`` stays low after a core reset until the table has been
+       taken; a frame that starts on a disabled connection is taken and
+       discarded whole and its credits are returned.
+     - ``test=core_reset``, ``test=remap``
+   * - S5
+     - An AHB write in the first cycle after ``fab_rst_n`` rises is
+       acknowledged while the registers are still in reset, and is lost.
+     - high
+     - The address phase is held and ``ahb_hreadyout`` is low in its data phase
+       until the registers leave reset; the write then completes.
+     - ``test=fab_reset``
+   * - S6
+     - The wide-port width is stored but no rule reads it.
+     - medium
+     - Egress lane choice at ``sof``, pooled credits, whole-frame ingress for a
+       group, and order kept only within a member lane are specified and built.
+     - ``test=wide_port``

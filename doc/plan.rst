@@ -1,0 +1,127 @@
+Galangal-SAS plan
+=================
+
+Galangal-SAS is the link and port layer for ``LANES`` 24G SAS lanes of a
+storage I/O controller, which carries two of these blocks for its 16 lanes. We
+build it in ASAP7 for 1.41 GHz at the SS corner (0.63 V, 100 C). One lane
+partition, ``sas_lane``, is hardened once and placed ``LANES`` times under the
+top level, ``sas_link``, which holds the port map, the AHB-Lite registers and
+the clock-domain crossings. Ports, formats, protocol and registers are
+specified in the interface specification; the signals between units are in the
+unit interface note. This note gives the structure, clocking, floorplan and
+the sizes and margins behind them.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Module
+     - Contents
+   * - lane partition
+     - ``sas_lane``
+     - PCS (gearboxes, block lock, scrambler, RS(30,26) encoder and decoder),
+       packet layer (transmit buffer and replay, scheduler, packet builder,
+       receive parser, reassembly with frame CRC), link control, four SRAMs
+   * - top
+     - ``sas_link``
+     - ``port_map``, ``ahb_regs``, configuration and status crossings, reset
+       synchronizers and reset tree, the lanes
+
+Every SRAM is the kit's 1R1W ``fakeregfile_128x64`` (128 words of 64 bits,
+8.36 x 33.6 um, pins on one long edge on M4, typical Liberty only) behind our
+wrapper ``sram_1r1w_128x64``. A lane has four: the transmit buffer of each
+slot, which is also its replay store, and the receive buffer of each slot.
+Each holds 16 packet slots of 16 dwords, which is the 16-packet window of a
+5-bit sequence number.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 709 ps
+     - Lanes, port map, transport and SerDes interfaces, counters
+   * - ``fab_clk``
+     - 2.5 ns
+     - AHB-Lite registers; asynchronous to ``core_clk``
+   * - both, mode ``shift``
+     - 10 ns
+     - Scan shift, with ``scan_en`` at 1
+
+Uncertainty is 21 ps for setup and 8 ps for hold, with 5% OCV on cells and
+nets and 10% on the SRAMs, which have only a typical view. Clock gates are
+``ICGx1`` cells behind ``clock_gate``, with their test enable on ``scan_en``.
+Every crossing between the clocks is in the top, through ``sync_2ff`` for
+control bits and a four-phase handshake that holds its data stable.
+
+Rates and margins
+-----------------
+
+- The SerDes runs 40-bit words at 562.5 MHz (22.5 Gbaud). A 150-bit block
+  carries 128 payload bits, so a lane carries 22.5 x 128/150 = 19.2 Gb/s each
+  way. At 709 ps, 562.5 MHz is 0.399 words a core cycle, which the bench
+  drives as 75 strobes in 188 cycles (20 blocks). Those 20 blocks carry 2,560
+  payload bits in 133.3 ns, or 19.206 Gb/s.
+- The lane moves a dword a cycle each way (45.1 Gb/s), so the line and never
+  the lane sets the rate, provided no block idles while a packet waits.
+- A DATA packet is 20 dwords for 16 dwords of frame data, so frame data is at
+  most 16/20 of the payload, 15.4 Gb/s a lane.
+- The decoder takes four symbols a cycle, eight cycles for a 30-symbol
+  codeword, against 15 cycles between codewords at the line rate.
+- The replay window is 16 packets of 20 dwords for each slot, 10,240 line
+  bits, which is 533 ns of the whole line or 1,066 ns at half of it. The ACK
+  round trip in loopback is a few hundred cycles, so the window does not limit
+  the rate, and the default replay timeout of 1,023 cycles (725 ns) lies above
+  the round trip.
+- The scheduler's pick, credit check and send-pointer update close in one
+  cycle: about eight gate levels (200 ps) after registered requests and credit
+  flags, against 688 ps. A grant reaches the packer in five cycles, one of
+  which is the SRAM read (218 ps, 240 ps with the 10% derate).
+
+Floorplan
+---------
+
+The block sits in a die corner and reaches the SerDes column and the transport
+layer only across its north edge, so every signal port is on that edge.
+
+- The outline is a rectangle of about 2:1 with its long edge north. The lanes
+  stand in two rows of four: lanes 0 to 3 in the front row under a strip along
+  the north edge that holds the top's own logic, and lane ``c+4`` behind lane
+  ``c``. Channels between partitions are at most 12 um wide. All lanes are
+  placed R0, so one abstract and one timing view serve them all.
+- North-edge pins go in column groups, west to east: SerDes lane ``c``,
+  SerDes lane ``c+4``, then transport channel ``c`` (egress, ingress), for
+  ``c`` = 0 to 3. The clock, resets and scan pins are at the middle, the AHB
+  port and ``fab_clk`` at the east end. Pins use every other slot of their
+  layer, so that a moved bus has free slots to land in. The block has about
+  1,440 signal pins: 656 SerDes, 652 transport, 87 AHB and 41 clock, reset
+  and scan pins, which need about 138 um of the edge at every other M5 slot.
+- A lane has its pins on its north edge. A rear lane's nets run north over
+  the front lane on M6 and M7, about 140 um, driven by buffers at the lane's
+  ports and at the top's ports.
+- Inside a lane the PCS and FEC decoder lie under the north edge and the
+  packet layer between them and the SRAMs. The four SRAMs stand upright along
+  the south edge in two mirrored pairs (MY and R0), each pair facing a logic
+  channel of about 15 um, so that their M4 pins reach logic and their M4 rails
+  cross the lane's M5 straps.
+- Partitions route on M1 to M5, at 56% starting utilization. The top routes
+  M1 to M7 over them. Power is an M8 and M9 mesh over the whole block, with via
+  stacks to the lanes' M5 straps.
+
+Power and IR drop
+-----------------
+
+The 2% static drop limit is shared: 1.5% for the top's M8 and M9 mesh and 0.5%
+inside a lane, since the drops add. The top is fed at points on its M9 straps
+on a 40 um grid for each rail, which stand for the chip's bumps. Each SRAM is
+taken at 2.5 mW.
