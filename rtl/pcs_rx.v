@@ -1,0 +1,299 @@
+// Lane receive PCS: gearbox, block lock, pair phase, RS(30,26) decoder and descrambler.
+module pcs_rx (
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire [39:0]  sd_rx_data,
+  input  wire         sd_rx_strobe,
+  output reg  [127:0] rxb_data,
+  output reg          rxb_ctrl,
+  output reg          rxb_bad,
+  output reg          rxb_valid,
+  output wire         rx_lock,
+  output reg          st_cw_corrected,
+  output reg          st_cw_bad
+);
+
+  // LANE EDGE
+  reg [39:0] rx_word;
+  reg        rx_word_valid;
+
+  always @(posedge core_clk) begin
+    rx_word <= sd_rx_data;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      rx_word_valid <= 1'b0;
+    else
+      rx_word_valid <= sd_rx_strobe;
+  end
+
+  // GEARBOX AND LOCK
+  wire [149:0] block;
+  wire         block_valid;
+  wire         slip;
+  wire         accept;
+  wire         lock_lost;
+
+  pcs_rx_gearbox u_gearbox (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .word        (rx_word),
+    .word_valid  (rx_word_valid),
+    .slip        (slip),
+    .block       (block),
+    .block_valid (block_valid)
+  );
+
+  pcs_rx_lock u_lock (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .block_valid (block_valid),
+    .header      (block[1:0]),
+    .slip        (slip),
+    .accept      (accept),
+    .lock_lost   (lock_lost),
+    .locked      (rx_lock)
+  );
+
+  // BLOCK STORE
+  // Header and scrambled payload of each accepted block wait here until their codeword is decoded.
+  // Pointers carry a wrap bit. Losing lock empties the store and restarts the pair phase.
+  reg [129:0] store [0:7];
+  reg [3:0]   write_pointer;
+  reg [3:0]   tag_pointer;
+  reg [3:0]   read_pointer;
+  reg [7:0]   tag_good;        // pair phase was fixed when the block was tagged
+  reg [7:0]   tag_second;      // block B of its codeword
+
+  always @(posedge core_clk) begin
+    if (accept)
+      store[write_pointer[2:0]] <= block[129:0];
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost)
+      write_pointer <= 4'd0;
+    else if (accept)
+      write_pointer <= write_pointer + 4'd1;
+  end
+
+  // BLOCK SYNDROMES
+  wire [39:0] message_sum;
+  wire [39:0] parity_sum;
+  wire        block_done;
+  reg  [2:0]  syndrome_live;
+
+  rs_block_syn u_block_syn (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .start       (accept),
+    .block       (block),
+    .message_sum (message_sum),
+    .parity_sum  (parity_sum),
+    .done        (block_done)
+  );
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost)
+      syndrome_live <= 3'd0;
+    else
+      syndrome_live <= {syndrome_live[1:0], accept};
+  end
+
+  wire block_event = block_done && syndrome_live[2];
+
+  // PAIR PHASE
+  // A codeword with nonzero syndromes moves the pairing by one block: its B becomes the next A.
+  // Two zero-syndrome codewords in a row fix the phase until lock is lost.
+  reg         phase_fixed;
+  reg         expect_second;
+  reg         zero_seen;
+  reg  [39:0] first_message;
+  reg  [39:0] first_parity;
+  wire [39:0] pair_syndrome;
+  wire        syndrome_zero = pair_syndrome == 40'd0;
+  wire        decode_start = block_event && expect_second && phase_fixed;
+  wire        keep_first = block_event && (!expect_second || !phase_fixed && !syndrome_zero);
+
+  rs_pair_syn u_pair_syn (
+    .first_message  (first_message),
+    .first_parity   (first_parity),
+    .second_message (message_sum),
+    .second_parity  (parity_sum),
+    .syndrome       (pair_syndrome)
+  );
+
+  always @(posedge core_clk) begin
+    if (keep_first) begin
+      first_message <= message_sum;
+      first_parity <= parity_sum;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost) begin
+      phase_fixed <= 1'b0;
+      expect_second <= 1'b0;
+      zero_seen <= 1'b0;
+    end else if (block_event) begin
+      if (!expect_second) begin
+        expect_second <= 1'b1;
+      end else if (phase_fixed) begin
+        expect_second <= 1'b0;
+      end else if (syndrome_zero) begin
+        expect_second <= 1'b0;
+        zero_seen <= 1'b1;
+        phase_fixed <= zero_seen;
+      end else begin
+        zero_seen <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost)
+      tag_pointer <= 4'd0;
+    else if (block_event)
+      tag_pointer <= tag_pointer + 4'd1;
+  end
+
+  always @(posedge core_clk) begin
+    if (block_event) begin
+      tag_good[tag_pointer[2:0]] <= phase_fixed;
+      tag_second[tag_pointer[2:0]] <= expect_second;
+    end
+  end
+
+  // DECODER
+  wire       result_valid;
+  wire       result_bad;
+  wire       result_corrected;
+  wire [4:0] error_position_1;
+  wire [9:0] error_value_1;
+  wire [4:0] error_position_2;
+  wire [9:0] error_value_2;
+
+  rs_dec u_rs_dec (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .clear            (lock_lost),
+    .start            (decode_start),
+    .syndrome         (pair_syndrome),
+    .result_valid     (result_valid),
+    .result_bad       (result_bad),
+    .result_corrected (result_corrected),
+    .error_position_1 (error_position_1),
+    .error_value_1    (error_value_1),
+    .error_position_2 (error_position_2),
+    .error_value_2    (error_value_2)
+  );
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      st_cw_corrected <= 1'b0;
+      st_cw_bad <= 1'b0;
+    end else begin
+      st_cw_corrected <= result_valid && result_corrected;
+      st_cw_bad <= result_valid && result_bad;
+    end
+  end
+
+  // RESULT QUEUE
+  reg  [30:0] results [0:3];
+  reg  [2:0]  result_write;
+  reg  [2:0]  result_read;
+  wire        result_ready = result_write != result_read;
+
+  always @(posedge core_clk) begin
+    if (result_valid)
+      results[result_write[1:0]] <= {result_bad, error_position_1, error_value_1, error_position_2, error_value_2};
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost)
+      result_write <= 3'd0;
+    else if (result_valid)
+      result_write <= result_write + 3'd1;
+  end
+
+  // OUTPUT
+  // Blocks leave in order, at least four cycles apart. A block of a fixed-phase codeword waits for
+  // its decode result, and block B releases the result.
+  reg  [1:0]   hold_off;
+  wire [2:0]   head = read_pointer[2:0];
+  wire         head_tagged = read_pointer != tag_pointer;
+  wire         head_good = tag_good[head];
+  wire         head_second = tag_second[head];
+  wire         emit = head_tagged && hold_off == 2'd0 && (!head_good || result_ready);
+  wire [129:0] head_block = store[head];
+  wire [30:0]  head_result = results[result_read[1:0]];
+  wire         codeword_bad = head_result[30];
+  wire [4:0]   position_1 = head_result[29:25];
+  wire [9:0]   value_1 = head_result[24:15];
+  wire [4:0]   position_2 = head_result[14:10];
+  wire [9:0]   value_2 = head_result[9:0];
+
+  // Block A's symbol j is at x^(29-j), block B's at x^(16-j)
+  reg [129:0] correction;
+  reg [4:0]   target;
+  integer     j;
+
+  always @(*) begin
+    correction = 130'd0;
+    for (j = 0; j < 13; j = j + 1) begin
+      target = head_second ? 5'd16 - j[4:0] : 5'd29 - j[4:0];
+      if (head_good && position_1 == target)
+        correction[10 * j +: 10] = value_1;
+      if (head_good && position_2 == target)
+        correction[10 * j +: 10] = correction[10 * j +: 10] ^ value_2;
+    end
+  end
+
+  wire [129:0] corrected = head_block ^ correction;
+  reg  [57:0]  descrambler_state;
+  wire [127:0] descrambled;
+
+  pcs_descrambler u_descrambler (
+    .scrambled (corrected[129:2]),
+    .state     (descrambler_state),
+    .data      (descrambled)
+  );
+
+  always @(posedge core_clk) begin
+    if (emit) begin
+      rxb_data <= descrambled;
+      descrambler_state <= corrected[129:72];
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      rxb_valid <= 1'b0;
+      rxb_ctrl <= 1'b0;
+      rxb_bad <= 1'b0;
+      hold_off <= 2'd0;
+    end else begin
+      rxb_valid <= emit;
+      if (emit) begin
+        rxb_ctrl <= corrected[0] && !corrected[1];
+        rxb_bad <= !head_good || codeword_bad;
+        hold_off <= 2'd3;
+      end else if (hold_off != 2'd0) begin
+        hold_off <= hold_off - 2'd1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || lock_lost) begin
+      read_pointer <= 4'd0;
+      result_read <= 3'd0;
+    end else if (emit) begin
+      read_pointer <= read_pointer + 4'd1;
+      if (head_good && head_second)
+        result_read <= result_read + 3'd1;
+    end
+  end
+
+endmodule

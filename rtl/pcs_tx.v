@@ -1,0 +1,160 @@
+// Lane transmit PCS: scrambler, RS(30,26) encoder and the gearbox to 40-bit SerDes words.
+module pcs_tx (
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire [127:0] txb_data,
+  input  wire         txb_ctrl,
+  input  wire         txb_valid,
+  output reg          txb_ready,
+  input  wire         sd_tx_strobe,
+  output reg  [39:0]  sd_tx_data
+);
+
+  // The line buffer holds four blocks (two codewords), which is exactly 15 words. Block s sits in
+  // bits [150s+149:150s], its parity in the top 20 of them.
+  localparam [299:0] IDLE_CODEWORD =
+    300'haee3dfffffcffffc00007ffffc000080000ff751857ffbfffffffff00000ffffe0000000001;
+  localparam [57:0] IDLE_STATE = 58'h3fffff3ffff0000;
+
+  reg [599:0] line_buffer;
+  reg [3:0]   slot_busy;       // requested, being encoded or waiting to be sent
+  reg [3:0]   word_index;
+  reg [1:0]   next_slot;
+
+  // BLOCK REQUEST
+  // A block is asked for once its slot is free, and at most every third cycle so that the
+  // syndrome pass of the previous block has finished.
+  reg  ready_delayed;
+  wire request = !slot_busy[next_slot] && !txb_ready && !ready_delayed;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      txb_ready <= 1'b0;
+      ready_delayed <= 1'b0;
+      next_slot <= 2'd2;
+    end else begin
+      txb_ready <= request;
+      ready_delayed <= txb_ready;
+      if (request)
+        next_slot <= next_slot + 2'd1;
+    end
+  end
+
+  // SCRAMBLE
+  // With nothing offered the block becomes idle: control header, zero payload.
+  reg  [57:0]  scrambler_state;
+  reg  [129:0] scrambled_block;
+  reg  [1:0]   scrambled_slot;
+  reg          scrambled_valid;
+  wire [127:0] payload = txb_valid ? txb_data : 128'd0;
+  wire         control = txb_valid ? txb_ctrl : 1'b1;
+  wire [127:0] payload_scrambled;
+
+  pcs_scrambler u_scrambler (
+    .data      (payload),
+    .state     (scrambler_state),
+    .scrambled (payload_scrambled)
+  );
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      scrambler_state <= IDLE_STATE;
+      scrambled_valid <= 1'b0;
+      scrambled_slot <= 2'd2;
+    end else begin
+      scrambled_valid <= txb_ready;
+      if (txb_ready) begin
+        scrambler_state <= payload_scrambled[127:70];
+        scrambled_slot <= next_slot - 2'd1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (txb_ready)
+      scrambled_block <= {payload_scrambled, ~control, control};
+  end
+
+  // ENCODE
+  wire [39:0] parity;
+  wire        parity_valid;
+  reg         parity_codeword;
+
+  rs_enc u_rs_enc (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .start        (scrambled_valid),
+    .second       (scrambled_slot[0]),
+    .block        (scrambled_block),
+    .parity       (parity),
+    .parity_valid (parity_valid)
+  );
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      parity_codeword <= 1'b0;
+    else if (scrambled_valid && scrambled_slot[0])
+      parity_codeword <= scrambled_slot[1];
+  end
+
+  // LINE BUFFER WRITE
+  // The first codeword after reset is two idle blocks, so the line is valid from the first strobe.
+  genvar s;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : g_slot
+      wire write_block = scrambled_valid && scrambled_slot == s;
+      wire write_parity = parity_valid && parity_codeword == (s >= 2);
+
+      if (s < 2) begin : g_reset
+        always @(posedge core_clk) begin
+          if (!rst_n) begin
+            line_buffer[150 * s +: 150] <= IDLE_CODEWORD[150 * s +: 150];
+          end else begin
+            if (write_block)
+              line_buffer[150 * s +: 130] <= scrambled_block;
+            if (write_parity)
+              line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
+          end
+        end
+      end else begin : g_plain
+        always @(posedge core_clk) begin
+          if (write_block)
+            line_buffer[150 * s +: 130] <= scrambled_block;
+          if (write_parity)
+            line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
+        end
+      end
+    end
+  endgenerate
+
+  // WORD OUTPUT
+  // Word 3, 7, 11 and 14 hold the last bits of blocks 0 to 3, which frees the block.
+  reg [3:0] slot_done;
+
+  always @(*) begin
+    slot_done = 4'd0;
+    if (sd_tx_strobe) begin
+      slot_done[0] = word_index == 4'd3;
+      slot_done[1] = word_index == 4'd7;
+      slot_done[2] = word_index == 4'd11;
+      slot_done[3] = word_index == 4'd14;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      word_index <= 4'd0;
+      slot_busy <= 4'b0011;
+    end else begin
+      if (sd_tx_strobe)
+        word_index <= word_index == 4'd14 ? 4'd0 : word_index + 4'd1;
+      slot_busy <= (slot_busy | ({3'd0, request} << next_slot)) & ~slot_done;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (sd_tx_strobe)
+      sd_tx_data <= line_buffer[40 * word_index +: 40];
+  end
+
+endmodule
