@@ -1,0 +1,2042 @@
+// Self-checking testbench of sas_link, which drives and checks the block at its ports alone.
+`timescale 1ns/1ps
+
+module sas_link_tb;
+
+  import sas_link_tb_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int CONNS = 2 * LANES;
+  localparam int CHANNELS = 4;
+  localparam int WIRE_DELAY = 48;          // core cycles from SerDes capture to delivery
+  localparam int RESET_GRACE = 4;          // core cycles for a pin reset to reach the ports
+  localparam int SERDES_START = 16;        // core cycles from reset release to the first strobe
+  localparam int FATE_NEVER = 2;           // taken and discarded by the block
+
+  // strobe patterns
+  localparam int PATTERN_PAIRS = 0;        // 24G: 75 strobes in 188 cycles, in back-to-back pairs
+  localparam int PATTERN_BURST5 = 1;       // 24G average in bursts of 5
+  localparam int PATTERN_BURST25 = 2;      // 24G average in bursts of 25
+  localparam int PATTERN_HALF16 = 3;       // 16 on and 16 off, the highest average allowed
+
+  // line targets
+  localparam int ARM_NONE = 0;
+  localparam int ARM_LAST_DATA = 1;        // DATA packet with eof on the armed slot
+  localparam int ARM_NAK = 2;              // STATUS with a NAK
+  localparam int ARM_CREDIT = 3;           // STATUS that changes the armed slot's credit total
+
+  // registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_LINK_RESET = 12'h004;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_LINK_STATUS = 12'h014;
+  localparam logic [11:0] REG_CONN_CFG = 12'h040;
+  localparam logic [11:0] REG_CONN_STATUS = 12'h080;
+  localparam logic [11:0] REG_COUNTERS = 12'h100;
+
+  // PORTS
+  logic                   core_clk;
+  logic                   fab_clk;
+  logic                   core_rst_n;
+  logic                   fab_rst_n;
+  logic                   scan_en;
+  logic [2*LANES+1:0]     scan_in;
+  wire  [2*LANES+1:0]     scan_out;
+
+  wire  [40*LANES-1:0]    sd_tx_data;
+  logic [LANES-1:0]       sd_tx_strobe;
+  logic [40*LANES-1:0]    sd_rx_data;
+  logic [LANES-1:0]       sd_rx_strobe;
+
+  logic [3:0][63:0]       eg_data;
+  logic [3:0][3:0]        eg_conn;
+  logic [3:0]             eg_sof;
+  logic [3:0]             eg_eof;
+  logic [3:0]             eg_half;
+  logic [3:0]             eg_valid;
+  wire  [3:0]             eg_ready;
+  wire  [3:0][15:0]       eg_credit;
+
+  wire  [3:0][63:0]       in_data;
+  wire  [3:0][3:0]        in_conn;
+  wire  [3:0]             in_sof;
+  wire  [3:0]             in_eof;
+  wire  [3:0]             in_half;
+  wire  [3:0]             in_err;
+  wire  [3:0]             in_valid;
+  logic [3:0]             in_ready;
+
+  logic                   ahb_hsel;
+  logic [11:0]            ahb_haddr;
+  logic [1:0]             ahb_htrans;
+  logic                   ahb_hwrite;
+  logic [2:0]             ahb_hsize;
+  logic [31:0]            ahb_hwdata;
+  wire                    ahb_hready;
+  wire  [31:0]            ahb_hrdata;
+  wire                    ahb_hreadyout;
+  wire                    ahb_hresp;
+  wire                    ahb_irq;
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  // DESIGN
+  sas_link dut (
+    .core_clk       (core_clk),
+    .fab_clk        (fab_clk),
+    .core_rst_n     (core_rst_n),
+    .fab_rst_n      (fab_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .sd_tx_data     (sd_tx_data),
+    .sd_tx_strobe   (sd_tx_strobe),
+    .sd_rx_data     (sd_rx_data),
+    .sd_rx_strobe   (sd_rx_strobe),
+    .tp_eg0_data    (eg_data[0]),
+    .tp_eg0_conn    (eg_conn[0]),
+    .tp_eg0_sof     (eg_sof[0]),
+    .tp_eg0_eof     (eg_eof[0]),
+    .tp_eg0_half    (eg_half[0]),
+    .tp_eg0_valid   (eg_valid[0]),
+    .tp_eg0_ready   (eg_ready[0]),
+    .tp_eg0_credit  (eg_credit[0]),
+    .tp_eg1_data    (eg_data[1]),
+    .tp_eg1_conn    (eg_conn[1]),
+    .tp_eg1_sof     (eg_sof[1]),
+    .tp_eg1_eof     (eg_eof[1]),
+    .tp_eg1_half    (eg_half[1]),
+    .tp_eg1_valid   (eg_valid[1]),
+    .tp_eg1_ready   (eg_ready[1]),
+    .tp_eg1_credit  (eg_credit[1]),
+    .tp_eg2_data    (eg_data[2]),
+    .tp_eg2_conn    (eg_conn[2]),
+    .tp_eg2_sof     (eg_sof[2]),
+    .tp_eg2_eof     (eg_eof[2]),
+    .tp_eg2_half    (eg_half[2]),
+    .tp_eg2_valid   (eg_valid[2]),
+    .tp_eg2_ready   (eg_ready[2]),
+    .tp_eg2_credit  (eg_credit[2]),
+    .tp_eg3_data    (eg_data[3]),
+    .tp_eg3_conn    (eg_conn[3]),
+    .tp_eg3_sof     (eg_sof[3]),
+    .tp_eg3_eof     (eg_eof[3]),
+    .tp_eg3_half    (eg_half[3]),
+    .tp_eg3_valid   (eg_valid[3]),
+    .tp_eg3_ready   (eg_ready[3]),
+    .tp_eg3_credit  (eg_credit[3]),
+    .tp_in0_data    (in_data[0]),
+    .tp_in0_conn    (in_conn[0]),
+    .tp_in0_sof     (in_sof[0]),
+    .tp_in0_eof     (in_eof[0]),
+    .tp_in0_half    (in_half[0]),
+    .tp_in0_err     (in_err[0]),
+    .tp_in0_valid   (in_valid[0]),
+    .tp_in0_ready   (in_ready[0]),
+    .tp_in1_data    (in_data[1]),
+    .tp_in1_conn    (in_conn[1]),
+    .tp_in1_sof     (in_sof[1]),
+    .tp_in1_eof     (in_eof[1]),
+    .tp_in1_half    (in_half[1]),
+    .tp_in1_err     (in_err[1]),
+    .tp_in1_valid   (in_valid[1]),
+    .tp_in1_ready   (in_ready[1]),
+    .tp_in2_data    (in_data[2]),
+    .tp_in2_conn    (in_conn[2]),
+    .tp_in2_sof     (in_sof[2]),
+    .tp_in2_eof     (in_eof[2]),
+    .tp_in2_half    (in_half[2]),
+    .tp_in2_err     (in_err[2]),
+    .tp_in2_valid   (in_valid[2]),
+    .tp_in2_ready   (in_ready[2]),
+    .tp_in3_data    (in_data[3]),
+    .tp_in3_conn    (in_conn[3]),
+    .tp_in3_sof     (in_sof[3]),
+    .tp_in3_eof     (in_eof[3]),
+    .tp_in3_half    (in_half[3]),
+    .tp_in3_err     (in_err[3]),
+    .tp_in3_valid   (in_valid[3]),
+    .tp_in3_ready   (in_ready[3]),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq)
+  );
+
+  // RUN STATE
+  string        test_name;
+  real          period_ns;
+  longint       cycle;
+  longint       watchdog_cycles;
+  bit           bench_live;
+  int           errors;
+  string        first_error;
+  longint       fail_cycle;
+  int           min_frames;
+  bit           verbose;
+
+  // PSEUDO-RANDOM NUMBERS
+  logic [63:0]  rng;
+
+  function automatic int unsigned rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[31:0] ^ rng[63:32];
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  // ERRORS
+  function automatic void bench_error(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+      fail_cycle = cycle + 200;
+    end
+    if (errors <= 12) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // STROBE PATTERNS
+  bit           pattern_bits [4][188];
+  int           pattern_length [4];
+
+  function automatic void make_patterns();
+    int start;
+    for (int m = 0; m < 4; m++) begin
+      for (int t = 0; t < 188; t++) pattern_bits[m][t] = 1'b0;
+    end
+    pattern_length[PATTERN_PAIRS] = 188;
+    for (int j = 0; j < 37; j++) begin
+      start = (j * 376) / 75;
+      pattern_bits[PATTERN_PAIRS][start] = 1'b1;
+      pattern_bits[PATTERN_PAIRS][start + 1] = 1'b1;
+    end
+    pattern_bits[PATTERN_PAIRS][185] = 1'b1;
+    pattern_length[PATTERN_BURST5] = 188;
+    for (int j = 0; j < 15; j++) begin
+      start = (j * 188) / 15;
+      for (int k = 0; k < 5; k++) pattern_bits[PATTERN_BURST5][start + k] = 1'b1;
+    end
+    pattern_length[PATTERN_BURST25] = 188;
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 25; k++) pattern_bits[PATTERN_BURST25][j * 63 + k] = 1'b1;
+    end
+    pattern_length[PATTERN_HALF16] = 32;
+    for (int t = 0; t < 16; t++) pattern_bits[PATTERN_HALF16][t] = 1'b1;
+  endfunction
+
+  // SERDES AND LINE STATE
+  typedef struct packed {
+    logic [39:0]  word;
+    logic [63:0]  due;
+    logic [63:0]  index;
+    logic [15:0]  epoch;
+  } wire_word_t;
+
+  int           lane_dst [LANES];          // lane whose receiver gets this lane's words
+  int           lane_src [LANES];
+  int           lane_pattern [LANES];
+  int           lane_phase [LANES];
+  bit           serdes_on;
+  longint       serdes_resume;
+  longint       serdes_time;
+  bit           tx_take [LANES];
+  bit           tx_live [LANES];
+  wire_word_t   wire_queue [LANES][$];     // by source lane
+  logic [39:0]  flip_ring [LANES][1024];   // bit flips for words not yet captured
+
+  logic [299:0] tx_codeword [LANES];
+  int           tx_fill [LANES];
+  longint       tx_words [LANES];
+  longint       tx_blocks [LANES];
+  logic [57:0]  tx_scrambler [LANES];
+  logic [15:0]  tx_epoch [LANES];
+  int           tx_packet_left [LANES];
+  logic [31:0]  tx_packet [LANES][20];
+  bit           tx_busy [LANES][256];
+  logic [4:0]   tx_credit_seen [LANES][2];
+  int           tx_data_packets [LANES][2];
+  int           tx_status_packets [LANES];
+  int           tx_init_packets [LANES];
+  logic [39:0]  rs_gen;
+
+  int           arm_kind [LANES];
+  int           arm_slot [LANES];
+  int           arm_fired [LANES];
+  int           fixable_left [LANES];      // correctable codewords still to inject
+  int           fixable_symbols [LANES];
+  int           fixable_gap [LANES];
+  int           bad_left [LANES];          // uncorrectable codewords still to inject
+  int           bad_gap [LANES];
+  longint       inject_next [LANES];
+
+  // measurement window
+  bit           meas_on;
+  longint       meas_cycles;
+  longint       meas_tx_words [LANES];
+  longint       meas_tx_busy [LANES];
+  longint       meas_rx_words [LANES];
+  longint       meas_rx_busy [LANES];
+  longint       meas_frame_dwords [LANES];
+
+  // TRANSPORT STATE
+  bit           conn_sending [CONNS];      // the transport starts frames on this connection
+  bit           conn_enabled [CONNS];      // as written to CONN_CFG
+  int           conn_channel [CONNS];      // as applied
+  int           conn_width [CONNS];
+  int           conn_leader [CONNS];       // connection number at which this lane slot delivers
+  int           conn_dest [CONNS];         // connection number at which frames sent here arrive
+  bit           conn_unordered [CONNS];    // wide leader: order kept only within a member lane
+  int           conn_credit [CONNS];
+  int           conn_credit_max [CONNS];
+  int           conn_fate [CONNS];
+  bit           conn_open [CONNS];
+  frame_t       conn_frame [CONNS];
+  int           conn_beat [CONNS];
+  int           conn_frames_left [CONNS];  // -1 for no limit
+  int           conn_lengths [CONNS][$];
+  int           conn_serial [CONNS];
+  bit           conn_bad_next [CONNS];
+  int           conn_long_pct;
+  int           frames_sent [CONNS];
+
+  bit           ch_offer [CHANNELS];
+  int           ch_conn [CHANNELS];
+  int           ch_valid_pct [CHANNELS];
+  longint       ch_stalls [CHANNELS];
+
+  // scoreboard and ingress
+  frame_t       scoreboard [CONNS][$];     // by arriving connection number
+  bit           rx_open [CONNS];
+  frame_t       rx_frame [CONNS];
+  int           rx_pos [CONNS];
+  int           rx_channel [CONNS];        // ingress channel of an arriving connection number
+  int           frames_checked [CONNS];
+  int           frames_cut;
+  int           frames_dropped;
+  int           in_ready_pct [CHANNELS];
+  bit           in_hold_low [CHANNELS];
+  bit           in_stalled [CHANNELS];
+  logic [63:0]  held_data [CHANNELS];
+  logic [8:0]   held_flags [CHANNELS];
+
+  // reset tracking
+  bit           in_core_reset;
+  bit           reset_checks;
+  int           reset_low_cycles;
+  bit           outputs_checked;
+
+  // counters read over AHB
+  logic [31:0]  counter_base [LANES][6];
+  logic [31:0]  counter_now [LANES][6];
+
+  // FRAMES
+  function automatic int next_length(int n);
+    if (conn_lengths[n].size() > 0) return conn_lengths[n].pop_front();
+    if (chance(conn_long_pct)) return 263;
+    return rand_range(7, 263);
+  endfunction
+
+  function automatic void start_frame(int n);
+    frame_t frame;
+    int length;
+    length = next_length(n);
+    frame.tag = {4'(n), 28'(conn_serial[n])};
+    conn_serial[n]++;
+    frame.length = 32'(length);
+    frame.bad_crc = conn_bad_next[n];
+    conn_bad_next[n] = 1'b0;
+    frame.crc = frame_crc(frame.tag, length) ^ (frame.bad_crc ? 32'h00010000 : 32'h0);
+    frame.fate = 32'(FATE_MUST);
+    frame.sent_cycle = '0;
+    conn_frame[n] = frame;
+    conn_open[n] = 1'b1;
+    conn_beat[n] = 0;
+  endfunction
+
+  // LINE PARSING
+  function automatic void kill_codeword(int l, longint block);
+    longint base;
+    int offsets [12] = '{22, 23, 24, 52, 53, 81, 172, 173, 203, 231, 232, 261};
+    base = (block / 2) * 300;
+    for (int i = 0; i < 12; i++) flip_bit(l, base + offsets[i]);
+    arm_fired[l]++;
+  endfunction
+
+  // Flips a bit of lane l's transmitted stream on its way to the receiver
+  function automatic void flip_bit(int l, longint position);
+    longint word_index;
+    int bit_index;
+    wire_word_t entry;
+    logic [39:0] flip;
+    bit found;
+    word_index = position / 40;
+    bit_index = int'(position % 40);
+    if (word_index >= tx_words[l]) begin
+      if (word_index >= tx_words[l] + 1024) begin
+        bench_error($sformatf("bench: injection on lane %0d is too far ahead", l));
+        return;
+      end
+      flip = flip_ring[l][word_index % 1024];
+      flip[bit_index] = ~flip[bit_index];
+      flip_ring[l][word_index % 1024] = flip;
+      return;
+    end
+    found = 1'b0;
+    for (int i = wire_queue[l].size() - 1; i >= 0; i--) begin
+      entry = wire_queue[l][i];
+      if (entry.epoch == tx_epoch[l] && entry.index == 64'(word_index)) begin
+        entry.word[bit_index] = ~entry.word[bit_index];
+        wire_queue[l][i] = entry;
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found) bench_error($sformatf("bench: lane %0d word %0d already delivered before its injection", l, word_index));
+  endfunction
+
+  function automatic void status_seen(int l, logic [31:0] header, longint block);
+    logic [4:0] credit [2];
+    credit[0] = header[24:20];
+    credit[1] = header[14:10];
+    tx_status_packets[l]++;
+    if (arm_kind[l] == ARM_NAK && (header[9] || header[8])) begin
+      kill_codeword(l, block);
+      arm_kind[l] = ARM_NONE;
+    end
+    if (arm_kind[l] == ARM_CREDIT && credit[arm_slot[l]] != tx_credit_seen[l][arm_slot[l]]) begin
+      kill_codeword(l, block);
+      arm_kind[l] = ARM_NONE;
+    end
+    tx_credit_seen[l][0] = credit[0];
+    tx_credit_seen[l][1] = credit[1];
+  endfunction
+
+  function automatic void data_packet_done(int l, longint block);
+    logic [31:0] header;
+    logic [31:0] spare;
+    logic [31:0] words [20];
+    int count;
+    for (int i = 0; i < 20; i++) words[i] = tx_packet[l][i];
+    header = words[0];
+    count = int'(header[11:8]);
+    if (header[7:0] != 8'h00)
+      bench_error($sformatf("lane %0d sent a DATA header 0x%08h with reserved bits set", l, header));
+    if (!header[12] && count != 15)
+      bench_error($sformatf("lane %0d sent a DATA header 0x%08h with count %0d and no eof", l, header, count));
+    if (words[17] != packet_crc(words, 17))
+      bench_error($sformatf("lane %0d sent a DATA packet with a wrong packet CRC, header 0x%08h", l, header));
+    for (int i = count + 1; i < 16; i++) begin
+      if (words[1 + i] != 32'h0)
+        bench_error($sformatf("lane %0d sent nonzero payload past count, header 0x%08h", l, header));
+    end
+    spare = words[18];
+    if (spare[31:30] == 2'b00) begin
+      if (words[18] != 32'h0 || words[19] != 32'h0)
+        bench_error($sformatf("lane %0d sent nonzero fill in a DATA packet's spare dwords", l));
+    end else if (spare[31:30] == 2'b10) begin
+      words[0] = spare;
+      if (words[19] != packet_crc(words, 1))
+        bench_error($sformatf("lane %0d sent a STATUS with a wrong CRC in a DATA packet", l));
+      if (spare[4:0] != 5'h0)
+        bench_error($sformatf("lane %0d sent a STATUS 0x%08h with reserved bits set", l, spare));
+      status_seen(l, spare, block);
+    end else begin
+      bench_error($sformatf("lane %0d put a packet of type %0d in a DATA packet's spare dwords", l, spare[31:30]));
+    end
+  endfunction
+
+  function automatic void data_header_seen(int l, logic [31:0] header, longint block);
+    tx_data_packets[l][header[29]]++;
+    tx_credit_seen[l][header[29]] = header[18:14];
+    if (arm_kind[l] == ARM_LAST_DATA && header[29] == 1'(arm_slot[l]) && header[12]) begin
+      kill_codeword(l, block);
+      arm_kind[l] = ARM_NONE;
+    end
+  endfunction
+
+  function automatic void line_block(int l, logic [149:0] bits);
+    logic [127:0] payload;
+    logic [31:0] dwords [4];
+    logic [31:0] words [20];
+    logic scrambled;
+    bit control;
+    bit busy;
+    longint block;
+    block = tx_blocks[l];
+    tx_blocks[l]++;
+    for (int i = 0; i < 128; i++) begin
+      scrambled = bits[2 + i];
+      payload[i] = scrambled ^ tx_scrambler[l][38] ^ tx_scrambler[l][57];
+      tx_scrambler[l] = {tx_scrambler[l][56:0], scrambled};
+    end
+    for (int k = 0; k < 4; k++) dwords[k] = payload[32*k +: 32];
+    control = bits[0] && !bits[1];
+    busy = !(control && payload == 128'h0);
+    tx_busy[l][block % 256] = busy;
+    if (meas_on && busy) meas_tx_busy[l]++;
+    if (bits[0] == bits[1]) begin
+      bench_error($sformatf("lane %0d sent an invalid sync header at block %0d", l, block));
+      return;
+    end
+
+    // data block continues a DATA packet
+    if (tx_packet_left[l] > 0) begin
+      if (!control) begin
+        for (int k = 0; k < 4; k++) tx_packet[l][20 - 4*tx_packet_left[l] + k] = dwords[k];
+        tx_packet_left[l]--;
+        if (tx_packet_left[l] == 0) data_packet_done(l, block);
+        return;
+      end
+      bench_error($sformatf("lane %0d cut a DATA packet short with a control block at block %0d", l, block));
+      tx_packet_left[l] = 0;
+    end
+    if (!control) begin
+      bench_error($sformatf("lane %0d sent a data block outside a packet at block %0d", l, block));
+      return;
+    end
+
+    // control block starts a packet or is idle
+    case (dwords[0][31:30])
+      2'b00: begin
+        if (busy) bench_error($sformatf("lane %0d sent a control block with fill first and a nonzero payload", l));
+      end
+      2'b01: begin
+        for (int k = 0; k < 4; k++) tx_packet[l][k] = dwords[k];
+        tx_packet_left[l] = 4;
+        data_header_seen(l, dwords[0], block);
+      end
+      default: begin
+        words[0] = dwords[0];
+        if (dwords[1] != packet_crc(words, 1))
+          bench_error($sformatf("lane %0d sent a control packet 0x%08h with a wrong CRC", l, dwords[0]));
+        if (dwords[2] != 32'h0 || dwords[3] != 32'h0)
+          bench_error($sformatf("lane %0d sent a lone control packet without fill after it", l));
+        if (dwords[0][4:0] != 5'h0)
+          bench_error($sformatf("lane %0d sent a control header 0x%08h with reserved bits set", l, dwords[0]));
+        if (dwords[0][31:30] == 2'b11) begin
+          tx_init_packets[l]++;
+          if (dwords[0][9:8] != 2'b00)
+            bench_error($sformatf("lane %0d sent an INIT 0x%08h with a NAK bit", l, dwords[0]));
+        end else begin
+          status_seen(l, dwords[0], block);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void line_codeword(int l);
+    logic [259:0] message;
+    logic [39:0] parity;
+    message = {tx_codeword[l][279:150], tx_codeword[l][129:0]};
+    parity = {tx_codeword[l][299:280], tx_codeword[l][149:130]};
+    if (parity != rs_parity(message, rs_gen))
+      bench_error($sformatf("lane %0d sent codeword %0d with wrong parity", l, tx_blocks[l] / 2 - 1));
+  endfunction
+
+  function automatic void capture_word(int l, logic [39:0] word);
+    wire_word_t entry;
+    longint index;
+    index = tx_words[l];
+    entry.word = word ^ flip_ring[l][index % 1024];
+    flip_ring[l][index % 1024] = '0;
+    entry.due = 64'(cycle + WIRE_DELAY);
+    entry.index = 64'(index);
+    entry.epoch = tx_epoch[l];
+    wire_queue[l].push_back(entry);
+    tx_words[l]++;
+    if (meas_on) meas_tx_words[l]++;
+    for (int i = 0; i < 40; i++) begin
+      tx_codeword[l][tx_fill[l]] = word[i];
+      tx_fill[l]++;
+      if (tx_fill[l] == 150) line_block(l, tx_codeword[l][149:0]);
+      if (tx_fill[l] == 300) begin
+        line_block(l, tx_codeword[l][299:150]);
+        line_codeword(l);
+        tx_fill[l] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void line_restart(int l);
+    tx_words[l] = 0;
+    tx_blocks[l] = 0;
+    tx_fill[l] = 0;
+    tx_scrambler[l] = '1;
+    tx_packet_left[l] = 0;
+    tx_epoch[l]++;
+    tx_credit_seen[l][0] = '0;
+    tx_credit_seen[l][1] = '0;
+    for (int i = 0; i < 1024; i++) flip_ring[l][i] = '0;
+  endfunction
+
+  // Injects into a codeword that lies wholly ahead of the captured stream
+  function automatic void inject(int l, int symbols, bit uncorrectable);
+    longint base;
+    base = ((tx_words[l] * 40) / 300 + 2) * 300;
+    if (uncorrectable) begin
+      for (int s = 0; s < 6; s++) begin
+        flip_bit(l, base + 20 + 40 * s);
+        flip_bit(l, base + 23 + 40 * s);
+      end
+    end else begin
+      flip_bit(l, base + 40);
+      flip_bit(l, base + 43);
+      flip_bit(l, base + 47);
+      if (symbols > 1) begin
+        flip_bit(l, base + 150 + 91);
+        flip_bit(l, base + 150 + 92);
+      end
+    end
+  endfunction
+
+  // Makes the sync headers of count blocks invalid, from the second block ahead
+  function automatic void break_headers(int l, int count);
+    longint block;
+    block = (tx_words[l] * 40) / 150 + 2;
+    for (int b = 0; b < count; b++) flip_bit(l, (block + b) * 150);
+  endfunction
+
+  // SERDES MODEL
+  function automatic void serdes_step();
+    wire_word_t entry;
+    int s;
+    longint block;
+    longint last_bit;
+    bit strobe;
+
+    // resume after a core reset
+    if (!serdes_on && serdes_resume != 0 && cycle >= serdes_resume) begin
+      serdes_on = 1'b1;
+      serdes_resume = 0;
+      serdes_time = 0;
+      for (int l = 0; l < LANES; l++) begin
+        line_restart(l);
+        tx_live[l] = 1'b1;
+      end
+    end
+
+    // word taken at the end of the cycle after its strobe
+    for (int l = 0; l < LANES; l++) begin
+      if (tx_take[l] && tx_live[l]) capture_word(l, sd_tx_data[40*l +: 40]);
+      tx_take[l] = (sd_tx_strobe[l] === 1'b1);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      strobe = serdes_on && pattern_bits[lane_pattern[l]][(serdes_time + lane_phase[l]) % pattern_length[lane_pattern[l]]];
+      sd_tx_strobe[l] <= strobe;
+    end
+    if (serdes_on) serdes_time++;
+
+    // scheduled errors
+    for (int l = 0; l < LANES; l++) begin
+      if (serdes_on && cycle >= inject_next[l] && (fixable_left[l] > 0 || bad_left[l] > 0)) begin
+        if (fixable_left[l] > 0) begin
+          inject(l, fixable_symbols[l], 1'b0);
+          fixable_left[l]--;
+          inject_next[l] = cycle + fixable_gap[l];
+        end else begin
+          inject(l, 0, 1'b1);
+          bad_left[l]--;
+          inject_next[l] = cycle + bad_gap[l];
+        end
+      end
+    end
+
+    // delivery to the receivers
+    for (int m = 0; m < LANES; m++) begin
+      s = lane_src[m];
+      if (wire_queue[s].size() > 0 && wire_queue[s][0].due <= 64'(cycle)) begin
+        entry = wire_queue[s].pop_front();
+        sd_rx_data[40*m +: 40] <= entry.word;
+        sd_rx_strobe[m] <= 1'b1;
+        if (meas_on && entry.epoch == tx_epoch[s]) begin
+          meas_rx_words[m]++;
+          last_bit = 40 * longint'(entry.index) + 39;
+          if (last_bit >= 149) begin
+            block = (last_bit - 149) / 150;
+            if (block * 150 + 149 >= 40 * longint'(entry.index) && tx_busy[s][block % 256]) meas_rx_busy[m]++;
+          end
+        end
+      end else begin
+        sd_rx_strobe[m] <= 1'b0;
+      end
+    end
+  endfunction
+
+  // EGRESS MODEL
+  function automatic void credit_returned(int c, int n);
+    if (conn_channel[n] != c) begin
+      bench_error($sformatf("credit for connection %0d came on channel %0d, but it uses channel %0d", n, c, conn_channel[n]));
+      return;
+    end
+    conn_credit[n]++;
+    if (conn_credit[n] > conn_credit_max[n])
+      bench_error($sformatf("connection %0d got more credits back than it spent (%0d held, %0d at most)",
+                            n, conn_credit[n], conn_credit_max[n]));
+  endfunction
+
+  function automatic void beat_taken(int c);
+    int n;
+    int beats;
+    frame_t frame;
+    n = ch_conn[c];
+    frame = conn_frame[n];
+    beats = (int'(frame.length) + 1) / 2;
+    if (conn_beat[n] % 8 == 0) begin
+      conn_credit[n]--;
+      if (conn_credit[n] < 0) bench_error($sformatf("bench: connection %0d sent without credit", n));
+    end
+    if (conn_beat[n] == 0) begin
+      frame.fate = 32'(conn_fate[n]);
+      frame.sent_cycle = 64'(cycle);
+      conn_frame[n] = frame;
+      if (conn_fate[n] != FATE_NEVER) scoreboard[conn_dest[n]].push_back(frame);
+      frames_sent[n]++;
+    end
+    conn_beat[n]++;
+    if (conn_beat[n] == beats) begin
+      conn_open[n] = 1'b0;
+      if (conn_frames_left[n] > 0) conn_frames_left[n]--;
+    end
+    ch_offer[c] = 1'b0;
+  endfunction
+
+  function automatic bit can_offer(int n);
+    if (conn_open[n]) return (conn_beat[n] % 8 != 0) || (conn_credit[n] > 0);
+    return conn_sending[n] && conn_frames_left[n] != 0 && conn_credit[n] > 0;
+  endfunction
+
+  function automatic void pick_beat(int c);
+    int candidates [$];
+    int n;
+    if (!chance(ch_valid_pct[c])) return;
+    for (int k = 0; k < CONNS; k++) begin
+      if (conn_channel[k] == c && can_offer(k)) candidates.push_back(k);
+    end
+    if (candidates.size() == 0) return;
+    n = candidates[rand32() % candidates.size()];
+    if (!conn_open[n]) start_frame(n);
+    ch_offer[c] = 1'b1;
+    ch_conn[c] = n;
+  endfunction
+
+  function automatic void drive_channel(int c);
+    int n;
+    int beats;
+    frame_t frame;
+    logic [31:0] low;
+    logic [31:0] high;
+    if (ch_offer[c]) begin
+      n = ch_conn[c];
+      frame = conn_frame[n];
+      beats = (int'(frame.length) + 1) / 2;
+      low = frame_dword(frame, 2 * conn_beat[n]);
+      high = (2 * conn_beat[n] + 1 < int'(frame.length)) ? frame_dword(frame, 2 * conn_beat[n] + 1) : rand32();
+      eg_valid[c] <= 1'b1;
+      eg_conn[c] <= 4'(n);
+      eg_data[c] <= {high, low};
+      eg_sof[c] <= (conn_beat[n] == 0);
+      eg_eof[c] <= (conn_beat[n] == beats - 1);
+      eg_half[c] <= (conn_beat[n] == beats - 1) && frame.length[0];
+    end else begin
+      eg_valid[c] <= 1'b0;
+      eg_conn[c] <= 4'(rand32());
+      eg_data[c] <= {rand32(), rand32()};
+      eg_sof[c] <= 1'(rand32());
+      eg_eof[c] <= 1'(rand32());
+      eg_half[c] <= 1'(rand32());
+    end
+  endfunction
+
+  function automatic void egress_step();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int n = 0; n < CONNS; n++) begin
+        if (eg_credit[c][n] === 1'b1) begin
+          if (reset_checks) bench_error($sformatf("credit pulse for connection %0d on channel %0d in core reset", n, c));
+          else credit_returned(c, n);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (in_core_reset) begin
+        if (reset_checks && eg_ready[c] !== 1'b0) bench_error($sformatf("egress channel %0d ready in core reset", c));
+        eg_valid[c] <= 1'b0;
+        continue;
+      end
+      if (ch_offer[c]) begin
+        if (eg_ready[c] === 1'b1) beat_taken(c);
+        else ch_stalls[c]++;
+      end
+      if (!ch_offer[c]) pick_beat(c);
+      drive_channel(c);
+    end
+  endfunction
+
+  // Offers a first beat at once, between clock edges
+  function automatic void offer_beat_now(int c);
+    int n;
+    n = -1;
+    for (int k = 0; k < CONNS; k++) begin
+      if (n < 0 && conn_channel[k] == c && conn_sending[k]) n = k;
+    end
+    if (n < 0) begin
+      bench_error($sformatf("bench: no connection to send on channel %0d", c));
+      return;
+    end
+    start_frame(n);
+    ch_offer[c] = 1'b1;
+    ch_conn[c] = n;
+    eg_valid[c] = 1'b1;
+    eg_conn[c] = 4'(n);
+    eg_data[c] = {frame_dword(conn_frame[n], 1), frame_dword(conn_frame[n], 0)};
+    eg_sof[c] = 1'b1;
+    eg_eof[c] = 1'b0;
+    eg_half[c] = 1'b0;
+  endfunction
+
+  // INGRESS MODEL
+  function automatic bit find_frame(int n, logic [31:0] tag, output frame_t frame);
+    frame_t head;
+    if (conn_unordered[n]) begin
+      for (int i = 0; i < scoreboard[n].size(); i++) begin
+        if (scoreboard[n][i].tag == tag) begin
+          frame = scoreboard[n][i];
+          scoreboard[n].delete(i);
+          return 1'b1;
+        end
+      end
+      bench_error($sformatf("connection %0d delivered frame 0x%08h, which is not expected", n, tag));
+      return 1'b0;
+    end
+    while (scoreboard[n].size() > 0) begin
+      head = scoreboard[n][0];
+      if (head.tag == tag) begin
+        frame = scoreboard[n].pop_front();
+        return 1'b1;
+      end
+      if (head.fate != 32'(FATE_MAY)) begin
+        bench_error($sformatf("connection %0d delivered frame 0x%08h, but frame 0x%08h (%0d dwords, sent at cycle %0d) is due first",
+                              n, tag, head.tag, head.length, head.sent_cycle));
+        return 1'b0;
+      end
+      void'(scoreboard[n].pop_front());
+      frames_dropped++;
+    end
+    bench_error($sformatf("connection %0d delivered frame 0x%08h, but no frame is due", n, tag));
+    return 1'b0;
+  endfunction
+
+  function automatic void ingress_beat(int c);
+    int n;
+    int dwords;
+    int length;
+    frame_t frame;
+    logic [31:0] expected;
+    logic [31:0] got;
+    n = int'(in_conn[c]);
+    if (n >= CONNS) begin
+      bench_error($sformatf("ingress channel %0d delivered connection number %0d", c, n));
+      return;
+    end
+    if (rx_channel[n] != c)
+      bench_error($sformatf("connection %0d delivered on ingress channel %0d instead of %0d", n, c, rx_channel[n]));
+    if (!in_eof[c] && (in_half[c] || in_err[c]))
+      bench_error($sformatf("connection %0d delivered half or err without eof", n));
+    if (in_sof[c]) begin
+      if (rx_open[n]) begin
+        bench_error($sformatf("connection %0d started a frame inside frame 0x%08h", n, rx_frame[n].tag));
+        return;
+      end
+      if (!find_frame(n, in_data[c][31:0], frame)) return;
+      rx_open[n] = 1'b1;
+      rx_frame[n] = frame;
+      rx_pos[n] = 0;
+    end else if (!rx_open[n]) begin
+      bench_error($sformatf("connection %0d delivered a beat outside a frame", n));
+      return;
+    end
+    frame = rx_frame[n];
+    length = int'(frame.length);
+    dwords = in_half[c] ? 1 : 2;
+
+    // frame cut short by a flush
+    if (in_eof[c] && rx_pos[n] + dwords != length) begin
+      if (frame.fate == 32'(FATE_MAY) && in_err[c] && in_half[c] && in_data[c][31:0] == 32'h0 && rx_pos[n] < length) begin
+        rx_open[n] = 1'b0;
+        frames_cut++;
+        return;
+      end
+      bench_error($sformatf("connection %0d ended frame 0x%08h after %0d of %0d dwords (err %0b half %0b)",
+                            n, frame.tag, rx_pos[n] + dwords, length, in_err[c], in_half[c]));
+      rx_open[n] = 1'b0;
+      return;
+    end
+
+    for (int i = 0; i < dwords; i++) begin
+      expected = frame_dword(frame, rx_pos[n] + i);
+      got = in_data[c][32*i +: 32];
+      if (rx_pos[n] + i >= length) begin
+        bench_error($sformatf("connection %0d frame 0x%08h runs past its %0d dwords", n, frame.tag, length));
+        rx_open[n] = 1'b0;
+        return;
+      end
+      if (got !== expected) begin
+        bench_error($sformatf("connection %0d frame 0x%08h dword %0d is 0x%08h, expected 0x%08h",
+                              n, frame.tag, rx_pos[n] + i, got, expected));
+        rx_open[n] = 1'b0;
+        return;
+      end
+    end
+    rx_pos[n] += dwords;
+    if (meas_on) meas_frame_dwords[n / 2] += dwords;
+    if (in_eof[c]) begin
+      if (in_err[c] !== frame.bad_crc)
+        bench_error($sformatf("connection %0d frame 0x%08h ended with err %0b, expected %0b", n, frame.tag, in_err[c], frame.bad_crc));
+      rx_open[n] = 1'b0;
+      frames_checked[n]++;
+    end
+  endfunction
+
+  function automatic void ingress_step();
+    logic [8:0] flags;
+    for (int c = 0; c < CHANNELS; c++) begin
+      flags = {in_conn[c], in_sof[c], in_eof[c], in_half[c], in_err[c], in_valid[c]};
+      if (in_core_reset) begin
+        if (reset_checks && in_valid[c] !== 1'b0) bench_error($sformatf("ingress channel %0d valid in core reset", c));
+        if (!reset_checks && in_valid[c] === 1'b1 && in_ready[c] === 1'b1) ingress_beat(c);
+        in_stalled[c] = 1'b0;
+      end else begin
+        if (in_stalled[c] && (flags !== held_flags[c] || in_data[c] !== held_data[c]))
+          bench_error($sformatf("ingress channel %0d changed a beat that was not taken", c));
+        if (in_valid[c] === 1'b1 && in_ready[c] === 1'b1) ingress_beat(c);
+        in_stalled[c] = (in_valid[c] === 1'b1) && (in_ready[c] !== 1'b1);
+      end
+      held_flags[c] = flags;
+      held_data[c] = in_data[c];
+      in_ready[c] <= !in_hold_low[c] && chance(in_ready_pct[c]);
+    end
+  endfunction
+
+  // CORE RESET TRACKING
+  function automatic void reset_watch();
+    if (core_rst_n !== 1'b1) begin
+      reset_low_cycles++;
+      in_core_reset = 1'b1;
+      if (reset_low_cycles == 1) begin
+        serdes_on = 1'b0;
+        serdes_resume = 0;
+        meas_on = 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+          tx_take[l] = 1'b0;
+          tx_live[l] = 1'b0;
+        end
+        for (int c = 0; c < CHANNELS; c++) ch_offer[c] = 1'b0;
+        for (int n = 0; n < CONNS; n++) begin
+          conn_open[n] = 1'b0;
+          conn_credit[n] = 0;
+        end
+      end
+      if (reset_low_cycles == RESET_GRACE) begin
+        reset_checks = 1'b1;
+        for (int n = 0; n < CONNS; n++) begin
+          scoreboard[n].delete();
+          rx_open[n] = 1'b0;
+        end
+      end
+    end else if (in_core_reset) begin
+      in_core_reset = 1'b0;
+      reset_checks = 1'b0;
+      reset_low_cycles = 0;
+      serdes_resume = cycle + SERDES_START;
+      for (int n = 0; n < CONNS; n++) conn_credit[n] = conn_credit_max[n];
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (eg_ready[c] !== 1'b0) bench_error($sformatf("egress channel %0d ready in the first cycle after core reset", c));
+      end
+    end
+  endfunction
+
+  // MAIN CLOCK PROCESS
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (bench_live) begin
+      reset_watch();
+      serdes_step();
+      egress_step();
+      ingress_step();
+      if (meas_on) meas_cycles++;
+      if (outputs_checked && !in_core_reset && fab_rst_n === 1'b1) begin
+        if ($isunknown({eg_ready, eg_credit, in_valid, ahb_hreadyout, ahb_hresp, ahb_irq}))
+          bench_error("a control output is unknown after reset");
+      end
+      if (cycle >= watchdog_cycles && errors == 0) bench_error($sformatf("watchdog: the run did not end by cycle %0d", watchdog_cycles));
+      if (errors > 0 && cycle >= fail_cycle) finish_run();
+    end
+  end
+
+  // AHB-LITE MASTER
+  int ahb_last_waits;
+
+  // Address phase. Callers drive it a little after a fab_clk edge, because initial blocks
+  // have no race-free non-blocking assignment in every simulator.
+  task automatic ahb_address(bit write, logic [11:0] address, logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+  endtask
+
+  task automatic ahb_data(bit write, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+    bit error_first;
+    int waits;
+    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    #0.2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(rand32());
+    ahb_hwdata = write ? wdata : rand32();
+    waits = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout === 1'b1) break;
+      if (ahb_hresp === 1'b1) error_first = 1'b1;
+      waits++;
+      if (waits > 2000) begin
+        bench_error("AHB data phase never ended");
+        break;
+      end
+    end
+    error = (ahb_hresp === 1'b1);
+    if (error && (!error_first || waits != 1)) bench_error("AHB ERROR response is not exactly two cycles");
+    if (!error && error_first) bench_error("AHB hresp high in a wait state of an OKAY response");
+    rdata = ahb_hrdata;
+    ahb_last_waits = waits;
+  endtask
+
+  task automatic ahb_access(bit write, logic [11:0] address, logic [2:0] size, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    @(posedge fab_clk);
+    #0.2;
+    ahb_address(write, address, size);
+    ahb_data(write, wdata, rdata, error);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1'b1, address, 3'd2, data, rdata, error);
+    if (error) bench_error($sformatf("AHB write of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb_access(1'b0, address, 3'd2, 32'h0, data, error);
+    if (error) bench_error($sformatf("AHB read of 0x%03h got ERROR", address));
+    if ($isunknown(data)) bench_error($sformatf("AHB read of 0x%03h returned unknown bits", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      bench_error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                            what, address, data, expected, mask));
+  endtask
+
+  // SEQUENCER HELPERS
+  task automatic core_wait(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // Reads every lane counter into the baseline or the latest set
+  task automatic read_counters(bit latest);
+    logic [31:0] data;
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 6; k++) begin
+        reg_read(REG_COUNTERS + 12'(32 * l + 4 * k), data);
+        if (latest) counter_now[l][k] = data;
+        else counter_base[l][k] = data;
+      end
+    end
+  endtask
+
+  // Counter delta against the baseline
+  function automatic longint counted(int l, int k);
+    return longint'(counter_now[l][k] - counter_base[l][k]);
+  endfunction
+
+  function automatic void expect_count(int l, int k, longint low, longint high, string what);
+    if (counted(l, k) < low || counted(l, k) > high)
+      bench_error($sformatf("lane %0d counter %0d (%s) rose by %0d, expected %0d to %0d", l, k, what, counted(l, k), low, high));
+  endfunction
+
+  task automatic wait_links(logic [LANES-1:0] lanes, int timeout);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_LINK_STATUS, status);
+      if ((status[16 +: LANES] & lanes) == lanes && (status[0 +: LANES] & lanes) == lanes) break;
+      if (cycle - start > timeout) begin
+        bench_error($sformatf("links 0x%02h not ready after %0d cycles (LINK_STATUS 0x%08h)", lanes, timeout, status));
+        break;
+      end
+      core_wait(64);
+    end
+    if (verbose) $display("cycle %0d: links 0x%02h ready", cycle, lanes);
+  endtask
+
+  function automatic logic [31:0] conn_cfg_value(int n);
+    return {22'h0, 2'(conn_width[n]), 2'b00, 2'(conn_channel[n]), 3'b000, conn_enabled[n]};
+  endfunction
+
+  // Applies routes: where each connection's frames arrive and on which channel
+  function automatic void set_routes();
+    int group;
+    int leader;
+    for (int n = 0; n < CONNS; n++) conn_leader[n] = n;
+    for (int n = 0; n < CONNS; n++) begin
+      group = 1 << conn_width[n];
+      if (conn_width[n] > 0 && conn_enabled[n]) begin
+        for (int g = 1; g < group; g++) conn_leader[n + 2 * g] = n;
+      end
+    end
+    for (int n = 0; n < CONNS; n++) begin
+      leader = conn_leader[2 * lane_dst[n / 2] + n % 2];
+      conn_dest[n] = leader;
+      conn_unordered[n] = (conn_width[n] > 0);
+      conn_credit_max[n] = 16 << conn_width[n];
+      rx_channel[n] = conn_channel[conn_leader[n]];
+    end
+    for (int l = 0; l < LANES; l++) lane_src[lane_dst[l]] = l;
+  endfunction
+
+  task automatic wait_conn_status(int n, logic [31:0] mask, logic [31:0] expected, int timeout);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_CONN_STATUS + 12'(4 * n), status);
+      if ((status & mask) == (expected & mask)) break;
+      if (cycle - start > timeout) begin
+        bench_error($sformatf("CONN_STATUS[%0d] reads 0x%08h, expected 0x%08h under mask 0x%08h after %0d cycles",
+                              n, status, expected, mask, timeout));
+        break;
+      end
+      core_wait(32);
+    end
+  endtask
+
+  // Writes every entry, then waits for the last, since writes take effect in order
+  task automatic write_table();
+    int last;
+    last = 0;
+    for (int n = 0; n < CONNS; n++) begin
+      reg_write(REG_CONN_CFG + 12'(4 * n), conn_cfg_value(n));
+      last = n;
+    end
+    wait_conn_status(last, 32'h331, conn_cfg_value(last), 2000);
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    bench_live = 1'b1;
+    core_wait(20);
+    fab_rst_n = 1'b1;
+    core_wait(3);
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    core_wait(8);
+    outputs_checked = 1'b1;
+  endtask
+
+  function automatic void traffic(bit on);
+    for (int n = 0; n < CONNS; n++) conn_sending[n] = on && conn_enabled[n] && conn_leader[n] == n;
+  endfunction
+
+  function automatic int open_frames();
+    int count;
+    count = 0;
+    for (int n = 0; n < CONNS; n++) count += conn_open[n];
+    return count;
+  endfunction
+
+  // Every frame due has arrived and every credit is home
+  task automatic drain(int timeout);
+    longint start;
+    int due;
+    bit credits_home;
+    traffic(1'b0);
+    start = cycle;
+    forever begin
+      core_wait(16);
+      due = 0;
+      for (int n = 0; n < CONNS; n++) begin
+        due += rx_open[n];
+        for (int i = 0; i < scoreboard[n].size(); i++) if (scoreboard[n][i].fate == 32'(FATE_MUST)) due++;
+      end
+      credits_home = 1'b1;
+      for (int n = 0; n < CONNS; n++) if (conn_credit[n] != conn_credit_max[n]) credits_home = 1'b0;
+      if (open_frames() == 0 && due == 0 && credits_home) break;
+      if (cycle - start > timeout) begin
+        for (int n = 0; n < CONNS; n++) begin
+          if (scoreboard[n].size() > 0 && scoreboard[n][0].fate == 32'(FATE_MUST))
+            bench_error($sformatf("connection %0d lost frame 0x%08h (%0d dwords, sent at cycle %0d), %0d frames due",
+                                  n, scoreboard[n][0].tag, scoreboard[n][0].length, scoreboard[n][0].sent_cycle,
+                                  scoreboard[n].size()));
+          if (conn_credit[n] != conn_credit_max[n])
+            bench_error($sformatf("connection %0d holds %0d of its %0d credits after draining",
+                                  n, conn_credit[n], conn_credit_max[n]));
+        end
+        if (open_frames() != 0) bench_error("egress frames still open after draining");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int total_checked();
+    int total;
+    total = 0;
+    for (int n = 0; n < CONNS; n++) total += frames_checked[n];
+    return total;
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("frames checked %0d, cut by a flush %0d, dropped whole %0d", total_checked(), frames_cut, frames_dropped);
+    if (verbose) begin
+      for (int l = 0; l < LANES; l++)
+        $display("lane %0d sent %0d blocks: DATA %0d and %0d, STATUS %0d, INIT %0d, %0d targets hit", l, tx_blocks[l],
+                 tx_data_packets[l][0], tx_data_packets[l][1], tx_status_packets[l], tx_init_packets[l], arm_fired[l]);
+    end
+    if (errors == 0 && total_checked() < min_frames)
+      bench_error($sformatf("only %0d frames were checked, %0d at least are needed", total_checked(), min_frames));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    $finish;
+  endtask
+
+  // Every connection that sent frames due somewhere had some checked there
+  function automatic void expect_all_delivered();
+    for (int n = 0; n < CONNS; n++) begin
+      if (frames_sent[n] > 0 && frames_checked[conn_dest[n]] == 0)
+        bench_error($sformatf("connection %0d sent %0d frames and none were checked at connection %0d",
+                              n, frames_sent[n], conn_dest[n]));
+    end
+  endfunction
+
+  // Whole patterns of the first lane's strobes
+  task automatic measure(int patterns);
+    real window_ns;
+    real payload;
+    real frames;
+    real lowest_payload;
+    real lowest_frames;
+    longint words;
+    meas_cycles = 0;
+    for (int l = 0; l < LANES; l++) begin
+      meas_tx_words[l] = 0;
+      meas_tx_busy[l] = 0;
+      meas_rx_words[l] = 0;
+      meas_rx_busy[l] = 0;
+      meas_frame_dwords[l] = 0;
+    end
+    meas_on = 1'b1;
+    while (meas_cycles < 188 * patterns) @(negedge core_clk);
+    meas_on = 1'b0;
+    window_ns = real'(meas_cycles) * period_ns;
+    lowest_payload = 1.0e9;
+    lowest_frames = 1.0e9;
+    words = 75 * patterns;
+    for (int l = 0; l < LANES; l++) begin
+      if (meas_tx_words[l] != words || meas_rx_words[l] != words)
+        bench_error($sformatf("lane %0d moved %0d and %0d words in the window, not %0d", l, meas_tx_words[l], meas_rx_words[l], words));
+      payload = real'(meas_tx_busy[l] < meas_rx_busy[l] ? meas_tx_busy[l] : meas_rx_busy[l]) * 128.0 / window_ns;
+      frames = real'(meas_frame_dwords[l]) * 32.0 / window_ns;
+      $display("lane %0d: %0d and %0d busy blocks of %0d, %0d frame dwords", l, meas_tx_busy[l], meas_rx_busy[l],
+               words * 40 / 150, meas_frame_dwords[l]);
+      if (payload < lowest_payload) lowest_payload = payload;
+      if (frames < lowest_frames) lowest_frames = frames;
+    end
+    $display("FIGURE lane_payload_gbps %0.3f", lowest_payload);
+    $display("FIGURE lane_frame_gbps %0.3f", lowest_frames);
+  endtask
+
+  // CONFIGURATIONS
+  // All lanes looped back, the two slots of a lane on different channels
+  function automatic void loopback_setup();
+    for (int l = 0; l < LANES; l++) begin
+      lane_dst[l] = l;
+      lane_pattern[l] = PATTERN_PAIRS;
+      lane_phase[l] = 23 * l;
+    end
+    for (int n = 0; n < CONNS; n++) begin
+      conn_enabled[n] = 1'b1;
+      conn_channel[n] = (n / 2 + 2 * (n % 2)) % CHANNELS;
+      conn_width[n] = 0;
+      conn_fate[n] = FATE_MUST;
+      conn_frames_left[n] = -1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 100;
+      in_ready_pct[c] = 100;
+      in_hold_low[c] = 1'b0;
+    end
+    conn_long_pct = 30;
+    set_routes();
+  endfunction
+
+  function automatic void set_fates(int first, int last, int fate);
+    for (int n = first; n <= last; n++) conn_fate[n] = fate;
+  endfunction
+
+  // Frames due at these arriving connections may now be lost or cut
+  function automatic void release_due(int first, int last);
+    frame_t frame;
+    for (int n = first; n <= last; n++) begin
+      for (int i = 0; i < scoreboard[n].size(); i++) begin
+        frame = scoreboard[n][i];
+        frame.fate = 32'(FATE_MAY);
+        scoreboard[n][i] = frame;
+      end
+      if (rx_open[n]) begin
+        frame = rx_frame[n];
+        frame.fate = 32'(FATE_MAY);
+        rx_frame[n] = frame;
+      end
+    end
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    loopback_setup();
+    conn_long_pct = 75;
+    min_frames = 200;
+    power_on_reset();
+    write_table();
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1500);
+    read_counters(1'b0);
+    measure(20);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 6; k++) expect_count(l, k, 0, 0, "clean line");
+    end
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit error;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 80;
+      in_ready_pct[c] = 70;
+    end
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(2000);
+
+    // core reset alone, in mid-traffic
+    if (open_frames() == 0) bench_error("bench: no frame open at the core reset");
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    core_wait(12);
+    reg_read(REG_LINK_STATUS, data);
+    if (data !== 32'h0 || ahb_last_waits != 0)
+      bench_error($sformatf("LINK_STATUS in core reset reads 0x%08h after %0d wait states, expected zero at once", data, ahb_last_waits));
+    reg_read(REG_CONN_STATUS + 12'h14, data);
+    if (data !== 32'h0 || ahb_last_waits != 0)
+      bench_error($sformatf("CONN_STATUS[5] in core reset reads 0x%08h after %0d wait states, expected zero at once", data, ahb_last_waits));
+    reg_read(REG_COUNTERS + 12'h44, data);
+    if (data !== 32'h0 || ahb_last_waits != 0)
+      bench_error($sformatf("a counter in core reset reads 0x%08h after %0d wait states, expected zero at once", data, ahb_last_waits));
+    reg_expect(REG_CONN_CFG + 12'h14, 32'h331, conn_cfg_value(5), "CONN_CFG keeps its value in core reset");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, 32'h200, "REPLAY_TIMEOUT keeps its value in core reset");
+    core_wait(20);
+
+    // AHB access and egress beat in the first cycle after the reset
+    @(posedge fab_clk);
+    #0.2;
+    ahb_address(1'b0, REG_LINK_STATUS, 3'd2);
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    offer_beat_now(1);
+    ahb_data(1'b0, 32'h0, data, error);
+    if (error || data !== 32'h0)
+      bench_error($sformatf("LINK_STATUS read in the first cycle after core reset: 0x%08h, error %0b", data, error));
+
+    // the core takes the table again by itself
+    wait_links('1, 30000);
+    for (int n = 0; n < CONNS; n += 5) wait_conn_status(n, 32'h331, conn_cfg_value(n), 500);
+    core_wait(2500);
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_fab_reset();
+    logic [31:0] data;
+    bit error;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 85;
+      in_ready_pct[c] = 80;
+    end
+    conn_long_pct = 60;
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1500);
+
+    // fabric reset alone, with frames open
+    while (open_frames() < 3) @(negedge core_clk);
+    set_fates(0, CONNS - 1, FATE_MAY);
+    @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b0;
+    repeat (8) begin
+      @(posedge fab_clk);
+      if (ahb_hreadyout !== 1'b1) bench_error("ahb_hreadyout low in fabric reset with no transfer");
+      if (ahb_irq !== 1'b0) bench_error("ahb_irq high in fabric reset");
+    end
+
+    // access in the first cycle after the reset
+    @(posedge fab_clk);
+    #0.2;
+    ahb_address(1'b0, REG_REPLAY_TIMEOUT, 3'd2);
+    #0.3;
+    fab_rst_n = 1'b1;
+    ahb_data(1'b0, 32'h0, data, error);
+    if (error || data[11:0] !== 12'h3FF)
+      bench_error($sformatf("REPLAY_TIMEOUT read in the first cycle after fabric reset: 0x%08h, error %0b", data, error));
+    if (ahb_last_waits == 0) bench_error("the access in the first cycle after fabric reset was not held");
+
+    // disabled by default: later frames are discarded and their credits returned
+    core_wait(150);
+    set_fates(0, CONNS - 1, FATE_NEVER);
+    core_wait(600);
+    traffic(1'b0);
+    while (open_frames() > 0) @(negedge core_clk);
+    for (int n = 0; n < CONNS; n++) wait_conn_status(n, 32'h3, 32'h2, 8000);
+    for (int n = 0; n < CONNS; n++) begin
+      if (conn_credit[n] != conn_credit_max[n])
+        bench_error($sformatf("connection %0d is idle while the transport holds %0d of %0d credits", n, conn_credit[n], conn_credit_max[n]));
+    end
+    reg_expect(REG_IRQ_ENABLE, 32'hFF, 32'h0, "IRQ_ENABLE after fabric reset");
+    reg_expect(REG_CONN_CFG + 12'h1C, 32'h331, 32'h0, "CONN_CFG after fabric reset");
+
+    // remap and enable again
+    for (int n = 0; n < CONNS; n++) begin
+      conn_enabled[n] = 1'b0;
+      reg_write(REG_CONN_CFG + 12'(4 * n), conn_cfg_value(n));
+    end
+    wait_conn_status(CONNS - 1, 32'h33, conn_cfg_value(CONNS - 1) | 32'h2, 2000);
+    for (int n = 0; n < CONNS; n++) conn_enabled[n] = 1'b1;
+    write_table();
+    set_fates(0, CONNS - 1, FATE_MUST);
+    traffic(1'b1);
+    core_wait(2500);
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_link_reset();
+    logic [31:0] data;
+    loopback_setup();
+    lane_dst[0] = 1;
+    lane_dst[1] = 0;
+    set_routes();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 85;
+      in_ready_pct[c] = 85;
+    end
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    reg_write(REG_IRQ_ENABLE, 32'h03);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1500);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      // lanes 0 and 1 lose what is in flight
+      set_fates(0, 3, FATE_MAY);
+      release_due(0, 3);
+      reg_write(REG_LINK_RESET, 32'(1 << lane));
+      core_wait(400);
+      reg_expect(REG_LINK_STATUS, 32'(1 << (16 + lane)), 32'h0, "lane held in link reset is not ready");
+      reg_write(REG_LINK_RESET, 32'h0);
+      wait_links(8'h03, 20000);
+      core_wait(200);
+      set_fates(0, 3, FATE_MUST);
+      core_wait(1500);
+    end
+
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h03, "IRQ_STATUS after link resets of lanes 0 and 1");
+    if (ahb_irq !== 1'b1) bench_error("ahb_irq low with IRQ_STATUS and IRQ_ENABLE set");
+    reg_write(REG_IRQ_STATUS, 32'h03);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h00, "IRQ_STATUS after clearing");
+    @(posedge fab_clk);
+    if (ahb_irq !== 1'b0) bench_error("ahb_irq high after IRQ_STATUS was cleared");
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] data;
+    bit lock_lost;
+    longint start;
+    loopback_setup();
+    lane_dst[2] = 3;
+    lane_dst[3] = 2;
+    set_routes();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 90;
+      in_ready_pct[c] = 90;
+    end
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(600);
+    read_counters(1'b0);
+
+    // correctable codewords on lanes 0 and 7, uncorrectable ones on lane 1
+    fixable_symbols[0] = 1;
+    fixable_gap[0] = 120;
+    fixable_left[0] = 16;
+    fixable_symbols[7] = 2;
+    fixable_gap[7] = 130;
+    fixable_left[7] = 16;
+    bad_gap[1] = 500;
+    bad_left[1] = 6;
+
+    // lane 4 goes quiet, ingress channel 2 holds lane 6 slot 0
+    conn_sending[8] = 1'b0;
+    conn_sending[9] = 1'b0;
+    in_hold_low[2] = 1'b1;
+    start = cycle;
+
+    // lock lost at lane 3 alone
+    break_headers(2, 20);
+    lock_lost = 1'b0;
+    while (!lock_lost && cycle - start < 3000) begin
+      reg_read(REG_LINK_STATUS, data);
+      if (data[3] === 1'b0) lock_lost = 1'b1;
+      if (data[2] !== 1'b1) bench_error("lane 2 lost block lock, but only lane 3's receive side was broken");
+    end
+    if (!lock_lost) bench_error("lane 3 kept block lock through 20 invalid sync headers");
+
+    // the last packet of a burst lost on lane 4
+    while (conn_open[8] || conn_open[9]) @(negedge core_clk);
+    core_wait(800);
+    conn_lengths[8].push_back(40);
+    conn_frames_left[8] = 1;
+    arm_slot[4] = 0;
+    arm_kind[4] = ARM_LAST_DATA;
+    conn_sending[8] = 1'b1;
+
+    // a NAK lost on lane 5
+    arm_kind[5] = ARM_NAK;
+    bad_gap[5] = 100;
+    bad_left[5] = 1;
+
+    // a credit-bearing STATUS lost on lane 6
+    while (cycle - start < 3000) @(negedge core_clk);
+    arm_slot[6] = 0;
+    arm_kind[6] = ARM_CREDIT;
+    in_hold_low[2] = 1'b0;
+
+    start = cycle;
+    while ((arm_kind[4] != ARM_NONE || arm_kind[5] != ARM_NONE || arm_kind[6] != ARM_NONE) && cycle - start < 6000)
+      @(negedge core_clk);
+    for (int l = 4; l < 7; l++) begin
+      if (arm_kind[l] != ARM_NONE) bench_error($sformatf("the targeted packet on lane %0d was never seen", l));
+    end
+    while (conn_frames_left[8] != 0) @(negedge core_clk);
+    conn_frames_left[8] = -1;
+    conn_frames_left[9] = -1;
+    conn_sending[9] = 1'b1;
+    wait_links('1, 20000);
+    core_wait(2500);
+    read_counters(1'b1);
+    expect_count(0, 0, 16, 16, "corrected");
+    expect_count(0, 1, 0, 0, "uncorrectable");
+    expect_count(7, 0, 16, 16, "corrected");
+    expect_count(7, 1, 0, 0, "uncorrectable");
+    expect_count(1, 1, 6, 6, "uncorrectable");
+    expect_count(1, 3, 1, 1000, "NAKs");
+    expect_count(1, 4, 1, 1000, "replays");
+    expect_count(4, 1, 1, 1, "uncorrectable");
+    expect_count(4, 4, 1, 1000, "replays");
+    expect_count(5, 1, 2, 2, "uncorrectable");
+    expect_count(5, 3, 1, 1000, "NAKs");
+    expect_count(5, 4, 1, 1000, "replays");
+    expect_count(6, 1, 1, 1, "uncorrectable");
+    for (int l = 0; l < LANES; l++) expect_count(l, 5, 0, 0, "bad frame CRC");
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS: lane 3 alone left READY");
+    drain(30000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_lengths();
+    int lengths [$];
+    int pick;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 70;
+      in_ready_pct[c] = 60;
+    end
+    for (int length = 7; length <= 263; length++) lengths.push_back(length);
+    while (lengths.size() > 0) begin
+      pick = int'(rand32() % lengths.size());
+      conn_lengths[lengths.size() % CONNS].push_back(lengths[pick]);
+      lengths.delete(pick);
+    end
+    for (int n = 0; n < CONNS; n++) conn_frames_left[n] = conn_lengths[n].size();
+    min_frames = 257;
+    power_on_reset();
+    write_table();
+    wait_links('1, 30000);
+    read_counters(1'b0);
+
+    // one frame each on lanes 1 and 5 with a wrong frame CRC
+    conn_frames_left[3]++;
+    conn_lengths[3].push_front(100);
+    conn_bad_next[3] = 1'b1;
+    conn_frames_left[10]++;
+    conn_lengths[10].push_front(33);
+    conn_bad_next[10] = 1'b1;
+    traffic(1'b1);
+    drain(60000);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      expect_count(l, 5, (l == 1 || l == 5) ? 1 : 0, (l == 1 || l == 5) ? 1 : 0, "bad frame CRC");
+      for (int k = 0; k < 5; k++) expect_count(l, k, 0, 0, "clean line");
+    end
+    expect_all_delivered();
+  endtask
+
+  task automatic run_arbitration();
+    loopback_setup();
+    lane_dst[0] = 1;
+    lane_dst[1] = 0;
+    lane_dst[4] = 5;
+    lane_dst[5] = 4;
+    lane_pattern[0] = PATTERN_HALF16;
+    lane_pattern[1] = PATTERN_BURST25;
+    lane_pattern[2] = PATTERN_BURST5;
+    lane_pattern[3] = PATTERN_PAIRS;
+    lane_pattern[4] = PATTERN_PAIRS;
+    lane_pattern[5] = PATTERN_HALF16;
+    lane_pattern[6] = PATTERN_BURST25;
+    lane_pattern[7] = PATTERN_BURST5;
+    for (int n = 0; n < CONNS; n++) conn_channel[n] = 2 * ((n / 2) % 2) + n % 2;
+    set_routes();
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+
+    // channels 0 and 1 at full rate into both slots of lane 2
+    conn_sending[4] = 1'b1;
+    conn_sending[5] = 1'b1;
+    core_wait(600);
+    if (ch_stalls[0] == 0 || ch_stalls[1] == 0)
+      bench_error("two channels at full rate into one lane saw no back-pressure");
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(5000);
+    drain(30000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_remap();
+    logic [31:0] data;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 80;
+      in_ready_pct[c] = 80;
+    end
+    conn_long_pct = 50;
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1000);
+
+    // a channel change while enabled waits
+    conn_channel[6] = (conn_channel[6] + 1) % CHANNELS;
+    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
+    conn_channel[6] = (conn_channel[6] + 3) % CHANNELS;
+    core_wait(200);
+    wait_conn_status(6, 32'h31, conn_cfg_value(6), 100);
+
+    // disable in mid-frame: the open frame is delivered whole
+    while (!(conn_open[5] && conn_beat[5] < 40 && conn_frame[5].length > 160)) @(negedge core_clk);
+    conn_enabled[5] = 1'b0;
+    set_fates(5, 5, FATE_MAY);
+    reg_write(REG_CONN_CFG + 12'h14, conn_cfg_value(5));
+    wait_conn_status(5, 32'h1, 32'h0, 2000);
+
+    // frames started while disabled are discarded, with their credits
+    set_fates(5, 5, FATE_NEVER);
+    conn_frames_left[5] = 2;
+    while (conn_frames_left[5] != 0) @(negedge core_clk);
+    conn_sending[5] = 1'b0;
+    wait_conn_status(5, 32'h3, 32'h2, 5000);
+    if (conn_credit[5] != 16) bench_error($sformatf("connection 5 is idle with %0d credits held", conn_credit[5]));
+
+    // move connection 5 to another channel and enable it
+    conn_channel[5] = (conn_channel[5] + 1) % CHANNELS;
+    reg_write(REG_CONN_CFG + 12'h14, conn_cfg_value(5));
+    wait_conn_status(5, 32'h30, conn_cfg_value(5), 500);
+    set_routes();
+    conn_enabled[5] = 1'b1;
+    reg_write(REG_CONN_CFG + 12'h14, conn_cfg_value(5));
+    wait_conn_status(5, 32'h31, conn_cfg_value(5), 500);
+    set_fates(5, 5, FATE_MUST);
+    conn_frames_left[5] = -1;
+    conn_sending[5] = 1'b1;
+
+    // connection 6 takes its waiting channel once disabled and idle
+    conn_enabled[6] = 1'b0;
+    conn_channel[6] = (conn_channel[6] + 1) % CHANNELS;
+    conn_sending[6] = 1'b0;
+    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
+    wait_conn_status(6, 32'h33, conn_cfg_value(6) | 32'h2, 8000);
+    set_routes();
+    conn_enabled[6] = 1'b1;
+    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
+    wait_conn_status(6, 32'h31, conn_cfg_value(6), 500);
+    conn_sending[6] = 1'b1;
+    core_wait(2500);
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    bit error;
+    loopback_setup();
+    for (int n = 0; n < CONNS; n++) conn_enabled[n] = 1'b0;
+    set_routes();
+    min_frames = 16;
+    power_on_reset();
+
+    // defaults
+    reg_expect(REG_ID, 32'hFFFFFFFF, {16'h5A53, 8'(LANES), 8'h01}, "ID");
+    reg_expect(REG_LINK_RESET, 32'(1 << LANES) - 1, 32'h0, "LINK_RESET default");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, 32'h3FF, "REPLAY_TIMEOUT default");
+    reg_expect(REG_IRQ_STATUS, 32'(1 << LANES) - 1, 32'h0, "IRQ_STATUS default");
+    reg_expect(REG_IRQ_ENABLE, 32'(1 << LANES) - 1, 32'h0, "IRQ_ENABLE default");
+    for (int n = 0; n < CONNS; n++) reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'h0, "CONN_CFG default");
+    for (int n = 0; n < CONNS; n += 3) reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h333, 32'h2, "CONN_STATUS default");
+
+    // read-write fields
+    reg_write(REG_ID, 32'h12345678);
+    reg_expect(REG_ID, 32'hFFFFFFFF, {16'h5A53, 8'(LANES), 8'h01}, "ID after a write");
+    reg_write(REG_REPLAY_TIMEOUT, 32'hFFFFF5A6);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, 32'h5A6, "REPLAY_TIMEOUT");
+    reg_write(REG_LINK_RESET, 32'hA5);
+    reg_expect(REG_LINK_RESET, 32'hFF, 32'hA5, "LINK_RESET");
+    reg_write(REG_LINK_RESET, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h5A);
+    reg_expect(REG_IRQ_ENABLE, 32'hFF, 32'h5A, "IRQ_ENABLE");
+    for (int n = 0; n < CONNS; n++) begin
+      reg_write(REG_CONN_CFG + 12'(4 * n), 32'hFFFFFC00 | 32'(((n % 4) << 8) | ((3 - n % 4) << 4)));
+      reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'(((n % 4) << 8) | ((3 - n % 4) << 4)), "CONN_CFG");
+    end
+    wait_conn_status(CONNS - 1, 32'h333, 32'h232, 500);
+
+    // non-word sizes get ERROR and have no effect
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      ahb_access(1'b1, REG_REPLAY_TIMEOUT, 3'(size), 32'h0000_0123, data, error);
+      if (!error) bench_error($sformatf("AHB write of size %0d got OKAY", size));
+      ahb_access(1'b0, REG_ID, 3'(size), 32'h0, data, error);
+      if (!error) bench_error($sformatf("AHB read of size %0d got OKAY", size));
+    end
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, 32'h5A6, "REPLAY_TIMEOUT after writes of other sizes");
+
+    // an unselected transfer has no effect
+    @(posedge fab_clk);
+    #0.2;
+    ahb_address(1'b1, REG_REPLAY_TIMEOUT, 3'd2);
+    ahb_hsel = 1'b0;
+    ahb_data(1'b1, 32'h111, data, error);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFF, 32'h5A6, "REPLAY_TIMEOUT after an unselected write");
+
+    // unmapped addresses
+    for (int i = 0; i < 8; i++) begin
+      logic [11:0] address;
+      address = (i == 0) ? 12'h018 : (i == 1) ? 12'h03C : (i == 2) ? 12'h0C0 : (i == 3) ? 12'h0FC :
+                (i == 4) ? 12'h118 : (i == 5) ? 12'h11C : (i == 6) ? 12'h100 + 12'(32 * LANES) : 12'hFFC;
+      reg_write(address, 32'hFFFFFFFF);
+      reg_expect(address, 32'hFFFFFFFF, 32'h0, "unmapped address");
+    end
+
+    // wait states on core-side reads
+    reg_read(REG_LINK_STATUS, data);
+    if (ahb_last_waits == 0) bench_error("LINK_STATUS read without wait states");
+    reg_read(REG_CONN_STATUS, data);
+    if (ahb_last_waits == 0) bench_error("CONN_STATUS read without wait states");
+    reg_read(REG_COUNTERS + 12'h24, data);
+    if (ahb_last_waits == 0) bench_error("counter read without wait states");
+
+    // links up, then the interrupt of a lane leaving READY
+    reg_write(REG_REPLAY_TIMEOUT, 32'h3FF);
+    for (int n = 0; n < CONNS; n++) conn_enabled[n] = 1'b1;
+    loopback_setup();
+    write_table();
+    wait_links('1, 30000);
+    reg_expect(REG_LINK_STATUS, 32'((1 << LANES) - 1) | (32'((1 << LANES) - 1) << 16),
+               32'((1 << LANES) - 1) | (32'((1 << LANES) - 1) << 16), "LINK_STATUS with all links up");
+    for (int n = 0; n < CONNS; n++) reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h333, conn_cfg_value(n) | 32'h2, "CONN_STATUS");
+    reg_write(REG_IRQ_ENABLE, 32'h08);
+    if (ahb_irq !== 1'b0) bench_error("ahb_irq high with IRQ_STATUS clear");
+    reg_write(REG_LINK_RESET, 32'h0C);
+    core_wait(300);
+    reg_expect(REG_LINK_STATUS, 32'h000C_000C, 32'h0000_000C, "LINK_STATUS with lanes 2 and 3 in link reset");
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0C, "IRQ_STATUS after link reset of lanes 2 and 3");
+    if (ahb_irq !== 1'b1) bench_error("ahb_irq low with lane 3 pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h04);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS after clearing lane 2");
+    reg_write(REG_IRQ_ENABLE, 32'h04);
+    @(posedge fab_clk);
+    if (ahb_irq !== 1'b0) bench_error("ahb_irq high with only a disabled lane pending");
+    reg_write(REG_IRQ_STATUS, 32'h00);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS after writing zero");
+    reg_write(REG_LINK_RESET, 32'h0);
+    wait_links('1, 20000);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h00, "IRQ_STATUS after clearing all");
+
+    // counters stay still on a clean line, and frames pass
+    read_counters(1'b0);
+    for (int n = 0; n < CONNS; n++) begin
+      conn_frames_left[n] = 2;
+      conn_sending[n] = 1'b1;
+    end
+    drain(20000);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 6; k++) expect_count(l, k, 0, 0, "clean line");
+    end
+    expect_all_delivered();
+  endtask
+
+  task automatic run_wide();
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 90;
+      in_ready_pct[c] = 85;
+    end
+    for (int n = 0; n < CONNS; n++) begin
+      conn_enabled[n] = 1'b0;
+      conn_channel[n] = 0;
+    end
+    // connection 0 over eight lanes, 1 over two, 9 over four, 5 and 7 alone
+    conn_enabled[0] = 1'b1;
+    conn_width[0] = 3;
+    conn_channel[0] = 0;
+    conn_enabled[1] = 1'b1;
+    conn_width[1] = 1;
+    conn_channel[1] = 1;
+    conn_enabled[9] = 1'b1;
+    conn_width[9] = 2;
+    conn_channel[9] = 2;
+    conn_enabled[5] = 1'b1;
+    conn_channel[5] = 3;
+    conn_enabled[7] = 1'b1;
+    conn_channel[7] = 3;
+    set_routes();
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    for (int n = 0; n < CONNS; n++) begin
+      if (conn_enabled[n]) wait_conn_status(n, 32'h333, conn_cfg_value(n) | 32'h2, 500);
+    end
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1500);
+
+    // a member with its own entry enabled is still treated as disabled
+    conn_enabled[2] = 1'b1;
+    reg_write(REG_CONN_CFG + 12'h08, conn_cfg_value(2));
+    core_wait(100);
+    conn_fate[2] = FATE_NEVER;
+    conn_frames_left[2] = 2;
+    conn_sending[2] = 1'b1;
+    core_wait(3000);
+    if (conn_frames_left[2] != 0) bench_error("frames of a wide-port member were not taken");
+    conn_sending[2] = 1'b0;
+    conn_enabled[2] = 1'b0;
+    drain(30000);
+    for (int l = 0; l < LANES; l++) begin
+      if (tx_data_packets[l][0] == 0) bench_error($sformatf("wide port of connection 0 never used lane %0d", l));
+      if (tx_data_packets[l][1] == 0) bench_error($sformatf("slot 1 of lane %0d carried no DATA packet", l));
+    end
+    expect_all_delivered();
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    int unsigned seed;
+    cycle = 0;
+    errors = 0;
+    fail_cycle = 0;
+    bench_live = 1'b0;
+    outputs_checked = 1'b0;
+    watchdog_cycles = 150000;
+    min_frames = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = {32'h9E3779B9, seed} ^ 64'h2545F4914F6CDD1D;
+    for (int i = 0; i < test_name.len(); i++) rng = (rng ^ 64'(test_name[i])) * 64'h100000001B3;
+    if (rng == 0) rng = 1;
+    make_patterns();
+    rs_gen = rs_generator();
+
+    // quiet inputs
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    sd_tx_strobe = '0;
+    sd_rx_strobe = '0;
+    sd_rx_data = '0;
+    eg_valid = '0;
+    eg_data = '0;
+    eg_conn = '0;
+    eg_sof = '0;
+    eg_eof = '0;
+    eg_half = '0;
+    in_ready = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    serdes_on = 1'b0;
+    serdes_resume = 0;
+    meas_on = 1'b0;
+    meas_cycles = 0;
+    in_core_reset = 1'b0;
+    reset_checks = 1'b0;
+    reset_low_cycles = 0;
+    frames_cut = 0;
+    frames_dropped = 0;
+    for (int l = 0; l < LANES; l++) begin
+      tx_take[l] = 1'b0;
+      tx_live[l] = 1'b0;
+      tx_epoch[l] = '0;
+      arm_kind[l] = ARM_NONE;
+      arm_slot[l] = 0;
+      arm_fired[l] = 0;
+      fixable_left[l] = 0;
+      fixable_symbols[l] = 1;
+      fixable_gap[l] = 100;
+      bad_left[l] = 0;
+      bad_gap[l] = 100;
+      inject_next[l] = 0;
+      tx_data_packets[l][0] = 0;
+      tx_data_packets[l][1] = 0;
+      tx_status_packets[l] = 0;
+      tx_init_packets[l] = 0;
+      line_restart(l);
+      for (int b = 0; b < 256; b++) tx_busy[l][b] = 1'b0;
+    end
+    for (int n = 0; n < CONNS; n++) begin
+      conn_sending[n] = 1'b0;
+      conn_open[n] = 1'b0;
+      conn_serial[n] = 0;
+      conn_bad_next[n] = 1'b0;
+      conn_beat[n] = 0;
+      conn_credit[n] = 0;
+      frames_sent[n] = 0;
+      frames_checked[n] = 0;
+      rx_open[n] = 1'b0;
+      rx_pos[n] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_offer[c] = 1'b0;
+      ch_conn[c] = 0;
+      ch_stalls[c] = 0;
+      in_stalled[c] = 1'b0;
+    end
+    loopback_setup();
+
+    case (test_name)
+      "workload":    run_workload();
+      "core_reset":  run_core_reset();
+      "fab_reset":   run_fab_reset();
+      "link_reset":  run_link_reset();
+      "errors":      run_errors();
+      "lengths":     run_lengths();
+      "arbitration": run_arbitration();
+      "remap":       run_remap();
+      "registers":   run_registers();
+      "wide":        run_wide();
+      default:       bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // CLOCKS
+  initial begin
+    real high_ns;
+    real low_ns;
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    core_clk = 1'b0;
+    forever begin
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #0.37;
+    forever #1.25 fab_clk = ~fab_clk;
+  end
+
+endmodule
