@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Line format of the lane PCS: scrambler, RS(30,26) over GF(2^10), 150-bit blocks and 40-bit words.
-
-Writes the vectors for the transmit line test: the blocks offered to pcs_tx and
-the words that it must send, starting from reset.
-"""
-
 import argparse
 import random
 

@@ -1,0 +1,3 @@
+-F pcs_rtl.f
+pcs_ref.sv
+tb_pcs_tx_vec.sv
