@@ -31,7 +31,7 @@ module cfg_cross #(
   wire                  core_req;
   reg                   core_ack;
   reg                   armed;
-  wire                  take;
+  reg                   take;
 
   // FABRIC SIDE
 
@@ -65,15 +65,17 @@ module cfg_cross #(
   );
 
   // A request still high from before a core reset is acknowledged but not taken, because its
-  // table was held before the reset ended. The table is taken from the next request.
-  assign take = core_req && !core_ack && armed;
-
+  // table was held before the reset ended. The table is taken from the next request. The take
+  // is registered and so falls in the cycle in which the acknowledge rises, while the table is
+  // still held.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ack <= 1'b0;
       armed    <= 1'b0;
+      take     <= 1'b0;
     end else begin
       core_ack <= core_req;
+      take     <= core_req && !core_ack && armed;
       if (!core_req) begin
         armed <= 1'b1;
       end

@@ -22,6 +22,7 @@ module lane_counters #(
 
   genvar l;
   genvar k;
+  genvar b;
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_lane
@@ -35,19 +36,42 @@ module lane_counters #(
   endgenerate
 
   // COUNTERS
+  // Each counter is two 16-bit halves. A flag that the low half is all ones is kept beside it, so
+  // that the high half's carry comes from a flop and not through the low half. Each half's carry
+  // is written out bit by bit, so that it is built as a tree rather than as a chain.
   generate
     for (k = 0; k < LANES*KINDS; k = k + 1) begin : g_count
-      reg [31:0] value;
+      reg  [15:0] low;
+      reg  [15:0] high;
+      reg         low_full;
+      wire [15:0] low_carry;
+      wire [15:0] high_carry;
 
-      always @(posedge core_clk) begin
-        if (!rst_n) begin
-          value <= 32'd0;
-        end else if (event_pulse[k]) begin
-          value <= value + 32'd1;
+      for (b = 0; b < 16; b = b + 1) begin : g_carry
+        if (b == 0) begin : g_first
+          assign low_carry[b]  = 1'b1;
+          assign high_carry[b] = 1'b1;
+        end else begin : g_next
+          assign low_carry[b]  = &low[b-1:0];
+          assign high_carry[b] = &high[b-1:0];
         end
       end
 
-      assign count[32*k+31:32*k] = value;
+      always @(posedge core_clk) begin
+        if (!rst_n) begin
+          low      <= 16'd0;
+          high     <= 16'd0;
+          low_full <= 1'b0;
+        end else if (event_pulse[k]) begin
+          low      <= low ^ low_carry;
+          low_full <= low == 16'hFFFE;
+          if (low_full) begin
+            high <= high ^ high_carry;
+          end
+        end
+      end
+
+      assign count[32*k+31:32*k] = {high, low};
     end
   endgenerate
 

@@ -37,7 +37,11 @@ module stat_cross #(
   wire              core_req;
   reg               core_ack;
   reg               busy;
+  reg               decoded;
   reg  [6:0]        index;
+  reg  [LANES*6-1:0] counter_select;          // one-hot over the words being read
+  reg  [N-1:0]      conn_select;
+  reg               link_select;
   reg  [31:0]       sample;                   // stable from acknowledge to the next request
   reg  [31:0]       sample_next;
   wire              start;
@@ -112,15 +116,17 @@ module stat_cross #(
     .q   (core_req)
   );
 
-  assign start = core_req && !core_ack && !busy;
+  assign start = core_req && !core_ack && !busy && !decoded;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy     <= 1'b0;
+      decoded  <= 1'b0;
       core_ack <= 1'b0;
     end else begin
-      busy <= start;
-      if (busy) begin
+      busy    <= start;
+      decoded <= busy;
+      if (decoded) begin
         core_ack <= 1'b1;
       end else if (!core_req) begin
         core_ack <= 1'b0;
@@ -134,42 +140,58 @@ module stat_cross #(
     end
   end
 
-  // SAMPLE SELECT
-  integer l;
-  integer k;
+  // WORD SELECT
+  // The selects follow the index one cycle behind it, which is ready when the sample is taken
+  genvar g;
+
+  generate
+    for (g = 0; g < LANES*6; g = g + 1) begin : g_counter_select
+      localparam [2:0] LANE = g / 6;
+      localparam [2:0] KIND = g % 6;
+
+      always @(posedge core_clk) begin
+        counter_select[g] <= index[6] && index[5:3] == LANE && index[2:0] == KIND;
+      end
+    end
+
+    for (g = 0; g < N; g = g + 1) begin : g_conn_select
+      localparam [3:0] CONN = g;
+
+      always @(posedge core_clk) begin
+        conn_select[g] <= index[6:4] == 3'b010 && index[3:0] == CONN;
+      end
+    end
+  endgenerate
+
+  always @(posedge core_clk) begin
+    link_select <= !index[6] && index[5:4] != 2'b10;
+  end
+
+  integer w;
   integer n;
 
+  // SAMPLE
   always @(*) begin
     sample_next = 32'd0;
-    if (index[6]) begin
-      for (l = 0; l < LANES; l = l + 1) begin
-        for (k = 0; k < 6; k = k + 1) begin
-          if (index[5:3] == l[2:0] && index[2:0] == k[2:0]) begin
-            sample_next = sample_next | count[192*l+32*k +: 32];
-          end
-        end
-      end
-    end else if (index[6:4] == 3'b010) begin
-      for (n = 0; n < N; n = n + 1) begin
-        if (index[3:0] == n[3:0]) begin
-          sample_next = sample_next | {22'd0, conn_width[2*n +: 2], 2'd0, conn_channel[2*n +: 2], 2'd0, conn_idle[n], conn_enable[n]};
-        end
-      end
-    end else begin
-      sample_next[LANES-1:0]     = st_lock;
-      sample_next[LANES+15:16]   = st_ready;
+    for (w = 0; w < LANES*6; w = w + 1) begin
+      sample_next = sample_next | ({32{counter_select[w]}} & count[32*w +: 32]);
+    end
+    for (n = 0; n < N; n = n + 1) begin
+      sample_next = sample_next | ({32{conn_select[n]}} & {22'd0, conn_width[2*n +: 2], 2'd0, conn_channel[2*n +: 2], 2'd0, conn_idle[n], conn_enable[n]});
+    end
+    if (link_select) begin
+      sample_next[LANES-1:0]   = sample_next[LANES-1:0] | st_lock;
+      sample_next[LANES+15:16] = sample_next[LANES+15:16] | st_ready;
     end
   end
 
   always @(posedge core_clk) begin
-    if (busy) begin
+    if (decoded) begin
       sample <= sample_next;
     end
   end
 
   // LANE DOWN EVENTS
-  genvar g;
-
   generate
     for (g = 0; g < LANES; g = g + 1) begin : g_event
       reg  ready_before;
