@@ -66,8 +66,9 @@ module cfg_cross #(
 
   // A request still high from before a core reset is acknowledged but not taken, because its
   // table was held before the reset ended. The table is taken from the next request. The take
-  // is registered and so falls in the cycle in which the acknowledge rises, while the table is
-  // still held.
+  // is registered for its fan-out and falls in the cycle in which the acknowledge rises, while
+  // the request and the table are still held. It is gated with the request again, so that the
+  // capture enable comes visibly from the synchronizer.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ack <= 1'b0;
@@ -91,7 +92,7 @@ module cfg_cross #(
       cfg_conn_width     <= {2*N{1'b0}};
       cfg_link_reset     <= {LANES{1'b1}};
       cfg_replay_timeout <= 12'h3FF;
-    end else if (take) begin
+    end else if (take && core_req) begin
       cfg_loaded         <= 1'b1;
       cfg_conn_enable    <= hold[N-1:0];
       cfg_conn_channel   <= hold[3*N-1:N];
