@@ -48,20 +48,34 @@ module ahb_regs #(
 
   // ADDRESS PHASE
   // These flops have no reset, because an address phase must be taken while the registers are
-  // still in reset, including the first cycle after fab_rst_n rises. The bus's hready loads
-  // them in every cycle in which no data phase is being stretched.
+  // still in reset, including the first cycle after fab_rst_n rises. In reset a phase is held
+  // through the next three edges, which covers the release of the reset synchronizer and tree,
+  // and is dropped at the fourth. So neither a phase taken early in a long reset nor an unknown
+  // one at power-up can hold hreadyout low, also where the bus's hready is this slave's own.
   reg        phase_valid;
   reg        phase_write;
   reg        phase_size_ok;
   reg  [9:0] phase_word;
+  reg  [2:0] phase_recent;                   // a transfer was taken at each of the last three edges
 
   always @(posedge fab_clk) begin
     if (ahb_hready) begin
-      phase_valid   <= ahb_hsel && ahb_htrans[1];
+      phase_valid <= ahb_hsel && ahb_htrans[1];
+    end else if (!rst_n && phase_recent == 3'b000) begin
+      phase_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (ahb_hready) begin
       phase_write   <= ahb_hwrite;
       phase_size_ok <= ahb_hsize == 3'b010;
       phase_word    <= ahb_haddr[11:2];
     end
+  end
+
+  always @(posedge fab_clk) begin
+    phase_recent <= {phase_recent[1:0], ahb_hready && ahb_hsel && ahb_htrans[1]};
   end
 
   // DECODE

@@ -33,10 +33,12 @@ module tb_regs;
   wire        hresp;
   wire        irq;
 
-  // The interconnect routes the slave's ready while the slave owns the data phase
+  // The interconnect routes the slave's ready while the slave owns the data phase. With
+  // +tied_ready the bus ready is the slave's own, as in a system with this slave alone.
+  bit  tied_ready     = $test$plusargs("tied_ready");
   reg  slave_phase    = 1'b0;
   reg  transfer_phase = 1'b0;
-  wire hready         = slave_phase ? hreadyout : 1'b1;
+  wire hready         = slave_phase || tied_ready ? hreadyout : 1'b1;
 
   always @(posedge fab_clk) begin
     if (hready) begin
@@ -739,6 +741,22 @@ module tb_regs;
     model_defaults();
     model_link_reset = 32'h3;
     expect_all_rw("after fab reset");
+
+    // A phase taken early in a long reset is dropped after four wait states, without effect
+    @(negedge fab_clk);
+    fab_pin_rst_n = 1'b0;
+    fab_wait(3);
+    address_phase(1'b1, 12'h004, 3'b010);
+    step();
+    idle_phase();
+    hwdata = 32'h0000_00F0;
+    data_phase(waits);
+    check(waits == 4 && !seen_hresp, $sformatf("write in a long reset dropped after %0d cycles", waits));
+    fab_wait(10);
+    fab_pin_rst_n = 1'b1;
+    fab_wait(4);
+    model_link_reset = 32'h0;
+    expect_all_rw("after a write dropped in reset");
     expect_reg(12'h00C, 32'd0, "IRQ_STATUS cleared by fab reset");
     wait_core_table("defaults reach the core after a fab reset");
     expect_counters("counters keep counting through a fab reset");
