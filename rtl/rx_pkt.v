@@ -1,0 +1,306 @@
+// Receive packet parser: packet CRC, sequence check, totals for the transmit side and payload writes.
+module rx_pkt (
+  input  wire         core_clk,
+  input  wire         rst_n,
+
+  input  wire [127:0] rxb_data,
+  input  wire         rxb_ctrl,
+  input  wire         rxb_bad,
+  input  wire         rxb_valid,
+
+  input  wire         link_ready,
+  input  wire         link_flush,
+
+  output reg  [1:0]   far_ack_valid,
+  output reg  [9:0]   far_ack,
+  output wire [1:0]   far_credit_valid,
+  output reg  [9:0]   far_credit,
+  output reg  [1:0]   far_nak,
+  output reg          far_init,
+  output reg          far_init_seen,
+  output reg          far_init_ready,
+  output reg          far_init_fresh,
+  output reg          far_data_ok,
+  output wire [9:0]   near_expected,
+  output reg  [1:0]   near_nak_req,
+  output reg          near_status_req,
+
+  output reg  [1:0]   buf_wr_en,
+  output reg  [6:0]   buf_wr_addr,
+  output reg  [63:0]  buf_wr_data,
+  output wire [1:0]   buf_commit,
+  output wire [3:0]   buf_count,       // header fields of the packet being written
+  output wire         buf_sof,
+  output wire         buf_eof,
+
+  output reg          st_pkt_crc
+);
+
+  localparam [1:0] TYPE_DATA   = 2'b01;
+  localparam [1:0] TYPE_STATUS = 2'b10;
+  localparam [1:0] TYPE_INIT   = 2'b11;
+
+  // BLOCK CAPTURE
+  reg [127:0] block_data;
+  reg         block_ctrl;
+  reg         block_bad;
+  reg         beat_first;                // dwords 0 and 1 of the block this cycle
+  reg         beat_second;               // dwords 2 and 3
+
+  always @(posedge core_clk) begin
+    if (rxb_valid) begin
+      block_data <= rxb_data;
+      block_ctrl <= rxb_ctrl;
+      block_bad  <= rxb_bad;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      beat_first  <= 1'b0;
+      beat_second <= 1'b0;
+    end else begin
+      beat_first  <= rxb_valid;
+      beat_second <= beat_first;
+    end
+  end
+
+  wire [31:0] dword0 = block_data[31:0];
+  wire [31:0] dword1 = block_data[63:32];
+  wire [31:0] dword2 = block_data[95:64];
+  wire [31:0] dword3 = block_data[127:96];
+
+  reg [31:0] last_dword;                 // dword 3 of the previous block
+
+  always @(posedge core_clk) begin
+    if (beat_second) begin
+      last_dword <= dword3;
+    end
+  end
+
+  // EXPECTED SEQUENCE NUMBERS
+  reg [4:0] expected [0:1];
+  reg [1:0] nak_done;                    // a NAK went out for this value of expected
+
+  assign near_expected = {expected[1], expected[0]};
+
+  // PACKET FRAMING
+  reg       data_open;                   // a DATA packet continues in the next block
+  reg [2:0] next_block;                  // its index, 1 to 4
+  reg       block_in_data;               // the current block belongs to a DATA packet
+  reg [2:0] block_index;
+
+  wire header_is_data = block_ctrl && !block_bad && dword0[31:30] == TYPE_DATA && dword0[7:0] == 8'h00;
+  wire header_is_ctrl = block_ctrl && !block_bad && dword0[31] && dword0[4:0] == 5'h00;
+  wire block_continues = !block_ctrl && !block_bad && data_open;
+  wire spare_is_ctrl = dword2[31] && dword2[4:0] == 5'h00;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      data_open     <= 1'b0;
+      next_block    <= 3'd0;
+      block_in_data <= 1'b0;
+      block_index   <= 3'd0;
+    end else if (link_flush) begin
+      data_open     <= 1'b0;
+      block_in_data <= 1'b0;
+    end else if (beat_first) begin
+      data_open     <= header_is_data || (block_continues && next_block != 3'd4);
+      next_block    <= header_is_data ? 3'd1 : next_block + 3'd1;
+      block_in_data <= header_is_data || block_continues;
+      block_index   <= header_is_data ? 3'd0 : next_block;
+    end
+  end
+
+  // DATA HEADER
+  reg       data_conn;
+  reg       data_match;                  // seq is the expected one: payload goes to the buffer
+  reg       data_ahead;                  // seq is 1 to 15 ahead of expected
+  reg [4:0] data_ack;
+  reg [4:0] data_credit;
+  reg       data_sof;
+  reg       data_eof;
+  reg [3:0] data_count;
+
+  wire [4:0] seq_offset = dword0[28:24] - expected[dword0[29]];
+
+  always @(posedge core_clk) begin
+    if (beat_first && header_is_data) begin
+      data_conn   <= dword0[29];
+      data_match  <= seq_offset == 5'd0;
+      data_ahead  <= seq_offset != 5'd0 && !seq_offset[4];
+      data_ack    <= dword0[23:19];
+      data_credit <= dword0[18:14];
+      data_sof    <= dword0[13];
+      data_eof    <= dword0[12];
+      data_count  <= dword0[11:8];
+    end
+  end
+
+  assign buf_count = data_count;
+  assign buf_sof   = data_sof;
+  assign buf_eof   = data_eof;
+
+  // PACKET CRC
+  // Both beats of a block share one pair of dword stages. A check compares the
+  // first stage, inverted, against the second dword of the beat.
+  reg  [31:0] packet_crc;
+  wire        last_block = block_index == 3'd4;
+  wire        crc_restart = beat_first ? block_ctrl : last_block;
+  wire [31:0] crc_base = crc_restart ? 32'hFFFFFFFF : packet_crc;
+  wire [31:0] crc_dword_a = beat_first ? dword0 : dword2;
+  wire [31:0] crc_dword_b = beat_first ? dword1 : dword3;
+  wire [31:0] crc_after_a;
+  wire [31:0] crc_after_b;
+
+  crc32_dword u_crc_a (
+    .crc_in  (crc_base),
+    .data    (crc_dword_a),
+    .crc_out (crc_after_a)
+  );
+
+  crc32_dword u_crc_b (
+    .crc_in  (crc_after_a),
+    .data    (crc_dword_b),
+    .crc_out (crc_after_b)
+  );
+
+  always @(posedge core_clk) begin
+    if ((beat_first && (header_is_data || block_continues)) || (beat_second && block_in_data && !last_block)) begin
+      packet_crc <= crc_after_b;
+    end
+  end
+
+  // CHECK RESULTS
+  reg pair_ok;                           // the checked CRC matched
+  reg data_end;                          // a DATA packet CRC was checked
+  reg ctrl_end;                          // a STATUS or INIT CRC was checked
+  reg ctrl_spare;                        // ... in the spare dwords of a DATA packet
+
+  always @(posedge core_clk) begin
+    pair_ok <= &(crc_after_a ^ crc_dword_b);
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n || link_flush) begin
+      data_end   <= 1'b0;
+      ctrl_end   <= 1'b0;
+      ctrl_spare <= 1'b0;
+    end else begin
+      data_end   <= beat_first && block_continues && next_block == 3'd4;
+      ctrl_end   <= (beat_first && header_is_ctrl) || (beat_second && block_in_data && last_block && spare_is_ctrl);
+      ctrl_spare <= beat_second;
+    end
+  end
+
+  // PAYLOAD WRITES
+  // Word 2b-1 joins the last dword of block b-1 to dword 0 of block b, and word
+  // 2b is dwords 1 and 2 of block b.
+  wire write_first = beat_first && block_continues;
+  wire write_second = beat_second && block_in_data && !last_block;
+  wire [1:0] word_high = next_block[1:0] - 2'd1;
+  wire [2:0] write_word = write_first ? {word_high, 1'b1} : {block_index[1:0], 1'b0};
+
+  always @(posedge core_clk) begin
+    if (!rst_n || link_flush) begin
+      buf_wr_en <= 2'b00;
+    end else begin
+      buf_wr_en[0] <= (write_first || write_second) && data_match && !data_conn;
+      buf_wr_en[1] <= (write_first || write_second) && data_match && data_conn;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (write_first || write_second) begin
+      buf_wr_addr <= {expected[data_conn][3:0], write_word};
+      buf_wr_data <= write_first ? {dword0, last_dword} : {dword2, dword1};
+    end
+  end
+
+  // DATA PACKET OUTCOME
+  wire data_good = data_end && pair_ok && link_ready && !link_flush;
+  wire data_accept = data_good && data_match;
+  wire data_behind = !data_match && !data_ahead;
+
+  assign buf_commit[0] = data_accept && !data_conn;
+  assign buf_commit[1] = data_accept && data_conn;
+
+  always @(posedge core_clk) begin
+    if (!rst_n || link_flush) begin
+      expected[0] <= 5'd0;
+      expected[1] <= 5'd0;
+      nak_done    <= 2'b00;
+    end else begin
+      if (buf_commit[0]) begin
+        expected[0] <= expected[0] + 5'd1;
+        nak_done[0] <= 1'b0;
+      end else if (near_nak_req[0]) begin
+        nak_done[0] <= 1'b1;
+      end
+      if (buf_commit[1]) begin
+        expected[1] <= expected[1] + 5'd1;
+        nak_done[1] <= 1'b0;
+      end else if (near_nak_req[1]) begin
+        nak_done[1] <= 1'b1;
+      end
+    end
+  end
+
+  // CONTROL PACKET OUTCOME
+  wire [31:5] ctrl_header = ctrl_spare ? dword2[31:5] : dword0[31:5];
+  wire        ctrl_good = ctrl_end && pair_ok && !link_flush;
+  wire        status_good = ctrl_good && link_ready && ctrl_header[31:30] == TYPE_STATUS;
+  wire        init_good = ctrl_good && ctrl_header[31:30] == TYPE_INIT;
+  wire        totals_good = ctrl_good && link_ready;
+
+  // TO THE TRANSMIT SIDE
+  assign far_credit_valid = far_ack_valid;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      far_ack_valid    <= 2'b00;
+      far_ack          <= 10'd0;
+      far_credit       <= 10'd0;
+      far_nak          <= 2'b00;
+      far_init         <= 1'b0;
+      far_init_seen    <= 1'b0;
+      far_init_ready   <= 1'b0;
+      far_init_fresh   <= 1'b0;
+      far_data_ok      <= 1'b0;
+      near_nak_req     <= 2'b00;
+      near_status_req  <= 1'b0;
+      st_pkt_crc       <= 1'b0;
+    end else begin
+      far_ack_valid[0]    <= totals_good || (data_good && !data_conn);
+      far_ack_valid[1]    <= totals_good || (data_good && data_conn);
+      if (data_good && !data_conn) begin
+        far_ack[4:0]    <= data_ack;
+        far_credit[4:0] <= data_credit;
+      end else if (totals_good) begin
+        far_ack[4:0]    <= ctrl_header[29:25];
+        far_credit[4:0] <= ctrl_header[24:20];
+      end
+      if (data_good && data_conn) begin
+        far_ack[9:5]    <= data_ack;
+        far_credit[9:5] <= data_credit;
+      end else if (totals_good) begin
+        far_ack[9:5]    <= ctrl_header[19:15];
+        far_credit[9:5] <= ctrl_header[14:10];
+      end
+      far_nak[0]      <= status_good && ctrl_header[9];
+      far_nak[1]      <= status_good && ctrl_header[8];
+      far_init        <= init_good;
+      if (init_good) begin
+        far_init_seen  <= ctrl_header[7];
+        far_init_ready <= ctrl_header[6];
+        far_init_fresh <= ctrl_header[5];
+      end
+      far_data_ok     <= data_accept;
+      near_nak_req[0] <= data_good && !data_conn && data_ahead && !nak_done[0];
+      near_nak_req[1] <= data_good && data_conn && data_ahead && !nak_done[1];
+      near_status_req <= data_good && data_behind;
+      st_pkt_crc      <= (data_end || ctrl_end) && !pair_ok && !link_flush;
+    end
+  end
+
+endmodule
