@@ -205,6 +205,7 @@ module tb_regs;
 
   // EVENT MODEL
   bit          events_on = 1'b0;
+  int unsigned burst_left = 0;                // lane 0 counts corrected codewords in so many cycles
   int unsigned model_count [LANES][6];
 
   always @(posedge core_clk) begin
@@ -219,6 +220,10 @@ module tb_regs;
     end
     for (int k = 0; k < 6; k++) begin
       pulse[k] <= events_on ? LANES'($urandom) & LANES'($urandom) : {LANES{1'b0}};
+    end
+    if (burst_left != 0) begin
+      pulse[0] <= 8'h01;
+      burst_left--;
     end
   end
 
@@ -535,6 +540,13 @@ module tb_regs;
             $sformatf("live counter %0d.%0d = %0d within [%0d, %0d], %0d waits", l, k, data, count_at_start, model_count[l][k], waits));
     end
     quiesce();
+
+    // Carry from the low half of a counter into the high half
+    burst_left = 65536 - model_count[0][0];
+    while (burst_left != 0) @(posedge core_clk);
+    quiesce();
+    check(model_count[0][0] == 65536, "counter driven to 65536");
+    expect_counters("at 65536");
 
     // LINK_STATUS
     for (int i = 0; i < 4; i++) begin
