@@ -21,7 +21,7 @@ module stat_cross #(
   output wire                  read_ready,
   output reg  [31:0]           read_data,
   output wire                  core_up,
-  output wire [LANES-1:0]      lane_down        // one pulse for each time a lane left READY
+  output wire [LANES-1:0]      lane_down        // pulse: the lane has left READY
 );
 
   localparam N = 2 * LANES;
