@@ -58,13 +58,21 @@ module pcs_rx (
 
   // BLOCK STORE
   // Header and scrambled payload of each accepted block wait here until their codeword is decoded.
-  // Pointers carry a wrap bit. Losing lock empties the store and restarts the pair phase.
-  reg [129:0] store [0:7];
+  // Six entries cover the decode latency with bursts of up to 96 back-to-back strobes.
+  // Pointers count 0 to 5 and carry a wrap bit. Losing lock empties the store and restarts the pair phase.
+  reg [129:0] store [0:5];
   reg [3:0]   write_pointer;
   reg [3:0]   tag_pointer;
   reg [3:0]   read_pointer;
-  reg [7:0]   tag_good;        // pair phase was fixed when the block was tagged
-  reg [7:0]   tag_second;      // block B of its codeword
+  reg [5:0]   tag_good;        // pair phase was fixed when the block was tagged
+  reg [5:0]   tag_second;      // block B of its codeword
+
+  function [3:0] advance;
+    input [3:0] pointer;
+    begin
+      advance = pointer[2:0] == 3'd5 ? {~pointer[3], 3'd0} : pointer + 4'd1;
+    end
+  endfunction
 
   always @(posedge core_clk) begin
     if (accept)
@@ -75,7 +83,7 @@ module pcs_rx (
     if (!rst_n || lock_lost)
       write_pointer <= 4'd0;
     else if (accept)
-      write_pointer <= write_pointer + 4'd1;
+      write_pointer <= advance(write_pointer);
   end
 
   // BLOCK SYNDROMES
@@ -155,7 +163,7 @@ module pcs_rx (
     if (!rst_n || lock_lost)
       tag_pointer <= 4'd0;
     else if (block_event)
-      tag_pointer <= tag_pointer + 4'd1;
+      tag_pointer <= advance(tag_pointer);
   end
 
   always @(posedge core_clk) begin
@@ -200,34 +208,52 @@ module pcs_rx (
   end
 
   // RESULT QUEUE
-  reg  [30:0] results [0:3];
-  reg  [2:0]  result_write;
-  reg  [2:0]  result_read;
+  reg  [30:0] results [0:1];
+  reg  [1:0]  result_write;
+  reg  [1:0]  result_read;
   wire        result_ready = result_write != result_read;
 
   always @(posedge core_clk) begin
     if (result_valid)
-      results[result_write[1:0]] <= {result_bad, error_position_1, error_value_1, error_position_2, error_value_2};
+      results[result_write[0]] <= {result_bad, error_position_1, error_value_1, error_position_2, error_value_2};
   end
 
   always @(posedge core_clk) begin
     if (!rst_n || lock_lost)
-      result_write <= 3'd0;
+      result_write <= 2'd0;
     else if (result_valid)
-      result_write <= result_write + 3'd1;
+      result_write <= result_write + 2'd1;
   end
 
   // OUTPUT
   // Blocks leave in order, at least four cycles apart. A block of a fixed-phase codeword waits for
   // its decode result, and block B releases the result.
   reg  [1:0]   hold_off;
-  wire [2:0]   head = read_pointer[2:0];
+  reg  [129:0] head_block;
+  reg          head_good;
+  reg          head_second;
   wire         head_tagged = read_pointer != tag_pointer;
-  wire         head_good = tag_good[head];
-  wire         head_second = tag_second[head];
   wire         emit = head_tagged && hold_off == 2'd0 && (!head_good || result_ready);
-  wire [129:0] head_block = store[head];
-  wire [30:0]  head_result = results[result_read[1:0]];
+
+  always @(*) begin
+    case (read_pointer[2:0])
+      3'd0:    head_block = store[0];
+      3'd1:    head_block = store[1];
+      3'd2:    head_block = store[2];
+      3'd3:    head_block = store[3];
+      3'd4:    head_block = store[4];
+      default: head_block = store[5];
+    endcase
+    case (read_pointer[2:0])
+      3'd0:    {head_good, head_second} = {tag_good[0], tag_second[0]};
+      3'd1:    {head_good, head_second} = {tag_good[1], tag_second[1]};
+      3'd2:    {head_good, head_second} = {tag_good[2], tag_second[2]};
+      3'd3:    {head_good, head_second} = {tag_good[3], tag_second[3]};
+      3'd4:    {head_good, head_second} = {tag_good[4], tag_second[4]};
+      default: {head_good, head_second} = {tag_good[5], tag_second[5]};
+    endcase
+  end
+  wire [30:0]  head_result = results[result_read[0]];
   wire         codeword_bad = head_result[30];
   wire [4:0]   position_1 = head_result[29:25];
   wire [9:0]   value_1 = head_result[24:15];
@@ -260,11 +286,11 @@ module pcs_rx (
     .data      (descrambled)
   );
 
+  // rxb_data follows the head block and is read only with rxb_valid
   always @(posedge core_clk) begin
-    if (emit) begin
-      rxb_data <= descrambled;
+    rxb_data <= descrambled;
+    if (emit)
       descrambler_state <= corrected[129:72];
-    end
   end
 
   always @(posedge core_clk) begin
@@ -288,11 +314,11 @@ module pcs_rx (
   always @(posedge core_clk) begin
     if (!rst_n || lock_lost) begin
       read_pointer <= 4'd0;
-      result_read <= 3'd0;
+      result_read <= 2'd0;
     end else if (emit) begin
-      read_pointer <= read_pointer + 4'd1;
+      read_pointer <= advance(read_pointer);
       if (head_good && head_second)
-        result_read <= result_read + 3'd1;
+        result_read <= result_read + 2'd1;
     end
   end
 

@@ -16,7 +16,8 @@ module pcs_rx_gearbox (
   reg  [5:0]  offset;
   reg         skip_word;
   wire [79:0] pair = {word, previous_word};
-  wire [39:0] aligned = pair[{1'b0, offset} +: 40];
+  wire [79:0] pair_shifted = pair >> offset;
+  wire [39:0] aligned = pair_shifted[39:0];
   wire        aligned_valid = word_valid && !skip_word;
 
   always @(posedge core_clk) begin

@@ -11,7 +11,8 @@ module pcs_tx (
 );
 
   // The line buffer holds four blocks (two codewords), which is exactly 15 words. Block s sits in
-  // bits [150s+149:150s], its parity in the top 20 of them.
+  // bits [150s+149:150s], its parity in the top 20 of them. After reset the first codeword is two
+  // idle blocks from constants, so the line is valid from the first strobe.
   localparam [299:0] IDLE_CODEWORD =
     300'haee3dfffffcffffc00007ffffc000080000ff751857ffbfffffffff00000ffffe0000000001;
   localparam [57:0] IDLE_STATE = 58'h3fffff3ffff0000;
@@ -19,6 +20,7 @@ module pcs_tx (
   reg [599:0] line_buffer;
   reg [3:0]   slot_busy;       // requested, being encoded or waiting to be sent
   reg [3:0]   word_index;
+  reg         first_codeword;
   reg [1:0]   next_slot;
 
   // BLOCK REQUEST
@@ -98,31 +100,17 @@ module pcs_tx (
   end
 
   // LINE BUFFER WRITE
-  // The first codeword after reset is two idle blocks, so the line is valid from the first strobe.
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
       wire write_block = scrambled_valid && scrambled_slot == s;
       wire write_parity = parity_valid && parity_codeword == (s >= 2);
 
-      if (s < 2) begin : g_reset
-        always @(posedge core_clk) begin
-          if (!rst_n) begin
-            line_buffer[150 * s +: 150] <= IDLE_CODEWORD[150 * s +: 150];
-          end else begin
-            if (write_block)
-              line_buffer[150 * s +: 130] <= scrambled_block;
-            if (write_parity)
-              line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
-          end
-        end
-      end else begin : g_plain
-        always @(posedge core_clk) begin
-          if (write_block)
-            line_buffer[150 * s +: 130] <= scrambled_block;
-          if (write_parity)
-            line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
-        end
+      always @(posedge core_clk) begin
+        if (write_block)
+          line_buffer[150 * s +: 130] <= scrambled_block;
+        if (write_parity)
+          line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
       end
     end
   endgenerate
@@ -144,17 +132,38 @@ module pcs_tx (
   always @(posedge core_clk) begin
     if (!rst_n) begin
       word_index <= 4'd0;
+      first_codeword <= 1'b1;
       slot_busy <= 4'b0011;
     end else begin
       if (sd_tx_strobe)
         word_index <= word_index == 4'd14 ? 4'd0 : word_index + 4'd1;
+      if (slot_done[1])
+        first_codeword <= 1'b0;
       slot_busy <= (slot_busy | ({3'd0, request} << next_slot)) & ~slot_done;
     end
   end
 
+  // Word 7 of the first codeword ends with its last 20 idle bits and goes on into block 2.
+  wire [599:0] line_shifted = line_buffer >> (40 * word_index);
+  wire [39:0]  line_word = line_shifted[39:0];
+  reg  [39:0]  idle_word;
+
+  always @(*) begin
+    case (word_index[2:0])
+      3'd0:    idle_word = IDLE_CODEWORD[39:0];
+      3'd1:    idle_word = IDLE_CODEWORD[79:40];
+      3'd2:    idle_word = IDLE_CODEWORD[119:80];
+      3'd3:    idle_word = IDLE_CODEWORD[159:120];
+      3'd4:    idle_word = IDLE_CODEWORD[199:160];
+      3'd5:    idle_word = IDLE_CODEWORD[239:200];
+      3'd6:    idle_word = IDLE_CODEWORD[279:240];
+      default: idle_word = {line_word[39:20], IDLE_CODEWORD[299:280]};
+    endcase
+  end
+
   always @(posedge core_clk) begin
     if (sd_tx_strobe)
-      sd_tx_data <= line_buffer[40 * word_index +: 40];
+      sd_tx_data <= first_codeword ? idle_word : line_word;
   end
 
 endmodule

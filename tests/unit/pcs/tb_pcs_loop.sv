@@ -2,9 +2,10 @@
 module tb_pcs_loop;
   import pcs_ref::*;
 
-  // +pattern=24g (default), half or burst; +cycles=N
+  // +pattern=24g (default), half or burst; +burst=N longest burst; +cycles=N
   string   pattern;
   longint  cycles;
+  int      burst;
   int      skew;
 
   logic clk = 1'b0;
@@ -82,7 +83,7 @@ module tb_pcs_loop;
         gap_left--;
         return 1'b0;
       end
-      burst_left = $urandom_range(48, 1);
+      burst_left = $urandom_range(burst, burst / 2);
       gap_left = burst_left + $urandom_range(6, 0);
       burst_left--;
       return 1'b1;
@@ -116,6 +117,8 @@ module tb_pcs_loop;
       pattern = "24g";
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 30000;
+    if (!$value$plusargs("burst=%d", burst))
+      burst = 48;
     skew = $urandom_range(299, 0);
     for (int n = 0; n < skew; n++)
       channel.push_back(1'($urandom_range(1, 0)));
@@ -185,6 +188,10 @@ module tb_pcs_loop;
         sd_rx_data <= {$urandom, $urandom};
       end
 
+      // control outputs are known from the first cycle after reset
+      if ($isunknown({txb_ready, rxb_valid, rxb_ctrl, rxb_bad, rx_lock, st_cw_corrected, st_cw_bad}))
+        fail("control output unknown after reset");
+
       // received blocks: in order, none lost, none bad once the phase is fixed
       if (rx_lock && lock_cycle < 0)
         lock_cycle = cycle;
@@ -221,8 +228,8 @@ module tb_pcs_loop;
       if (cycle == cycles) begin
         int backlog;
         backlog = sent.size() - next_index;
-        $display("pattern %s skew %0d: %0d words, %0d blocks taken (%0d idle inserted), lock at cycle %0d",
-                 pattern, skew, words_sent, blocks_taken, idle_inserted, lock_cycle);
+        $display("pattern %s (bursts up to %0d) skew %0d: %0d words, %0d blocks taken (%0d idle inserted), lock at cycle %0d",
+                 pattern, burst, skew, words_sent, blocks_taken, idle_inserted, lock_cycle);
         $display("received %0d good, %0d bad before the phase was fixed, %0d blocks still in flight",
                  received_good, received_bad, backlog);
         if (lock_cycle < 0)
