@@ -1,0 +1,167 @@
+// One transport egress channel: input buffer, frame tracking and steering to a lane.
+module pm_eg_channel #(
+  parameter LANES = 8
+) (
+  input  wire                 core_clk,
+  input  wire                 rst_n,
+  input  wire                 port_open,
+
+  // TRANSPORT
+  input  wire [63:0]          tp_data,
+  input  wire [3:0]           tp_conn,
+  input  wire                 tp_sof,
+  input  wire                 tp_eof,
+  input  wire                 tp_half,
+  input  wire                 tp_valid,
+  output reg                  tp_ready,
+
+  // TABLE AND SLOTS
+  input  wire [15:0]          accept,
+  input  wire [16*LANES-1:0]  best_lane,
+  input  wire [15:0]          any_free,
+  input  wire [2*LANES-1:0]   slot_free,
+
+  // STEERED BEAT
+  input  wire                 beat_taken,
+  output reg                  beat_valid,
+  output reg  [LANES-1:0]     beat_lane,      // one-hot
+  output reg                  beat_slot,
+  output reg  [63:0]          beat_data,
+  output reg                  beat_sof,
+  output reg                  beat_eof,
+  output reg                  beat_half,
+
+  // ACCOUNTING
+  output wire [2*LANES-1:0]   claim,
+  output wire [15:0]          discard,
+  output reg  [15:0]          frame_open,
+  output wire [15:0]          held
+);
+
+  // INPUT BUFFER
+  reg  [70:0] entry0;                         // {half, eof, sof, conn, data}
+  reg  [70:0] entry1;
+  reg         write_ptr;
+  reg         read_ptr;
+  reg  [1:0]  count;
+
+  wire        push = tp_valid && tp_ready;
+  wire        take;
+  wire [1:0]  count_next = count + push - take;
+  wire [70:0] head = read_ptr ? entry1 : entry0;
+
+  // The port writes the free entry whenever ready is high, so that valid only steers the count
+  always @(posedge core_clk) begin
+    if (tp_ready && !write_ptr) begin
+      entry0 <= {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
+    end
+    if (tp_ready && write_ptr) begin
+      entry1 <= {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      count     <= 2'd0;
+      write_ptr <= 1'b0;
+      read_ptr  <= 1'b0;
+      tp_ready  <= 1'b0;
+    end else begin
+      count     <= count_next;
+      write_ptr <= write_ptr ^ push;
+      read_ptr  <= read_ptr ^ take;
+      tp_ready  <= port_open && count_next != 2'd2;
+    end
+  end
+
+  // CLASSIFICATION
+  reg  [15:0] delivering;
+  reg  [47:0] beat_index;                     // beats since sof, modulo 8
+  reg  [47:0] frame_lane;
+
+  wire [3:0]  number = head[67:64];
+  wire        head_valid = count != 2'd0;
+  wire        head_sof = head[68];
+  wire        head_eof = head[69];
+  wire        head_half = head[70];
+  wire        is_open = frame_open[number];
+  wire [2:0]  open_lane = frame_lane[3*number +: 3];
+  wire        deliver = head_sof ? accept[number] : is_open && delivering[number];
+  wire [2:0]  index = head_sof ? 3'd0 : beat_index[3*number +: 3];
+  wire        slot_start = (head_sof || is_open) && index == 3'd0;
+  wire        room = head_sof ? any_free[number] : slot_free[2*open_lane + number[0]];
+  wire        stall = deliver && slot_start && !room;
+  wire        take_deliver;
+  wire [LANES-1:0] target;
+  reg  [2:0]  target_index;
+
+  assign take = head_valid && !stall && (!deliver || !beat_valid || beat_taken);
+  assign take_deliver = take && deliver;
+
+  genvar i;
+  generate
+    for (i = 0; i < LANES; i = i + 1) begin : g_target
+      assign target[i] = head_sof ? best_lane[LANES*number + i] : open_lane == i;
+      assign claim[2*i] = take_deliver && slot_start && target[i] && !number[0];
+      assign claim[2*i+1] = take_deliver && slot_start && target[i] && number[0];
+    end
+
+    for (i = 0; i < 16; i = i + 1) begin : g_number
+      assign discard[i] = take && !deliver && slot_start && number == i;
+      assign held[i] = (count == 2'd2 || (count == 2'd1 && !read_ptr)) && entry0[67:64] == i || (count == 2'd2 || (count == 2'd1 && read_ptr)) && entry1[67:64] == i;
+    end
+  endgenerate
+
+  integer bit_index;
+  always @(*) begin
+    target_index = 3'd0;
+    for (bit_index = 0; bit_index < LANES; bit_index = bit_index + 1) begin
+      if (target[bit_index]) begin
+        target_index = target_index | bit_index;
+      end
+    end
+  end
+
+  // A beat without sof and without an open frame is dropped and changes nothing
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      frame_open <= 16'd0;
+      delivering <= 16'd0;
+      beat_index <= 48'd0;
+      frame_lane <= 48'd0;
+    end else if (take && (head_sof || is_open)) begin
+      frame_open[number]           <= !head_eof;
+      delivering[number]           <= deliver;
+      beat_index[3*number +: 3]    <= index + 3'd1;
+      frame_lane[3*number +: 3]    <= target_index;
+    end
+  end
+
+  // STEERED BEAT
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_lane  <= {LANES{1'b0}};
+      beat_slot  <= 1'b0;
+      beat_sof   <= 1'b0;
+      beat_eof   <= 1'b0;
+      beat_half  <= 1'b0;
+    end else if (take_deliver) begin
+      beat_valid <= 1'b1;
+      beat_lane  <= target;
+      beat_slot  <= number[0];
+      beat_sof   <= head_sof;
+      beat_eof   <= head_eof;
+      beat_half  <= head_half;
+    end else if (beat_taken) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (take_deliver) begin
+      beat_data <= head[63:0];
+    end
+  end
+
+endmodule
