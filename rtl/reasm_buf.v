@@ -8,7 +8,9 @@ module reasm_buf (
   input  wire [1:0]  buf_wr_en,
   input  wire [6:0]  buf_wr_addr,
   input  wire [63:0] buf_wr_data,
+  input  wire        buf_start,
   input  wire [1:0]  buf_commit,
+  input  wire        buf_slot,
   input  wire [3:0]  buf_count,
   input  wire        buf_sof,
   input  wire        buf_eof,
@@ -30,45 +32,53 @@ module reasm_buf (
   // FRAME CRC
   // The frame CRC is taken as the payload is written, and its verdict is kept
   // with the packet slot. Only one packet is written at a time, so one working
-  // value serves both slots, and each slot keeps the value at its last commit.
+  // value serves both slots. It starts from the slot's value at its last
+  // commit, and a word takes two cycles, its low dword in the write cycle and
+  // its high dword in the next, which the parser leaves free of writes.
   reg  [31:0] frame_crc [0:1];
   reg  [31:0] work_crc;
   reg         work_bad;
+  reg         high_due;                  // the high dword of last cycle's word is taken now
 
   wire        write_any = |buf_wr_en;
-  wire        write_slot = buf_wr_en[1];
   wire [2:0]  write_word = buf_wr_addr[2:0];
-  wire [31:0] write_low = buf_wr_data[31:0];
-  wire [31:0] write_high = buf_wr_data[63:32];
   wire        commit_slot = buf_commit[1];
   wire [3:0]  commit_index = near_expected[5 * commit_slot +: 4];
 
-  wire [31:0] word_base = write_word != 3'd0 ? work_crc : buf_sof ? 32'hFFFFFFFF : frame_crc[write_slot];
-  wire [31:0] crc_after_low;
-  wire [31:0] crc_after_high;
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      high_due <= 1'b0;
+    end else begin
+      high_due <= write_any;
+    end
+  end
 
-  crc32_dword u_crc_low (
-    .crc_in  (word_base),
-    .data    (write_low),
-    .crc_out (crc_after_low)
+  wire [31:0] crc_dword = high_due ? buf_wr_data[63:32] : buf_wr_data[31:0];
+  wire [31:0] crc_out;
+
+  crc32_dword u_crc (
+    .crc_in  (work_crc),
+    .data    (crc_dword),
+    .crc_out (crc_out)
   );
 
-  crc32_dword u_crc_high (
-    .crc_in  (crc_after_low),
-    .data    (write_high),
-    .crc_out (crc_after_high)
-  );
+  // The last dword of a frame is its CRC: the high dword of the last word for
+  // an odd count, else the low one.
+  wire word_last = buf_eof && write_word == buf_count[3:1];
+  wire check_now = word_last && (high_due ? buf_count[0] : write_any && !buf_count[0]);
+  wire check_bad = !(&(work_crc ^ crc_dword));
 
-  // An even count leaves the frame CRC in the high dword of the last word
-  wire write_last = buf_eof && write_word == buf_count[3:1];
-  wire last_good = buf_count[0] ? &(crc_after_low ^ write_high) : &(word_base ^ write_low);
-
-  wire [31:0] work_crc_next = write_any ? crc_after_high : work_crc;
-  wire        work_bad_next = !write_any ? work_bad : write_last ? !last_good : write_word == 3'd0 ? 1'b0 : work_bad;
+  wire [31:0] work_crc_next = high_due || write_any ? crc_out : work_crc;
+  wire        work_bad_next = check_now ? check_bad : work_bad;
 
   always @(posedge core_clk) begin
-    work_crc <= work_crc_next;
-    work_bad <= work_bad_next;
+    if (buf_start) begin
+      work_crc <= buf_sof ? 32'hFFFFFFFF : frame_crc[buf_slot];
+      work_bad <= 1'b0;
+    end else begin
+      work_crc <= work_crc_next;
+      work_bad <= work_bad_next;
+    end
     if (buf_commit[0]) begin
       frame_crc[0] <= work_crc_next;
     end

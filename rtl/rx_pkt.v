@@ -28,8 +28,10 @@ module rx_pkt (
   output reg  [1:0]   buf_wr_en,
   output reg  [6:0]   buf_wr_addr,
   output reg  [63:0]  buf_wr_data,
+  output reg          buf_start,       // a DATA header was taken, its fields follow
   output wire [1:0]   buf_commit,
-  output wire [3:0]   buf_count,       // header fields of the packet being written
+  output wire         buf_slot,
+  output wire [3:0]   buf_count,
   output wire         buf_sof,
   output wire         buf_eof,
 
@@ -44,8 +46,7 @@ module rx_pkt (
   reg [127:0] block_data;
   reg         block_ctrl;
   reg         block_bad;
-  reg         beat_first;                // dwords 0 and 1 of the block this cycle
-  reg         beat_second;               // dwords 2 and 3
+  reg [3:0]   step;                      // one-hot: dword k of the block is taken this cycle
 
   always @(posedge core_clk) begin
     if (rxb_valid) begin
@@ -57,11 +58,9 @@ module rx_pkt (
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      beat_first  <= 1'b0;
-      beat_second <= 1'b0;
+      step <= 4'b0000;
     end else begin
-      beat_first  <= rxb_valid;
-      beat_second <= beat_first;
+      step <= {step[2:0], rxb_valid};
     end
   end
 
@@ -70,10 +69,26 @@ module rx_pkt (
   wire [31:0] dword2 = block_data[95:64];
   wire [31:0] dword3 = block_data[127:96];
 
+  // The dword of each step is loaded a cycle ahead, which keeps the selection
+  // out of the CRC path.
+  reg [31:0] dword;
+
+  always @(posedge core_clk) begin
+    if (rxb_valid) begin
+      dword <= rxb_data[31:0];
+    end else if (step[0]) begin
+      dword <= dword1;
+    end else if (step[1]) begin
+      dword <= dword2;
+    end else if (step[2]) begin
+      dword <= dword3;
+    end
+  end
+
   reg [31:0] last_dword;                 // dword 3 of the previous block
 
   always @(posedge core_clk) begin
-    if (beat_second) begin
+    if (step[3]) begin
       last_dword <= dword3;
     end
   end
@@ -89,11 +104,14 @@ module rx_pkt (
   reg [2:0] next_block;                  // its index, 1 to 4
   reg       block_in_data;               // the current block belongs to a DATA packet
   reg [2:0] block_index;
+  reg       block_is_ctrl;               // the current block holds a lone STATUS or INIT
+  reg       spare_is_ctrl;               // the spare dwords of this DATA packet hold a STATUS or INIT
 
   wire header_is_data = block_ctrl && !block_bad && dword0[31:30] == TYPE_DATA && dword0[7:0] == 8'h00;
   wire header_is_ctrl = block_ctrl && !block_bad && dword0[31] && dword0[4:0] == 5'h00;
   wire block_continues = !block_ctrl && !block_bad && data_open;
-  wire spare_is_ctrl = dword2[31] && dword2[4:0] == 5'h00;
+  wire last_block = block_index == 3'd4;
+  wire spare_header = block_in_data && last_block && dword2[31] && dword2[4:0] == 5'h00;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -101,14 +119,22 @@ module rx_pkt (
       next_block    <= 3'd0;
       block_in_data <= 1'b0;
       block_index   <= 3'd0;
+      block_is_ctrl <= 1'b0;
+      spare_is_ctrl <= 1'b0;
     end else if (link_flush) begin
       data_open     <= 1'b0;
       block_in_data <= 1'b0;
-    end else if (beat_first) begin
+      block_is_ctrl <= 1'b0;
+      spare_is_ctrl <= 1'b0;
+    end else if (step[0]) begin
       data_open     <= header_is_data || (block_continues && next_block != 3'd4);
       next_block    <= header_is_data ? 3'd1 : next_block + 3'd1;
       block_in_data <= header_is_data || block_continues;
       block_index   <= header_is_data ? 3'd0 : next_block;
+      block_is_ctrl <= header_is_ctrl;
+      spare_is_ctrl <= 1'b0;
+    end else if (step[2]) begin
+      spare_is_ctrl <= spare_header;
     end
   end
 
@@ -125,7 +151,7 @@ module rx_pkt (
   wire [4:0] seq_offset = dword0[28:24] - expected[dword0[29]];
 
   always @(posedge core_clk) begin
-    if (beat_first && header_is_data) begin
+    if (step[0] && header_is_data) begin
       data_conn   <= dword0[29];
       data_match  <= seq_offset == 5'd0;
       data_ahead  <= seq_offset != 5'd0 && !seq_offset[4];
@@ -137,67 +163,78 @@ module rx_pkt (
     end
   end
 
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      buf_start <= 1'b0;
+    end else begin
+      buf_start <= step[0] && header_is_data && !link_flush;
+    end
+  end
+
+  assign buf_slot  = data_conn;
   assign buf_count = data_count;
   assign buf_sof   = data_sof;
   assign buf_eof   = data_eof;
 
+  // STATUS AND INIT HEADER
+  reg [31:5] ctrl_header;
+
+  always @(posedge core_clk) begin
+    if (step[0] && header_is_ctrl) begin
+      ctrl_header <= dword0[31:5];
+    end else if (step[2] && spare_header) begin
+      ctrl_header <= dword2[31:5];
+    end
+  end
+
   // PACKET CRC
-  // Both beats of a block share one pair of dword stages. A check compares the
-  // first stage, inverted, against the second dword of the beat.
+  // One dword a cycle. The register holds the CRC of the dwords before the
+  // current one, so a CRC dword is checked against it without a CRC stage.
   reg  [31:0] packet_crc;
-  wire        last_block = block_index == 3'd4;
-  wire        crc_restart = beat_first ? block_ctrl : last_block;
+  reg         crc_restart;               // a packet header is taken this cycle
   wire [31:0] crc_base = crc_restart ? 32'hFFFFFFFF : packet_crc;
-  wire [31:0] crc_dword_a = beat_first ? dword0 : dword2;
-  wire [31:0] crc_dword_b = beat_first ? dword1 : dword3;
-  wire [31:0] crc_after_a;
-  wire [31:0] crc_after_b;
 
-  crc32_dword u_crc_a (
+  always @(posedge core_clk) begin
+    crc_restart <= rxb_valid ? rxb_ctrl : step[1] && last_block;
+  end
+  wire [31:0] crc_next;
+
+  crc32_dword u_crc (
     .crc_in  (crc_base),
-    .data    (crc_dword_a),
-    .crc_out (crc_after_a)
-  );
-
-  crc32_dword u_crc_b (
-    .crc_in  (crc_after_a),
-    .data    (crc_dword_b),
-    .crc_out (crc_after_b)
+    .data    (dword),
+    .crc_out (crc_next)
   );
 
   always @(posedge core_clk) begin
-    if ((beat_first && (header_is_data || block_continues)) || (beat_second && block_in_data && !last_block)) begin
-      packet_crc <= crc_after_b;
+    if ((step[0] && (header_is_data || header_is_ctrl || block_continues)) || (|step[3:1] && block_in_data)) begin
+      packet_crc <= crc_next;
     end
   end
 
   // CHECK RESULTS
-  reg pair_ok;                           // the checked CRC matched
+  reg crc_ok;                            // the dword checked last cycle matched
   reg data_end;                          // a DATA packet CRC was checked
   reg ctrl_end;                          // a STATUS or INIT CRC was checked
-  reg ctrl_spare;                        // ... in the spare dwords of a DATA packet
 
   always @(posedge core_clk) begin
-    pair_ok <= &(crc_after_a ^ crc_dword_b);
+    crc_ok <= &(packet_crc ^ dword);
   end
 
   always @(posedge core_clk) begin
     if (!rst_n || link_flush) begin
-      data_end   <= 1'b0;
-      ctrl_end   <= 1'b0;
-      ctrl_spare <= 1'b0;
+      data_end <= 1'b0;
+      ctrl_end <= 1'b0;
     end else begin
-      data_end   <= beat_first && block_continues && next_block == 3'd4;
-      ctrl_end   <= (beat_first && header_is_ctrl) || (beat_second && block_in_data && last_block && spare_is_ctrl);
-      ctrl_spare <= beat_second;
+      data_end <= step[1] && block_in_data && last_block;
+      ctrl_end <= (step[1] && block_is_ctrl) || (step[3] && spare_is_ctrl);
     end
   end
 
   // PAYLOAD WRITES
   // Word 2b-1 joins the last dword of block b-1 to dword 0 of block b, and word
   // 2b is dwords 1 and 2 of block b.
-  wire write_first = beat_first && block_continues;
-  wire write_second = beat_second && block_in_data && !last_block;
+  wire write_first = step[0] && block_continues;
+  wire write_second = step[2] && block_in_data && !last_block;
   wire [1:0] word_high = next_block[1:0] - 2'd1;
   wire [2:0] write_word = write_first ? {word_high, 1'b1} : {block_index[1:0], 1'b0};
 
@@ -218,7 +255,7 @@ module rx_pkt (
   end
 
   // DATA PACKET OUTCOME
-  wire data_good = data_end && pair_ok && link_ready && !link_flush;
+  wire data_good = data_end && crc_ok && link_ready && !link_flush;
   wire data_accept = data_good && data_match;
   wire data_behind = !data_match && !data_ahead;
 
@@ -247,11 +284,10 @@ module rx_pkt (
   end
 
   // CONTROL PACKET OUTCOME
-  wire [31:5] ctrl_header = ctrl_spare ? dword2[31:5] : dword0[31:5];
-  wire        ctrl_good = ctrl_end && pair_ok && !link_flush;
-  wire        status_good = ctrl_good && link_ready && ctrl_header[31:30] == TYPE_STATUS;
-  wire        init_good = ctrl_good && ctrl_header[31:30] == TYPE_INIT;
-  wire        totals_good = ctrl_good && link_ready;
+  wire ctrl_good = ctrl_end && crc_ok && !link_flush;
+  wire status_good = ctrl_good && link_ready && ctrl_header[31:30] == TYPE_STATUS;
+  wire init_good = ctrl_good && ctrl_header[31:30] == TYPE_INIT;
+  wire totals_good = ctrl_good && link_ready;
 
   // TO THE TRANSMIT SIDE
   assign far_credit_valid = far_ack_valid;
@@ -299,7 +335,7 @@ module rx_pkt (
       near_nak_req[0] <= data_good && !data_conn && data_ahead && !nak_done[0];
       near_nak_req[1] <= data_good && data_conn && data_ahead && !nak_done[1];
       near_status_req <= data_good && data_behind;
-      st_pkt_crc      <= (data_end || ctrl_end) && !pair_ok && !link_flush;
+      st_pkt_crc      <= (data_end || ctrl_end) && !crc_ok && !link_flush;
     end
   end
 

@@ -37,7 +37,9 @@ module tb_link_rx;
   wire [1:0]  buf_wr_en;
   wire [6:0]  buf_wr_addr;
   wire [63:0] buf_wr_data;
+  wire        buf_start;
   wire [1:0]  buf_commit;
+  wire        buf_slot;
   wire [3:0]  buf_count;
   wire        buf_sof;
   wire        buf_eof;
@@ -74,7 +76,9 @@ module tb_link_rx;
     .buf_wr_en        (buf_wr_en),
     .buf_wr_addr      (buf_wr_addr),
     .buf_wr_data      (buf_wr_data),
+    .buf_start        (buf_start),
     .buf_commit       (buf_commit),
+    .buf_slot         (buf_slot),
     .buf_count        (buf_count),
     .buf_sof          (buf_sof),
     .buf_eof          (buf_eof),
@@ -88,7 +92,9 @@ module tb_link_rx;
     .buf_wr_en     (buf_wr_en),
     .buf_wr_addr   (buf_wr_addr),
     .buf_wr_data   (buf_wr_data),
+    .buf_start     (buf_start),
     .buf_commit    (buf_commit),
+    .buf_slot      (buf_slot),
     .buf_count     (buf_count),
     .buf_sof       (buf_sof),
     .buf_eof       (buf_eof),
