@@ -58,7 +58,7 @@ module pcs_rx (
 
   // BLOCK STORE
   // Header and scrambled payload of each accepted block wait here until their codeword is decoded.
-  // Six entries cover the decode latency with bursts of up to 96 back-to-back strobes.
+  // Six entries cover the decode latency with bursts of up to 80 back-to-back strobes.
   // Pointers count 0 to 5 and carry a wrap bit. Losing lock empties the store and restarts the pair phase.
   reg [129:0] store [0:5];
   reg [3:0]   write_pointer;

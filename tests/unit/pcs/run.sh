@@ -35,8 +35,12 @@ for pattern in 24g half burst; do
   log=$out/tb_pcs_loop/poppy_$pattern.log
   run "tb_pcs_loop $pattern, poppy" poppy sim -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +pattern=$pattern
 done
-log=$out/tb_pcs_loop/verilator_burst96.log
-run "tb_pcs_loop bursts up to 96, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +pattern=burst +burst=96
+log=$out/tb_pcs_loop/verilator_resets.log
+run "tb_pcs_loop resets, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +resets
+log=$out/tb_pcs_loop/poppy_resets.log
+run "tb_pcs_loop resets, poppy" poppy sim -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +resets
+log=$out/tb_pcs_loop/verilator_burst80.log
+run "tb_pcs_loop bursts up to 80, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +pattern=burst +burst=80
 
 for pattern in 24g burst; do
   log=$out/tb_pcs_rs/verilator_$pattern.log

@@ -2,14 +2,18 @@
 module tb_pcs_loop;
   import pcs_ref::*;
 
-  // +pattern=24g (default), half or burst; +burst=N longest burst; +cycles=N
+  // +pattern=24g (default), half or burst; +burst=N longest burst; +cycles=N;
+  // +resets: reset pcs_tx alone at a third of the run and pcs_rx alone at two thirds
   string   pattern;
   longint  cycles;
   int      burst;
+  bit      resets;
   int      skew;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic started = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
   always #354 clk = ~clk;
 
   logic [127:0] txb_data;
@@ -30,7 +34,7 @@ module tb_pcs_loop;
 
   pcs_tx u_tx (
     .core_clk     (clk),
-    .rst_n        (rst_n),
+    .rst_n        (tx_rst_n),
     .txb_data     (txb_data),
     .txb_ctrl     (txb_ctrl),
     .txb_valid    (txb_valid),
@@ -41,7 +45,7 @@ module tb_pcs_loop;
 
   pcs_rx u_rx (
     .core_clk        (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rx_rst_n),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),
@@ -101,9 +105,14 @@ module tb_pcs_loop;
   int     received_bad = 0;
   int     bad_after_sync = 0;
   int     next_index = -1;
+  bit     resyncing = 1;           // checks wait for a good block sent at or after resync_floor
+  int     resync_floor = 0;
+  int     resyncs = 0;
+  int     pair_start = 0;
   longint last_rx_valid = -10;
   longint lock_cycle = -1;
   bit     take_pending = 0;
+  bit     take_checked = 0;
   bit     ready_seen = 0;
 
   task automatic fail(string message);
@@ -119,6 +128,7 @@ module tb_pcs_loop;
       cycles = 30000;
     if (!$value$plusargs("burst=%d", burst))
       burst = 48;
+    resets = $test$plusargs("resets");
     skew = $urandom_range(299, 0);
     for (int n = 0; n < skew; n++)
       channel.push_back(1'($urandom_range(1, 0)));
@@ -131,22 +141,43 @@ module tb_pcs_loop;
     sd_rx_strobe = 1'b0;
     sd_rx_data = '0;
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    tx_rst_n <= 1'b1;
+    rx_rst_n <= 1'b1;
+    started <= 1'b1;
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (started) begin
       cycle <= cycle + 1;
 
+      // resets of one side alone, three cycles long, in mid-traffic
+      if (resets && (cycle == cycles / 3 || cycle == 2 * cycles / 3)) begin
+        if (cycle == cycles / 3)
+          tx_rst_n <= 1'b0;
+        else
+          rx_rst_n <= 1'b0;
+      end
+      if (!tx_rst_n || !rx_rst_n) begin
+        if (cycle == cycles / 3 + 3)
+          tx_rst_n <= 1'b1;
+        if (cycle == 2 * cycles / 3 + 3)
+          rx_rst_n <= 1'b1;
+      end
+
+      if (!rx_rst_n) begin
+        resyncing = 1;
+        resync_floor = 0;
+      end
+
       // block source: a new offer once the last one is taken, sometimes nothing to offer
-      if (txb_ready) begin
+      if (txb_ready && tx_rst_n) begin
         logic [128:0] taken;
         taken = txb_valid ? {txb_ctrl, txb_data} : {1'b1, 128'd0};
         if (!txb_valid)
           idle_inserted++;
         sent.push_back(taken);
         blocks_taken++;
-        if (sent.size() % 2 == 0)
+        if ((sent.size() - pair_start) % 2 == 0)
           push_codeword(sent[sent.size() - 2], sent[sent.size() - 1]);
         if (ready_seen)
           fail("txb_ready in consecutive cycles");
@@ -159,7 +190,7 @@ module tb_pcs_loop;
       end
 
       // transmit word taken at the end of the cycle after its strobe
-      if (take_pending) begin
+      if (take_pending && take_checked) begin
         if (expected_bits.size() < 40) begin
           fail("transmit line ran ahead of the blocks taken");
         end else begin
@@ -170,10 +201,23 @@ module tb_pcs_loop;
             fail($sformatf("word %0d is %h, expected %h", words_sent, sd_tx_data, expected_word));
         end
         words_sent++;
+      end
+      if (take_pending) begin
         for (int n = 0; n < 40; n++)
           channel.push_back(sd_tx_data[n]);
       end
       take_pending = sd_tx_strobe;
+      take_checked = tx_rst_n;
+
+      // the transmit line starts again with the idle codeword after its reset
+      if (!tx_rst_n) begin
+        expected_bits.delete();
+        tx_state = '1;
+        push_codeword({1'b1, 128'd0}, {1'b1, 128'd0});
+        pair_start = sent.size();
+        resyncing = 1;
+        resync_floor = sent.size();
+      end
       sd_tx_strobe <= next_strobe(cycle);
 
       // receive word: the same word, delayed by the skew
@@ -195,9 +239,9 @@ module tb_pcs_loop;
       // received blocks: in order, none lost, none bad once the phase is fixed
       if (rx_lock && lock_cycle < 0)
         lock_cycle = cycle;
-      if (st_cw_bad)
+      if (st_cw_bad && !resyncing)
         fail("uncorrectable codeword on an error-free line");
-      if (rxb_valid) begin
+      if (rxb_valid && rx_rst_n) begin
         logic [128:0] got;
         got = {rxb_ctrl, rxb_data};
         if (cycle - last_rx_valid < 4)
@@ -205,20 +249,24 @@ module tb_pcs_loop;
         last_rx_valid = cycle;
         if (rxb_bad) begin
           received_bad++;
-          if (next_index >= 0) begin
+          if (!resyncing) begin
             bad_after_sync++;
             next_index++;
           end
         end else begin
           received_good++;
-          if (next_index < 0 && got != {1'b1, 128'd0}) begin
-            for (int i = sent.size() - 1; i >= 0; i--)
-              if (sent[i] == got)
+          if (resyncing && rx_lock && got != {1'b1, 128'd0}) begin
+            for (int i = sent.size() - 1; i >= resync_floor; i--)
+              if (sent[i] == got) begin
                 next_index = i;
-            if (next_index < 0)
+                resyncing = 0;
+              end
+            if (!resyncing)
+              resyncs++;
+            else if (resync_floor == 0)
               fail("first good block was never sent");
           end
-          if (next_index >= 0) begin
+          if (!resyncing) begin
             if (next_index >= sent.size() || sent[next_index] != got)
               fail($sformatf("block %0d received out of order or corrupted", next_index));
             next_index++;
@@ -230,12 +278,12 @@ module tb_pcs_loop;
         backlog = sent.size() - next_index;
         $display("pattern %s (bursts up to %0d) skew %0d: %0d words, %0d blocks taken (%0d idle inserted), lock at cycle %0d",
                  pattern, burst, skew, words_sent, blocks_taken, idle_inserted, lock_cycle);
-        $display("received %0d good, %0d bad before the phase was fixed, %0d blocks still in flight",
-                 received_good, received_bad, backlog);
+        $display("received %0d good, %0d bad before the phase was fixed, %0d blocks still in flight, %0d synchronizations",
+                 received_good, received_bad, backlog, resyncs);
         if (lock_cycle < 0)
           fail("no block lock");
-        if (next_index < 0)
-          fail("no block received in order");
+        if (resyncing || resyncs != (resets ? 3 : 1))
+          fail("the receiver did not find the line again after each reset");
         if (bad_after_sync != 0)
           fail("bad blocks after the phase was fixed");
         if (backlog > 12)
