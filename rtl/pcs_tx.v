@@ -12,7 +12,8 @@ module pcs_tx (
 
   // The line buffer holds four blocks (two codewords), which is exactly 15 words. Block s sits in
   // bits [150s+149:150s], its parity in the top 20 of them. After reset the first codeword is two
-  // idle blocks from constants, so the line is valid from the first strobe.
+  // idle blocks from constants, so the line is valid from the first strobe. The constants are those
+  // blocks scrambled from the all-ones state, with their parity, and the scrambler state after them.
   localparam [299:0] IDLE_CODEWORD =
     300'haee3dfffffcffffc00007ffffc000080000ff751857ffbfffffffff00000ffffe0000000001;
   localparam [57:0] IDLE_STATE = 58'h3fffff3ffff0000;
