@@ -32,31 +32,31 @@ done
 for pattern in 24g half burst; do
   log=$out/tb_pcs_loop/verilator_$pattern.log
   run "tb_pcs_loop $pattern, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +pattern=$pattern
-  log=$out/tb_pcs_loop/poppy_$pattern.log
-  run "tb_pcs_loop $pattern, poppy" poppy sim -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +pattern=$pattern
+  log=$out/tb_pcs_loop/four_state_$pattern.log
+  run "tb_pcs_loop $pattern, four-state" "$root/tools/sim4" -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +pattern=$pattern
 done
 log=$out/tb_pcs_loop/verilator_resets.log
 run "tb_pcs_loop resets, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +resets
-log=$out/tb_pcs_loop/poppy_resets.log
-run "tb_pcs_loop resets, poppy" poppy sim -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +resets
+log=$out/tb_pcs_loop/four_state_resets.log
+run "tb_pcs_loop resets, four-state" "$root/tools/sim4" -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +resets
 log=$out/tb_pcs_loop/verilator_burst80.log
 run "tb_pcs_loop bursts up to 80, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +pattern=burst +burst=80
 
 for pattern in 24g burst; do
   log=$out/tb_pcs_rs/verilator_$pattern.log
   run "tb_pcs_rs $pattern, Verilator" "$out/tb_pcs_rs/obj/sim" +verilator+seed+$seed +pattern=$pattern
-  log=$out/tb_pcs_rs/poppy_$pattern.log
-  run "tb_pcs_rs $pattern, poppy" poppy sim -F "$here/tb_pcs_rs.f" --top tb_pcs_rs --seed $seed +pattern=$pattern
+  log=$out/tb_pcs_rs/four_state_$pattern.log
+  run "tb_pcs_rs $pattern, four-state" "$root/tools/sim4" -F "$here/tb_pcs_rs.f" --top tb_pcs_rs --seed $seed +pattern=$pattern
 done
 
 log=$out/tb_pcs_lock/verilator.log
 run "tb_pcs_lock, Verilator" "$out/tb_pcs_lock/obj/sim" +verilator+seed+$seed
 log=$out/tb_pcs_lock/poppy.log
-run "tb_pcs_lock, poppy" poppy sim -F "$here/tb_pcs_lock.f" --top tb_pcs_lock --seed $seed
+run "tb_pcs_lock, four-state" "$root/tools/sim4" -F "$here/tb_pcs_lock.f" --top tb_pcs_lock --seed $seed
 
 log=$out/tb_pcs_tx_vec/verilator.log
 run "tb_pcs_tx_vec, Verilator" "$out/tb_pcs_tx_vec/obj/sim" $cases
 log=$out/tb_pcs_tx_vec/poppy.log
-run "tb_pcs_tx_vec, poppy" poppy sim -F "$here/tb_pcs_tx_vec.f" --top tb_pcs_tx_vec --seed $seed $cases
+run "tb_pcs_tx_vec, four-state" "$root/tools/sim4" -F "$here/tb_pcs_tx_vec.f" --top tb_pcs_tx_vec --seed $seed $cases
 
 exit $status
