@@ -51,12 +51,12 @@ done
 
 log=$out/tb_pcs_lock/verilator.log
 run "tb_pcs_lock, Verilator" "$out/tb_pcs_lock/obj/sim" +verilator+seed+$seed
-log=$out/tb_pcs_lock/poppy.log
+log=$out/tb_pcs_lock/four_state.log
 run "tb_pcs_lock, four-state" "$root/tools/sim4" -F "$here/tb_pcs_lock.f" --top tb_pcs_lock --seed $seed
 
 log=$out/tb_pcs_tx_vec/verilator.log
 run "tb_pcs_tx_vec, Verilator" "$out/tb_pcs_tx_vec/obj/sim" $cases
-log=$out/tb_pcs_tx_vec/poppy.log
+log=$out/tb_pcs_tx_vec/four_state.log
 run "tb_pcs_tx_vec, four-state" "$root/tools/sim4" -F "$here/tb_pcs_tx_vec.f" --top tb_pcs_tx_vec --seed $seed $cases
 
 exit $status
