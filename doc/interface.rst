@@ -242,7 +242,9 @@ Receive
 
 ``sd_rx_data`` is new in a cycle with ``sd_rx_strobe`` high, and is read in that
 cycle. The receive path never stalls and never drops a word, at the same
-average rate as the transmit side.
+average rate as the transmit side. It takes bursts of up to 80 back-to-back
+strobes, provided that each burst is followed by at least as many cycles
+without a strobe.
 
 Line format
 -----------
@@ -316,7 +318,8 @@ is not fixed are discarded, as bad blocks.
 
 A codeword with one or two symbol errors is corrected and counted. A codeword
 that cannot be corrected marks both of its blocks bad. Bad blocks reach the
-packet layer marked as such.
+packet layer marked as such. The two codewords that fix the phase are passed on
+as bad, and no block is passed on while lock is lost.
 
 Packets
 -------
