@@ -1,0 +1,80 @@
+# Synthesis runs gatesyn on tools/synth.tcl. Layout runs OpenROAD-flow-scripts with laypnr in place of openroad, on the
+# netlist of that synthesis. Both run at THREADS threads, from the project's root.
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+SYNTHESIS ?= gatesyn
+LAYOUT ?= /usr/local/bin/laypnr
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+SRAM_LIB = $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+SRAM_LEF = $(ASAP7)/lef/fakeregfile_128x64.lef
+SYNTH_VT ?= RVT LVT SLVT
+
+# Flops without a scan twin are barred in layout too, which replaces the platform's list.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+
+# The RTL is what the level's design file lists, less the SRAM's model.
+rtl_files = $(shell test -f designs/$(1).json && jq -r '.files[]' designs/$(1).json | grep -v '^rtl/macros/')
+LANE_RTL ?= $(call rtl_files,sas_lane)
+TOP_RTL ?= $(call rtl_files,sas_link)
+
+LANE_BUILD = build/sas_lane
+TOP_BUILD = build/sas_link
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/sas_lane/base
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/sas_link/base
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_lane/config.mk WORK_HOME=$(LANE_BUILD) \
+  -o $(abspath $(LANE_RESULTS)/1_2_yosys.v) -o $(abspath $(LANE_RESULTS)/1_2_yosys.sdc)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(TOP_BUILD) \
+  -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+
+# SYNTHESIS
+$(LANE_BUILD)/synth/synth.v: tools/synth.tcl $(LANE_RTL) $(CONSTRAINTS)
+	@test -n "$(LANE_RTL)" || (echo "designs/sas_lane.json lists no RTL"; exit 1)
+	@mkdir -p $(@D)
+	DESIGN_NAME=sas_lane SYNTH_DIR=$(@D) SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOXES= SYNTH_RESETS=rst_n \
+	  SYNTH_SDC=constraints/sas_lane.flow.sdc SYNTH_VT="$(SYNTH_VT)" SYNTH_MACRO_LIBS=$(SRAM_LIB) \
+	  SYNTH_MACRO_LEFS=$(SRAM_LEF) NUM_CORES=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040|^cells|^worst" $(@D)/synth.log
+
+$(TOP_BUILD)/synth/synth.v: tools/synth.tcl $(TOP_RTL) $(CONSTRAINTS)
+	@test -n "$(TOP_RTL)" || (echo "designs/sas_link.json lists no RTL"; exit 1)
+	@mkdir -p $(@D)
+	DESIGN_NAME=sas_link SYNTH_DIR=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=sas_lane \
+	  SYNTH_RESETS="core_rst_n fab_rst_n" SYNTH_SDC=constraints/sas_link.flow.sdc SYNTH_VT="$(SYNTH_VT)" \
+	  SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= NUM_CORES=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040|^cells|^worst" $(@D)/synth.log
+
+# LAYOUT
+# The flow starts from the netlist and constraints copied in as its own synthesis results, which make is told are up to
+# date, so that it never runs a synthesis of its own.
+$(LANE_RESULTS)/1_2_yosys.v: $(LANE_BUILD)/synth/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp constraints/sas_lane.flow.sdc $(LANE_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/synth.v $(LANE_BUILD)/views/sas_lane.lef
+	@mkdir -p $(@D)
+	cp $< $@
+	cp constraints/sas_link.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(LANE_BUILD)/placed.def: $(LANE_RESULTS)/1_2_yosys.v flow/sas_lane/config.mk $(wildcard flow/common/*.tcl flow/sas_lane/*.tcl)
+	rm -f $(LANE_RESULTS)/1_synth.odb
+	$(LANE_FLOW) place
+	ODB_FILE=$(LANE_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(wildcard flow/common/*.tcl flow/sas_link/*.tcl)
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) place
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
+
+# The lane's abstract and timing views, for the top, from its placed database
+$(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/placed.def
+	@mkdir -p $(@D)
+	$(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place
+	cp $(LANE_RESULTS)/sas_lane.lef $(LANE_RESULTS)/sas_lane_slow.lib $(LANE_RESULTS)/sas_lane_fast.lib $(@D)
