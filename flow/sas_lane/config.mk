@@ -1,0 +1,36 @@
+export PLATFORM = asap7
+export DESIGN_NAME = sas_lane
+export DESIGN_NICKNAME = sas_lane
+export FLOW_DIR = $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_DIR = $(abspath $(FLOW_DIR)/..)
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/sas_lane/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/sas_lane.flow.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# LIBRARIES
+# Setup is repaired at the slow corner and hold at the fast one. The SRAM has a typical view only, which serves both.
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sas_lane/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sas_lane/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sas_lane/macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/sas_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export OR_SEED = 1

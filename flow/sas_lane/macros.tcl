@@ -1,0 +1,44 @@
+# SRAMS
+# The four SRAMs stand upright along the south edge, centred. Each unit's pair faces a logic channel, the west one
+# mirrored (MY) so that its pins, on its west edge at R0, face east. A channel leaves 14 um of rows between the halos,
+# which is what the tap rule needs.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend srams [$inst getName]
+  }
+}
+if {[llength $srams] != 4} {
+  error "A lane needs four SRAMs, found [llength $srams]: $srams"
+}
+
+# Pairs are the SRAMs of one unit, which is the first part of their names.
+set pairs {}
+foreach name [lsort -dictionary $srams] {
+  dict lappend pairs [lindex [split $name ./] 0] $name
+}
+if {[dict size $pairs] != 2} {
+  error "The SRAMs do not fall into two units of two: $pairs"
+}
+
+set master [[ord::get_db] findMaster fakeregfile_128x64]
+set sram_width [ord::dbu_to_microns [$master getWidth]]
+set halo 0.54
+set channel [expr {14.04 + 2 * $halo}]
+set pair_width [expr {2 * $sram_width + $channel}]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+
+# Sites are 0.054 um wide and M4 tracks 0.048 um apart, which the SRAM pins follow.
+set x [expr {$core_x + round(($core_width - 2 * $pair_width) / 2 / 0.054) * 0.054}]
+set y [expr {ceil($core_y / 0.048) * 0.048}]
+dict for {unit names} $pairs {
+  lassign $names west east
+  place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
+  place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0 -exact
+  puts [format "SRAM pair %s at x %.3f: %s MY, %s R0" $unit $x $west $east]
+  set x [expr {$x + $pair_width}]
+}
