@@ -73,8 +73,12 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(wi
 	$(TOP_FLOW) place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
-# The lane's abstract and timing views, for the top, from its placed database
+# The lane's abstract and timing views, for the top, from its placed database. Each corner's view is written in a session
+# of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
 $(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/placed.def
 	@mkdir -p $(@D)
-	$(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place
-	cp $(LANE_RESULTS)/sas_lane.lef $(LANE_RESULTS)/sas_lane_slow.lib $(LANE_RESULTS)/sas_lane_fast.lib $(@D)
+	for corner in slow typical fast; do \
+	  $(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  cp $(LANE_RESULTS)/sas_lane_$$corner.lib $(@D); \
+	done
+	cp $(LANE_RESULTS)/sas_lane.lef $(@D)
