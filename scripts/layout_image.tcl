@@ -4,9 +4,11 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# Cells, macros, pins and the supply straps; signal wires would hide the placement.
-save_image -width 900 \
+# Cells, macros and pins only, since wires and rails would hide the placement
+save_image -width 640 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   $::env(IMAGE)

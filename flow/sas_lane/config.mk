@@ -17,6 +17,7 @@ export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
