@@ -1,0 +1,34 @@
+#!/bin/sh
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=${BUILD_DIR:-$root/build/unit_link_tx}
+simulator=${1:-verilator}
+benches=${2:-"tb_tx_path"}
+mkdir -p "$out"
+
+rtl="$root/rtl/lane_eg.v $root/rtl/replay_buf.v $root/rtl/tx_pkt.v $root/rtl/tx_crc.v
+     $root/rtl/crc32_dword.v $root/rtl/sram_1r1w_128x64.v $root/rtl/macros/fakeregfile_128x64.v"
+
+for bench in $benches; do
+  echo "== $bench ($simulator)"
+  case $simulator in
+    verilator)
+      verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+        --top-module "$bench" -Mdir "$out/obj_$bench" \
+        "$here/$bench.sv" $rtl > "$out/$bench.build.log" 2>&1 \
+        || { cat "$out/$bench.build.log"; exit 1; }
+      "$out/obj_$bench/V$bench" | tee "$out/$bench.verilator.log"
+      grep -q "$bench PASSED" "$out/$bench.verilator.log"
+      ;;
+    poppy)
+      (cd "$out" && poppy sim --top "$bench" --seed 1 "$here/$bench.sv" $rtl) \
+        | tee "$out/$bench.poppy.log"
+      grep -q "$bench PASSED" "$out/$bench.poppy.log"
+      ;;
+    *)
+      echo "unknown simulator $simulator" >&2
+      exit 2
+      ;;
+  esac
+done
