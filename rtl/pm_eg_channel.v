@@ -92,10 +92,11 @@ module pm_eg_channel #(
   wire        room = head_sof ? any_free[number] : slot_free[2*open_lane + number[0]];
   wire        stall = deliver && slot_start && !room;
   wire        take_deliver;
+  wire        beat_free = !beat_valid || beat_taken;
   wire [LANES-1:0] target;
   reg  [2:0]  target_index;
 
-  assign take = head_valid && !stall && (!deliver || !beat_valid || beat_taken);
+  assign take = head_valid && !stall && (!deliver || beat_free);
   assign take_deliver = take && deliver;
 
   genvar i;
@@ -138,6 +139,8 @@ module pm_eg_channel #(
   end
 
   // STEERED BEAT
+  // The register loads the head whenever it is free, so that only the valid bit waits for
+  // the classification.
   always @(posedge core_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -146,20 +149,18 @@ module pm_eg_channel #(
       beat_sof   <= 1'b0;
       beat_eof   <= 1'b0;
       beat_half  <= 1'b0;
-    end else if (take_deliver) begin
-      beat_valid <= 1'b1;
+    end else if (beat_free) begin
+      beat_valid <= take_deliver;
       beat_lane  <= target;
       beat_slot  <= number[0];
       beat_sof   <= head_sof;
       beat_eof   <= head_eof;
       beat_half  <= head_half;
-    end else if (beat_taken) begin
-      beat_valid <= 1'b0;
     end
   end
 
   always @(posedge core_clk) begin
-    if (take_deliver) begin
+    if (beat_free) begin
       beat_data <= head[63:0];
     end
   end

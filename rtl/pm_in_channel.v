@@ -13,7 +13,8 @@ module pm_in_channel #(
   input  wire [8*LANES-1:0]       head_conn,
   input  wire [136*LANES-1:0]     head,
   input  wire [2*LANES-1:0]       group_busy,
-  output wire [2*LANES-1:0]       grant,
+  input  wire [2*LANES-1:0]       in_flight,      // head already taken by some channel
+  output reg  [2*LANES-1:0]       select,         // lane-slots whose head moves here this cycle
 
   // TRANSPORT
   output reg  [63:0]              tp_data,
@@ -30,12 +31,23 @@ module pm_in_channel #(
 
   localparam N = 2 * LANES;
 
-  reg  [71:0]   spare;                          // {conn, half, err, eof, sof, data}
-  reg           spare_valid;
+  // A grant is registered and its beat moves in the next cycle, when the head is popped. The
+  // lane-slot sits out that cycle, which costs nothing because its buffer drains at most
+  // every other cycle.
+
+  // OUTPUT QUEUE STATE
+  reg  [71:0]   entry0;                         // {conn, half, err, eof, sof, data}
+  reg  [71:0]   entry1;
+  reg           write_ptr;
+  reg           read_ptr;
+  reg  [1:0]    count;
+  wire          landing = select != {N{1'b0}};
+  wire          room = count == 2'd0 || (count == 2'd1 && !landing);
 
   // ROUND ROBIN
   reg  [N-1:0]  after;                          // lane-slots above the last grant
   wire [N-1:0]  request;
+  wire [N-1:0]  grant;
   wire [N-1:0]  first = request & after;
   wire [N-1:0]  pick = (first != {N{1'b0}}) ? first : request;
   wire [N-1:0]  below;                          // some lower lane-slot is picked
@@ -44,7 +56,7 @@ module pm_in_channel #(
   genvar k;
   generate
     for (k = 0; k < N; k = k + 1) begin : g_slot
-      assign request[k] = !spare_valid && head_valid[k] && head_channel[2*k +: 2] == CHANNEL && !(head_sof[k] && group_busy[k]);
+      assign request[k] = room && head_valid[k] && !in_flight[k] && head_channel[2*k +: 2] == CHANNEL && !(head_sof[k] && group_busy[k]);
       if (k == 0) begin : g_first
         assign below[k] = 1'b0;
         assign passed[k] = 1'b0;
@@ -58,66 +70,84 @@ module pm_in_channel #(
 
   wire          granted = request != {N{1'b0}};
 
-  // Selected beat, {conn, half, err, eof, sof, data}
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      after  <= {N{1'b0}};
+      select <= {N{1'b0}};
+    end else begin
+      select <= grant;
+      if (granted) begin
+        after <= passed;
+      end
+    end
+  end
+
+  // Beat of the selected head
   reg  [71:0]   chosen;
   integer slot_index;
   always @(*) begin
     chosen = 72'd0;
     for (slot_index = 0; slot_index < N; slot_index = slot_index + 1) begin
-      chosen = chosen | ({72{grant[slot_index]}} & {head_conn[4*slot_index +: 4], head[68*slot_index +: 68]});
+      chosen = chosen | ({72{select[slot_index]}} & {head_conn[4*slot_index +: 4], head[68*slot_index +: 68]});
     end
   end
 
-  // PORT REGISTER AND SPARE
-  // The spare takes a granted beat while the port register is held, and arbitration waits
-  // for it to empty, so that the port ready reaches only register enables.
+  // OUTPUT QUEUE
   wire          advance = !tp_valid || tp_ready;
-  wire [71:0]   next_beat = spare_valid ? spare : chosen;
-  wire          next_valid = spare_valid || granted;
+  wire          empty = count == 2'd0;
+  wire          bypass = advance && empty;
+  wire          push = landing && !bypass;
+  wire          pop = advance && !empty;
+  wire [71:0]   queue_head = read_ptr ? entry1 : entry0;
+  wire [71:0]   next_beat = empty ? chosen : queue_head;
+  wire          next_valid = !empty || landing;
 
+  // A landing beat is written to the free entry in any case, so that the port ready only
+  // decides whether the entry counts
   always @(posedge core_clk) begin
-    if (!advance && granted) begin
-      spare <= chosen;
+    if (landing && !write_ptr) begin
+      entry0 <= chosen;
+    end
+    if (landing && write_ptr) begin
+      entry1 <= chosen;
     end
   end
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      after       <= {N{1'b0}};
-      spare_valid <= 1'b0;
-      tp_valid    <= 1'b0;
-      tp_conn     <= 4'd0;
-      tp_sof      <= 1'b0;
-      tp_eof      <= 1'b0;
-      tp_half     <= 1'b0;
-      tp_err      <= 1'b0;
+      write_ptr <= 1'b0;
+      read_ptr  <= 1'b0;
+      count     <= 2'd0;
+      tp_valid  <= 1'b0;
+      tp_conn   <= 4'd0;
+      tp_sof    <= 1'b0;
+      tp_eof    <= 1'b0;
+      tp_half   <= 1'b0;
+      tp_err    <= 1'b0;
     end else begin
-      if (granted) begin
-        after <= passed;
-      end
+      write_ptr <= write_ptr ^ push;
+      read_ptr  <= read_ptr ^ pop;
+      count     <= count + push - pop;
       if (advance) begin
-        spare_valid <= 1'b0;
-        tp_valid    <= next_valid;
-        tp_conn     <= next_valid ? next_beat[71:68] : 4'd0;
-        tp_sof      <= next_valid && next_beat[64];
-        tp_eof      <= next_valid && next_beat[65];
-        tp_half     <= next_valid && next_beat[67];
-        tp_err      <= next_valid && next_beat[66];
-      end else if (granted) begin
-        spare_valid <= 1'b1;
+        tp_valid <= next_valid;
+        tp_conn  <= next_valid ? next_beat[71:68] : 4'd0;
+        tp_sof   <= next_valid && next_beat[64];
+        tp_eof   <= next_valid && next_beat[65];
+        tp_half  <= next_valid && next_beat[67];
+        tp_err   <= next_valid && next_beat[66];
       end
     end
   end
 
   always @(posedge core_clk) begin
-    if (advance && next_valid) begin
+    if (advance) begin
       tp_data <= next_beat[63:0];
     end
   end
 
   generate
     for (k = 0; k < 16; k = k + 1) begin : g_number
-      assign held[k] = tp_valid && tp_conn == k || spare_valid && spare[71:68] == k;
+      assign held[k] = tp_valid && tp_conn == k || (count == 2'd2 || (count == 2'd1 && !read_ptr)) && entry0[71:68] == k || (count == 2'd2 || (count == 2'd1 && read_ptr)) && entry1[71:68] == k;
     end
   endgenerate
 

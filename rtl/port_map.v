@@ -97,8 +97,10 @@ module port_map #(
   wire [N-1:0]         frame_arriving;
   wire [N-1:0]         in_empty;
   wire [N-1:0]         group_busy;
-  wire [4*N-1:0]       in_grant;              // channel c grants lane-slot k on bit N*c+k
+  wire [4*N-1:0]       in_select;             // channel c takes the head of lane-slot k on bit N*c+k
   wire [N-1:0]         pop;
+  wire [N-1:0]         starting;              // a popped head starts a frame
+  reg  [N*N-1:0]       same_group;            // lane-slots k and j share a leader, bit N*k+j
   wire [63:0]          in_held;
 
   pm_conn_table #(
@@ -241,7 +243,8 @@ module port_map #(
       );
 
       assign head_sof[k] = head[68*k+64];
-      assign pop[k] = in_grant[k] || in_grant[N+k] || in_grant[2*N+k] || in_grant[3*N+k];
+      assign pop[k] = in_select[k] || in_select[N+k] || in_select[2*N+k] || in_select[3*N+k];
+      assign starting[k] = pop[k] && head_sof[k];
       assign slot_free[k] = free_slots[5*k +: 5] != 5'd0;
     end
   endgenerate
@@ -249,13 +252,17 @@ module port_map #(
   // Frames of one wide port go out one at a time, whichever member lane they come from
   generate
     for (k = 0; k < N; k = k + 1) begin : g_group
-      wire [N-1:0] same_group;
-
       for (l = 0; l < N; l = l + 1) begin : g_other
-        assign same_group[l] = slot_leader[4*l +: 4] == slot_leader[4*k +: 4];
+        always @(posedge core_clk) begin
+          if (!rst_n) begin
+            same_group[N*k+l] <= k == l;
+          end else begin
+            same_group[N*k+l] <= slot_leader[4*l +: 4] == slot_leader[4*k +: 4];
+          end
+        end
       end
 
-      assign group_busy[k] = |(same_group & frame_granted);
+      assign group_busy[k] = |(same_group[N*k +: N] & (frame_granted | starting));
     end
   endgenerate
 
@@ -274,7 +281,8 @@ module port_map #(
         .head_conn    (head_conn),
         .head         (head),
         .group_busy   (group_busy),
-        .grant        (in_grant[N*c +: N]),
+        .in_flight    (pop),
+        .select       (in_select[N*c +: N]),
         .tp_data      (tp_in_data[64*c +: 64]),
         .tp_conn      (tp_in_conn[4*c +: 4]),
         .tp_sof       (tp_in_sof[c]),

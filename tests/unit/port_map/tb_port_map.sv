@@ -161,6 +161,7 @@ module tb_port_map;
   bit     number_open[16];
   int     source_last[N];
   int     in_count[4][16];
+  int     in_order[$];             // numbers of the beats taken on channel 0
 
   task automatic fail(input string text);
     $display("ERROR cycle %0d: %s", cycle, text);
@@ -403,6 +404,9 @@ module tb_port_map;
           index = tp_in_data[64*c+32 +: 8];
           number = tp_in_conn[4*c +: 4];
           in_count[c][number]++;
+          if (c == 0) begin
+            in_order.push_back(number);
+          end
           if (!in_frames.exists(id)) begin
             fail($sformatf("channel %0d gave a beat of unknown frame %0d", c, id));
           end else begin
@@ -515,24 +519,31 @@ module tb_port_map;
     return mask;
   endfunction
 
+  // Quiet means nothing queued or on a wire, and every number idle, for four cycles running
   task automatic drain(input int limit);
     int waited;
-    bit busy;
+    int quiet;
     waited = 0;
-    busy = 1'b1;
-    while (busy && waited < limit) begin
+    quiet = 0;
+    while (quiet < 4 && waited < limit) begin
       step(1);
       waited++;
-      busy = 1'b0;
+      quiet++;
       for (int c = 0; c < 4; c++) begin
-        busy |= eg_queue[c].size() != 0;
+        if (eg_queue[c].size() != 0) begin
+          quiet = 0;
+        end
       end
       for (int k = 0; k < N; k++) begin
-        busy |= in_queue[k].size() != 0 || release_queue[k].size() != 0;
+        if (in_queue[k].size() != 0 || release_queue[k].size() != 0) begin
+          quiet = 0;
+        end
       end
-      busy |= conn_idle != {N{1'b1}};
+      if (conn_idle != {N{1'b1}} || in_valid != '0 || tp_eg_valid != '0 || eg_credit != '0) begin
+        quiet = 0;
+      end
     end
-    if (busy) begin
+    if (quiet < 4) begin
       fail("traffic did not drain");
     end
   endtask
@@ -857,30 +868,31 @@ module tb_port_map;
       check_complete("narrowed");
     end
 
-    // Ingress round robin: three lane-slots share channel 0 with the transport always ready
+    // Ingress round robin: three lanes share channel 0
     for (int n = 0; n < N; n++) begin
       configure(n, 1'b1, n % 4, 0);
     end
-    configure(1, 1'b1, 0, 0);
     configure(2, 1'b1, 0, 0);
     wait_until_applied(300);
     take_table();
-    in_stall = 0;
+    // With every buffer full behind a stalled transport, beats must rotate strictly
+    in_stall = 100;
     in_gap = 0;
     for (int i = 0; i < 8; i++) begin
       lane_frame(0, 0, 0, 30, 1'b0, 1'b0);
-      lane_frame(1, 1, 0, 30, 1'b0, 1'b0);
       lane_frame(2, 2, 0, 30, 1'b0, 1'b0);
+      lane_frame(4, 4, 0, 30, 1'b0, 1'b0);
     end
+    step(50);
+    in_order.delete();
+    in_stall = 0;
     step(20);
-    clear_counts();
-    step(300);
-    for (int n = 0; n < 3; n++) begin
-      if (3 * in_count[0][n] < in_count[0][0] + in_count[0][1] + in_count[0][2] - 12 || 3 * in_count[0][n] > in_count[0][0] + in_count[0][1] + in_count[0][2] + 12) begin
-        fail($sformatf("number %0d got %0d of channel 0's beats in 300 cycles", n, in_count[0][n]));
+    for (int i = 2; i < 9; i++) begin
+      if (in_order[i] == in_order[i-1] || in_order[i] == in_order[i-2]) begin
+        fail($sformatf("channel 0 gave number %0d out of turn at beat %0d", in_order[i], i));
       end
     end
-    $display("round robin on channel 0: %0d %0d %0d beats", in_count[0][0], in_count[0][1], in_count[0][2]);
+    $display("round robin on channel 0: %0d %0d %0d %0d %0d %0d %0d %0d %0d", in_order[0], in_order[1], in_order[2], in_order[3], in_order[4], in_order[5], in_order[6], in_order[7], in_order[8]);
     drain(3000);
     check_complete("round robin");
 
