@@ -2,6 +2,7 @@
 module pcs_rx (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [39:0]  sd_rx_data,
   input  wire         sd_rx_strobe,
   output reg  [127:0] rxb_data,
@@ -16,8 +17,16 @@ module pcs_rx (
   // LANE EDGE
   reg [39:0] rx_word;
   reg        rx_word_valid;
+  wire       rx_word_clk;
 
-  always @(posedge core_clk) begin
+  clock_gate u_rx_word_gate (
+    .clk         (core_clk),
+    .enable      (sd_rx_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (rx_word_clk)
+  );
+
+  always @(posedge rx_word_clk) begin
     rx_word <= sd_rx_data;
   end
 
@@ -38,6 +47,7 @@ module pcs_rx (
   pcs_rx_gearbox u_gearbox (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .word        (rx_word),
     .word_valid  (rx_word_valid),
     .slip        (slip),
@@ -48,6 +58,7 @@ module pcs_rx (
   pcs_rx_lock u_lock (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .block_valid (block_valid),
     .header      (block[1:0]),
     .slip        (slip),
@@ -60,7 +71,10 @@ module pcs_rx (
   // Header and scrambled payload of each accepted block wait here until their codeword is decoded.
   // Six entries cover the decode latency with bursts of up to 80 back-to-back strobes.
   // Pointers count 0 to 5 and carry a wrap bit. Losing lock empties the store and restarts the pair phase.
-  reg [129:0] store [0:5];
+  // An entry is written a cycle after its accept, from a registered enable, while the gearbox still
+  // holds the block.
+  wire [779:0] store;          // entry e in [130e+129:130e]
+  reg [5:0]   store_load;
   reg [3:0]   write_pointer;
   reg [3:0]   tag_pointer;
   reg [3:0]   read_pointer;
@@ -75,9 +89,32 @@ module pcs_rx (
   endfunction
 
   always @(posedge core_clk) begin
-    if (accept)
-      store[write_pointer[2:0]] <= block[129:0];
+    if (!rst_n)
+      store_load <= 6'd0;
+    else
+      store_load <= accept ? 6'd1 << write_pointer[2:0] : 6'd0;
   end
+
+  genvar e;
+  generate
+    for (e = 0; e < 6; e = e + 1) begin : g_entry
+      reg  [129:0] entry;
+      wire         entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (core_clk),
+        .enable      (store_load[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= block[129:0];
+      end
+
+      assign store[130 * e +: 130] = entry;
+    end
+  endgenerate
 
   always @(posedge core_clk) begin
     if (!rst_n || lock_lost)
@@ -92,10 +129,13 @@ module pcs_rx (
   wire        block_done;
   reg  [2:0]  syndrome_live;
 
+  // Every candidate block starts a syndrome pass, so that the pass needs no lock terms. Only the passes of
+  // accepted blocks give a block event.
   rs_block_syn u_block_syn (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
-    .start       (accept),
+    .scan_en     (scan_en),
+    .start       (block_valid),
     .block       (block),
     .message_sum (message_sum),
     .parity_sum  (parity_sum),
@@ -113,7 +153,9 @@ module pcs_rx (
 
   // PAIR PHASE
   // A codeword with nonzero syndromes moves the pairing by one block: its B becomes the next A.
-  // Two zero-syndrome codewords in a row fix the phase until lock is lost.
+  // Two zero-syndrome codewords in a row fix the phase until lock is lost. The first block's sums are
+  // loaded at every block event. After a block B they matter only when its syndromes moved the
+  // pairing, so the other loads are harmless and the gate needs no syndrome check.
   reg         phase_fixed;
   reg         expect_second;
   reg         zero_seen;
@@ -122,7 +164,7 @@ module pcs_rx (
   wire [39:0] pair_syndrome;
   wire        syndrome_zero = pair_syndrome == 40'd0;
   wire        decode_start = block_event && expect_second && phase_fixed;
-  wire        keep_first = block_event && (!expect_second || !phase_fixed && !syndrome_zero);
+  wire        first_clk;
 
   rs_pair_syn u_pair_syn (
     .first_message  (first_message),
@@ -132,11 +174,16 @@ module pcs_rx (
     .syndrome       (pair_syndrome)
   );
 
-  always @(posedge core_clk) begin
-    if (keep_first) begin
-      first_message <= message_sum;
-      first_parity <= parity_sum;
-    end
+  clock_gate u_first_gate (
+    .clk         (core_clk),
+    .enable      (block_event),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_message <= message_sum;
+    first_parity <= parity_sum;
   end
 
   always @(posedge core_clk) begin
@@ -185,6 +232,7 @@ module pcs_rx (
   rs_dec u_rs_dec (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (lock_lost),
     .start            (decode_start),
     .syndrome         (pair_syndrome),
@@ -208,15 +256,31 @@ module pcs_rx (
   end
 
   // RESULT QUEUE
-  reg  [30:0] results [0:1];
+  wire [61:0] results;         // entry r in [31r+30:31r]
   reg  [1:0]  result_write;
   reg  [1:0]  result_read;
   wire        result_ready = result_write != result_read;
 
-  always @(posedge core_clk) begin
-    if (result_valid)
-      results[result_write[0]] <= {result_bad, error_position_1, error_value_1, error_position_2, error_value_2};
-  end
+  genvar r;
+  generate
+    for (r = 0; r < 2; r = r + 1) begin : g_result
+      reg  [30:0] result;
+      wire        result_clk;
+
+      clock_gate u_result_gate (
+        .clk         (core_clk),
+        .enable      (result_valid && result_write[0] == r),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+      );
+
+      always @(posedge result_clk) begin
+        result <= {result_bad, error_position_1, error_value_1, error_position_2, error_value_2};
+      end
+
+      assign results[31 * r +: 31] = result;
+    end
+  endgenerate
 
   always @(posedge core_clk) begin
     if (!rst_n || lock_lost)
@@ -237,12 +301,12 @@ module pcs_rx (
 
   always @(*) begin
     case (read_pointer[2:0])
-      3'd0:    head_block = store[0];
-      3'd1:    head_block = store[1];
-      3'd2:    head_block = store[2];
-      3'd3:    head_block = store[3];
-      3'd4:    head_block = store[4];
-      default: head_block = store[5];
+      3'd0:    head_block = store[129:0];
+      3'd1:    head_block = store[259:130];
+      3'd2:    head_block = store[389:260];
+      3'd3:    head_block = store[519:390];
+      3'd4:    head_block = store[649:520];
+      default: head_block = store[779:650];
     endcase
     case (read_pointer[2:0])
       3'd0:    {head_good, head_second} = {tag_good[0], tag_second[0]};
@@ -253,7 +317,7 @@ module pcs_rx (
       default: {head_good, head_second} = {tag_good[5], tag_second[5]};
     endcase
   end
-  wire [30:0]  head_result = results[result_read[0]];
+  wire [30:0]  head_result = result_read[0] ? results[61:31] : results[30:0];
   wire         codeword_bad = head_result[30];
   wire [4:0]   position_1 = head_result[29:25];
   wire [9:0]   value_1 = head_result[24:15];
@@ -286,11 +350,18 @@ module pcs_rx (
     .data      (descrambled)
   );
 
-  // rxb_data follows the head block and is read only with rxb_valid
-  always @(posedge core_clk) begin
+  wire emit_clk;
+
+  clock_gate u_emit_gate (
+    .clk         (core_clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always @(posedge emit_clk) begin
     rxb_data <= descrambled;
-    if (emit)
-      descrambler_state <= corrected[129:72];
+    descrambler_state <= corrected[129:72];
   end
 
   always @(posedge core_clk) begin

@@ -2,6 +2,7 @@
 module pcs_rx_gearbox (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [39:0]  word,
   input  wire         word_valid,
   input  wire         slip,            // drop one bit from the stream
@@ -20,9 +21,17 @@ module pcs_rx_gearbox (
   wire [39:0] aligned = pair_shifted[39:0];
   wire        aligned_valid = word_valid && !skip_word;
 
-  always @(posedge core_clk) begin
-    if (word_valid)
-      previous_word <= word;
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    previous_word <= word;
   end
 
   always @(posedge core_clk) begin
@@ -43,38 +52,46 @@ module pcs_rx_gearbox (
   end
 
   // BLOCK ASSEMBLY
-  // Aligned symbol k lands at block symbol (position + k) mod 15. The last symbols of one block and
-  // the first of the next can share a word.
-  reg  [3:0]   position;
-  reg  [149:0] assembly;
-  reg  [149:0] placed;
-  reg  [14:0]  placed_enable;
+  // The last 14 aligned symbols are kept in arrival order, the newest on top. A block is complete
+  // when the word holds its last symbol, and the symbols of the word after that one (excess, 0 to 3)
+  // start the next block.
+  reg  [3:0]   position;           // symbols of the current block before this word
+  reg  [139:0] history;
   reg  [149:0] completed;
-  reg  [3:0]   symbol;
+  wire [179:0] stream = {aligned, history};
   wire         complete = aligned_valid && position >= 4'd11;
-  integer j;
+  wire         assembly_clk;
+  wire         block_clk;
 
-  always @(*) begin
-    for (j = 0; j < 15; j = j + 1) begin
-      symbol = j[3:0] >= position ? j[3:0] - position : j[3:0] + 4'd15 - position;
-      case (symbol)
-        4'd0:    placed[10 * j +: 10] = aligned[9:0];
-        4'd1:    placed[10 * j +: 10] = aligned[19:10];
-        4'd2:    placed[10 * j +: 10] = aligned[29:20];
-        default: placed[10 * j +: 10] = aligned[39:30];
-      endcase
-      placed_enable[j] = aligned_valid && symbol < 4'd4;
-      completed[10 * j +: 10] = j[3:0] >= position ? placed[10 * j +: 10] : assembly[10 * j +: 10];
-    end
+  clock_gate u_assembly_gate (
+    .clk         (core_clk),
+    .enable      (aligned_valid),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
+
+  always @(posedge assembly_clk) begin
+    history <= stream[179:40];
   end
 
-  always @(posedge core_clk) begin
-    for (j = 0; j < 15; j = j + 1) begin
-      if (placed_enable[j])
-        assembly[10 * j +: 10] <= placed[10 * j +: 10];
-    end
-    if (complete)
-      block <= completed;
+  always @(*) begin
+    case (position[1:0])
+      2'd3:    completed = stream[179:30];   // position 11, no excess
+      2'd0:    completed = stream[169:20];
+      2'd1:    completed = stream[159:10];
+      default: completed = stream[149:0];    // position 14, three symbols of excess
+    endcase
+  end
+
+  clock_gate u_block_gate (
+    .clk         (core_clk),
+    .enable      (complete),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    block <= completed;
   end
 
   always @(posedge core_clk) begin

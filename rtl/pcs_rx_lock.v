@@ -2,6 +2,7 @@
 module pcs_rx_lock (
   input  wire       core_clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       block_valid,
   input  wire [1:0] header,
   output wire       slip,
@@ -48,19 +49,34 @@ module pcs_rx_lock (
   always @(posedge core_clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
-      bad_history <= 64'd0;
       bad_count <= 5'd0;
     end else begin
       if (lock_gained) begin
         locked <= 1'b1;
-        bad_history <= 64'd0;
         bad_count <= 5'd0;
       end else if (block_valid && locked) begin
         locked <= !lock_lost;
-        bad_history <= {bad_history[62:0], header_bad};
         bad_count <= bad_count_next;
       end
     end
+  end
+
+  // The history also shifts while unlocked, where nothing reads it, so that its gate needs no lock terms.
+  // Gaining lock clears it.
+  wire history_clk;
+
+  clock_gate u_history_gate (
+    .clk         (core_clk),
+    .enable      (!rst_n || block_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always @(posedge history_clk) begin
+    if (!rst_n || lock_gained)
+      bad_history <= 64'd0;
+    else
+      bad_history <= {bad_history[62:0], header_bad};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module pcs_tx (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [127:0] txb_data,
   input  wire         txb_ctrl,
   input  wire         txb_valid,
@@ -18,11 +19,11 @@ module pcs_tx (
     300'haee3dfffffcffffc00007ffffc000080000ff751857ffbfffffffff00000ffffe0000000001;
   localparam [57:0] IDLE_STATE = 58'h3fffff3ffff0000;
 
-  reg [599:0] line_buffer;
-  reg [3:0]   slot_busy;       // requested, being encoded or waiting to be sent
-  reg [3:0]   word_index;
-  reg         first_codeword;
-  reg [1:0]   next_slot;
+  wire [599:0] line_buffer;
+  reg  [3:0]   slot_busy;      // requested, being encoded or waiting to be sent
+  reg  [3:0]   word_index;
+  reg          first_codeword;
+  reg  [1:0]   next_slot;
 
   // BLOCK REQUEST
   // A block is asked for once its slot is free, and at most every third cycle so that the
@@ -61,21 +62,33 @@ module pcs_tx (
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      scrambler_state <= IDLE_STATE;
       scrambled_valid <= 1'b0;
       scrambled_slot <= 2'd2;
     end else begin
       scrambled_valid <= txb_ready;
-      if (txb_ready) begin
-        scrambler_state <= payload_scrambled[127:70];
+      if (txb_ready)
         scrambled_slot <= next_slot - 2'd1;
-      end
     end
   end
 
-  always @(posedge core_clk) begin
-    if (txb_ready)
-      scrambled_block <= {payload_scrambled, ~control, control};
+  wire scramble_clk;
+
+  clock_gate u_scramble_gate (
+    .clk         (core_clk),
+    .enable      (txb_ready || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scramble_clk)
+  );
+
+  always @(posedge scramble_clk) begin
+    if (!rst_n)
+      scrambler_state <= IDLE_STATE;
+    else
+      scrambler_state <= payload_scrambled[127:70];
+  end
+
+  always @(posedge scramble_clk) begin
+    scrambled_block <= {payload_scrambled, ~control, control};
   end
 
   // ENCODE
@@ -86,6 +99,7 @@ module pcs_tx (
   rs_enc u_rs_enc (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (scrambled_valid),
     .second       (scrambled_slot[0]),
     .block        (scrambled_block),
@@ -101,18 +115,44 @@ module pcs_tx (
   end
 
   // LINE BUFFER WRITE
+  // One gate for each block and one for the parity of each codeword
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
-      wire write_block = scrambled_valid && scrambled_slot == s;
-      wire write_parity = parity_valid && parity_codeword == (s >= 2);
+      reg  [129:0] stored_block;
+      wire         block_clk;
 
-      always @(posedge core_clk) begin
-        if (write_block)
-          line_buffer[150 * s +: 130] <= scrambled_block;
-        if (write_parity)
-          line_buffer[150 * s + 130 +: 20] <= parity[20 * (s % 2) +: 20];
+      clock_gate u_block_gate (
+        .clk         (core_clk),
+        .enable      (scrambled_valid && scrambled_slot == s),
+        .test_enable (scan_en),
+        .gated_clk   (block_clk)
+      );
+
+      always @(posedge block_clk) begin
+        stored_block <= scrambled_block;
       end
+
+      assign line_buffer[150 * s +: 130] = stored_block;
+    end
+
+    for (s = 0; s < 2; s = s + 1) begin : g_codeword
+      reg  [39:0] stored_parity;
+      wire        parity_clk;
+
+      clock_gate u_parity_gate (
+        .clk         (core_clk),
+        .enable      (parity_valid && parity_codeword == s),
+        .test_enable (scan_en),
+        .gated_clk   (parity_clk)
+      );
+
+      always @(posedge parity_clk) begin
+        stored_parity <= parity;
+      end
+
+      assign line_buffer[300 * s + 130 +: 20] = stored_parity[19:0];
+      assign line_buffer[300 * s + 280 +: 20] = stored_parity[39:20];
     end
   endgenerate
 
@@ -162,9 +202,18 @@ module pcs_tx (
     endcase
   end
 
-  always @(posedge core_clk) begin
-    if (sd_tx_strobe)
-      sd_tx_data <= first_codeword ? idle_word : line_word;
+  // The strobe comes straight from the port and gates the output register.
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (sd_tx_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    sd_tx_data <= first_codeword ? idle_word : line_word;
   end
 
 endmodule

@@ -1,7 +1,10 @@
 // Partial syndromes of one 150-bit block, five message symbols a cycle over three cycles.
-module rs_block_syn (
+module rs_block_syn #(
+  parameter PARITY = 1                // 0: no parity symbols, parity_sum is zero
+) (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         start,          // block is valid from this cycle for three cycles
   input  wire [149:0] block,
   output wire [39:0]  message_sum,    // S0..S3 of the 13 message symbols, last one at x^0
@@ -47,7 +50,6 @@ module rs_block_syn (
 
   // HORNER STEP PER SYNDROME
   reg  [39:0] accumulator;
-  reg  [39:0] parity_q;
   wire [39:0] next_sum;
   wire [39:0] parity_next;
 
@@ -76,14 +78,42 @@ module rs_block_syn (
     end
   endgenerate
 
-  always @(posedge core_clk) begin
-    if (start || second_step || third_step)
-      accumulator <= next_sum;
-    if (start)
-      parity_q <= parity_next;
+  wire accumulator_clk;
+
+  clock_gate u_accumulator_gate (
+    .clk         (core_clk),
+    .enable      (start || second_step || third_step),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always @(posedge accumulator_clk) begin
+    accumulator <= next_sum;
   end
 
+  // The parity symbols are taken in the second step, while the block is still held.
+  generate
+    if (PARITY) begin : g_parity
+      reg  [39:0] parity_q;
+      wire        parity_clk;
+
+      clock_gate u_parity_gate (
+        .clk         (core_clk),
+        .enable      (second_step),
+        .test_enable (scan_en),
+        .gated_clk   (parity_clk)
+      );
+
+      always @(posedge parity_clk) begin
+        parity_q <= parity_next;
+      end
+
+      assign parity_sum = parity_q;
+    end else begin : g_no_parity
+      assign parity_sum = 40'd0;
+    end
+  endgenerate
+
   assign message_sum = accumulator;
-  assign parity_sum = parity_q;
 
 endmodule

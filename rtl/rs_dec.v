@@ -2,6 +2,7 @@
 module rs_dec (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,            // drop the codeword in progress
   input  wire        start,            // at least 7 cycles apart
   input  wire [39:0] syndrome,         // S_i in bits [10i+9:10i], roots alpha^0..alpha^3
@@ -43,19 +44,67 @@ module rs_dec (
     end
   end
 
+  // STAGE CLOCKS
+  wire syndrome_clk;
+  wire products_clk;
+  wire locator_clk;
+  wire chien_clk;
+  wire root_clk;
+  wire result_clk;
+
+  clock_gate u_syndrome_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  clock_gate u_products_gate (
+    .clk         (core_clk),
+    .enable      (products_step),
+    .test_enable (scan_en),
+    .gated_clk   (products_clk)
+  );
+
+  clock_gate u_locator_gate (
+    .clk         (core_clk),
+    .enable      (locator_step),
+    .test_enable (scan_en),
+    .gated_clk   (locator_clk)
+  );
+
+  clock_gate u_chien_gate (
+    .clk         (core_clk),
+    .enable      (locator_step || chien_active),
+    .test_enable (scan_en),
+    .gated_clk   (chien_clk)
+  );
+
+  clock_gate u_root_gate (
+    .clk         (core_clk),
+    .enable      (chien_active),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (core_clk),
+    .enable      (forney_step),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // SYNDROMES
   reg [9:0] s0;
   reg [9:0] s1;
   reg [9:0] s2;
   reg [9:0] s3;
 
-  always @(posedge core_clk) begin
-    if (start) begin
-      s0 <= syndrome[9:0];
-      s1 <= syndrome[19:10];
-      s2 <= syndrome[29:20];
-      s3 <= syndrome[39:30];
-    end
+  always @(posedge syndrome_clk) begin
+    s0 <= syndrome[9:0];
+    s1 <= syndrome[19:10];
+    s2 <= syndrome[29:20];
+    s3 <= syndrome[39:30];
   end
 
   // LOCATOR PRODUCTS
@@ -83,11 +132,9 @@ module rs_dec (
   reg [9:0] determinant;
   reg [9:0] quadratic;
 
-  always @(posedge core_clk) begin
-    if (products_step) begin
-      determinant <= s1_squared ^ product_left;
-      quadratic <= s2_squared ^ product_right;
-    end
+  always @(posedge products_clk) begin
+    determinant <= s1_squared ^ product_left;
+    quadratic <= s2_squared ^ product_right;
   end
 
   // LOCATOR
@@ -104,17 +151,15 @@ module rs_dec (
   reg       one_consistent;
   reg       no_error;
 
-  always @(posedge core_clk) begin
-    if (locator_step) begin
-      sigma0 <= two_errors ? determinant : s0;
-      sigma1 <= two_errors ? product_left ^ product_right : s1;
-      sigma2 <= two_errors ? quadratic : 10'd0;
-      chien_s0 <= s0;
-      chien_s1 <= s1;
-      mode_two <= two_errors;
-      one_consistent <= quadratic == 10'd0;
-      no_error <= {s0, s1, s2, s3} == 40'd0;
-    end
+  always @(posedge locator_clk) begin
+    sigma0 <= two_errors ? determinant : s0;
+    sigma1 <= two_errors ? product_left ^ product_right : s1;
+    sigma2 <= two_errors ? quadratic : 10'd0;
+    chien_s0 <= s0;
+    chien_s1 <= s1;
+    mode_two <= two_errors;
+    one_consistent <= quadratic == 10'd0;
+    no_error <= {s0, s1, s2, s3} == 40'd0;
   end
 
   // CHIEN SEARCH
@@ -149,12 +194,12 @@ module rs_dec (
     end
   endgenerate
 
-  always @(posedge core_clk) begin
+  always @(posedge chien_clk) begin
     if (locator_step) begin
       chien_square_term <= two_errors ? determinant : s0;
       chien_linear_term <= two_errors ? product_left ^ product_right : s1;
       chien_numerator_term <= s0;
-    end else if (chien_active) begin
+    end else begin
       chien_square_term <= square_stepped;
       chien_linear_term <= linear_stepped;
       chien_numerator_term <= numerator_stepped;
@@ -206,13 +251,11 @@ module rs_dec (
       root_count <= count_next;
   end
 
-  always @(posedge core_clk) begin
-    if (chien_active) begin
-      root_position_1 <= position_1_next;
-      root_numerator_1 <= numerator_1_next;
-      root_position_2 <= position_2_next;
-      root_numerator_2 <= numerator_2_next;
-    end
+  always @(posedge root_clk) begin
+    root_position_1 <= position_1_next;
+    root_numerator_1 <= numerator_1_next;
+    root_position_2 <= position_2_next;
+    root_numerator_2 <= numerator_2_next;
   end
 
   // INVERSE
@@ -289,15 +332,13 @@ module rs_dec (
       result_valid <= forney_step;
   end
 
-  always @(posedge core_clk) begin
-    if (forney_step) begin
-      result_bad <= !correctable && !no_error;
-      result_corrected <= apply;
-      error_position_1 <= root_position_1;
-      error_value_1 <= apply ? scaled_1 ^ chien_s0 : 10'd0;
-      error_position_2 <= root_position_2;
-      error_value_2 <= apply && mode_two ? scaled_2 ^ chien_s0 : 10'd0;
-    end
+  always @(posedge result_clk) begin
+    result_bad <= !correctable && !no_error;
+    result_corrected <= apply;
+    error_position_1 <= root_position_1;
+    error_value_1 <= apply ? scaled_1 ^ chien_s0 : 10'd0;
+    error_position_2 <= root_position_2;
+    error_value_2 <= apply && mode_two ? scaled_2 ^ chien_s0 : 10'd0;
   end
 
 endmodule

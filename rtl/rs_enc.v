@@ -2,6 +2,7 @@
 module rs_enc (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         start,         // block is valid from this cycle for three cycles
   input  wire         second,        // the block is B of its codeword
   input  wire [129:0] block,
@@ -14,9 +15,10 @@ module rs_enc (
   wire [39:0] parity_sum_unused;
   wire        block_done;
 
-  rs_block_syn u_block_syn (
+  rs_block_syn #(.PARITY(0)) u_block_syn (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (start),
     .block       ({20'd0, block}),
     .message_sum (message_sum),
@@ -34,9 +36,17 @@ module rs_enc (
       second_pipe <= {second_pipe[1:0], start & second};
   end
 
-  always @(posedge core_clk) begin
-    if (block_done && !second_pipe[2])
-      first_sum <= message_sum;
+  wire first_clk;
+
+  clock_gate u_first_gate (
+    .clk         (core_clk),
+    .enable      (block_done && !second_pipe[2]),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_sum <= message_sum;
   end
 
   // CODEWORD SYNDROMES WITH ZERO PARITY
@@ -86,9 +96,17 @@ module rs_enc (
       parity_valid <= block_done & second_pipe[2];
   end
 
-  always @(posedge core_clk) begin
-    if (block_done && second_pipe[2])
-      parity <= parity_next;
+  wire parity_clk;
+
+  clock_gate u_parity_gate (
+    .clk         (core_clk),
+    .enable      (block_done && second_pipe[2]),
+    .test_enable (scan_en),
+    .gated_clk   (parity_clk)
+  );
+
+  always @(posedge parity_clk) begin
+    parity <= parity_next;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 ../../../rtl/rs_pair_syn.v
 ../../../rtl/rs_enc.v
 ../../../rtl/rs_dec.v
+../../../rtl/clock_gate.v
 ../../../rtl/pcs_scrambler.v
 ../../../rtl/pcs_descrambler.v
 ../../../rtl/pcs_tx.v

@@ -39,6 +39,10 @@ log=$out/tb_pcs_loop/verilator_resets.log
 run "tb_pcs_loop resets, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +resets
 log=$out/tb_pcs_loop/four_state_resets.log
 run "tb_pcs_loop resets, four-state" "$root/tools/sim4" -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +resets
+log=$out/tb_pcs_loop/verilator_scan.log
+run "tb_pcs_loop scan enable, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +scan +cycles=5000
+log=$out/tb_pcs_loop/four_state_scan.log
+run "tb_pcs_loop scan enable, four-state" "$root/tools/sim4" -F "$here/tb_pcs_loop.f" --top tb_pcs_loop --seed $seed +scan +cycles=5000
 log=$out/tb_pcs_loop/verilator_burst80.log
 run "tb_pcs_loop bursts up to 80, Verilator" "$out/tb_pcs_loop/obj/sim" +verilator+seed+$seed +pattern=burst +burst=80
 

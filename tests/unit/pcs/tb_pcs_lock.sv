@@ -7,6 +7,7 @@ module tb_pcs_lock;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  wire  scan_en = 1'b0;
   always #354 clk = ~clk;
 
   logic [39:0]  sd_rx_data;
@@ -22,6 +23,7 @@ module tb_pcs_lock;
   pcs_rx u_rx (
     .core_clk        (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),
@@ -116,8 +118,10 @@ module tb_pcs_lock;
     end
     sd_rx_strobe = 1'b0;
     sd_rx_data = '0;
+    // Reset ends at a falling edge, since Verilator makes a nonblocking assignment in an initial block blocking.
     repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
   end
 
   always @(posedge clk) begin

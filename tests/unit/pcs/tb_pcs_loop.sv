@@ -4,16 +4,19 @@ module tb_pcs_loop;
 
   // +pattern=24g (default), half or burst; +burst=N longest burst; +cycles=N;
   // +resets: reset pcs_tx alone at a third of the run and pcs_rx alone at two thirds
+  // +scan: 32 cycles with scan_en high during the first reset, then the run as usual
   string   pattern;
   longint  cycles;
   int      burst;
   bit      resets;
+  bit      scan;
   int      skew;
 
   logic clk = 1'b0;
   logic started = 1'b0;
   logic tx_rst_n = 1'b0;
   logic rx_rst_n = 1'b0;
+  logic scan_en = 1'b0;
   always #354 clk = ~clk;
 
   logic [127:0] txb_data;
@@ -35,6 +38,7 @@ module tb_pcs_loop;
   pcs_tx u_tx (
     .core_clk     (clk),
     .rst_n        (tx_rst_n),
+    .scan_en      (scan_en),
     .txb_data     (txb_data),
     .txb_ctrl     (txb_ctrl),
     .txb_valid    (txb_valid),
@@ -46,6 +50,7 @@ module tb_pcs_loop;
   pcs_rx u_rx (
     .core_clk        (clk),
     .rst_n           (rx_rst_n),
+    .scan_en         (scan_en),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),
@@ -56,6 +61,39 @@ module tb_pcs_loop;
     .st_cw_corrected (st_cw_corrected),
     .st_cw_bad       (st_cw_bad)
   );
+
+  // GATED BANKS
+  // rx_word loads only with the strobe while scan_en is low, and on every edge while it is high.
+  // In scan, the line buffer and the receive store also load on every edge.
+  logic [39:0]  rx_data_seen;
+  logic [39:0]  rx_word_seen;
+  logic [129:0] scrambled_seen;
+  logic [149:0] block_seen;
+  bit           rx_strobe_seen = 0;
+  bit           scan_seen = 0;
+  int           gate_checks = 0;
+  int           scan_checks = 0;
+
+  always @(posedge clk) begin
+    if (gate_checks > 0) begin
+      if (u_rx.rx_word !== (rx_strobe_seen || scan_seen ? rx_data_seen : rx_word_seen))
+        fail($sformatf("rx_word %s with scan_en %0d", rx_strobe_seen || scan_seen ? "missed a load" : "loaded without the strobe", scan_seen));
+      if (scan_seen && gate_checks > 4) begin
+        if (u_tx.line_buffer[129:0] !== scrambled_seen || u_tx.line_buffer[579:450] !== scrambled_seen)
+          fail("line buffer missed a load with scan_en high");
+        if (u_rx.store[129:0] !== block_seen[129:0] || u_rx.store[779:650] !== block_seen[129:0])
+          fail("receive store missed a load with scan_en high");
+        scan_checks++;
+      end
+    end
+    gate_checks++;
+    rx_data_seen = sd_rx_data;
+    rx_word_seen = u_rx.rx_word;
+    rx_strobe_seen = sd_rx_strobe;
+    scrambled_seen = u_tx.scrambled_block;
+    block_seen = u_rx.u_gearbox.block;
+    scan_seen = scan_en;
+  end
 
   // SENT BLOCKS AND EXPECTED LINE
   logic [128:0] sent [$];
@@ -129,6 +167,7 @@ module tb_pcs_loop;
     if (!$value$plusargs("burst=%d", burst))
       burst = 48;
     resets = $test$plusargs("resets");
+    scan = $test$plusargs("scan");
     skew = $urandom_range(299, 0);
     for (int n = 0; n < skew; n++)
       channel.push_back(1'($urandom_range(1, 0)));
@@ -140,10 +179,25 @@ module tb_pcs_loop;
     sd_tx_strobe = 1'b0;
     sd_rx_strobe = 1'b0;
     sd_rx_data = '0;
+    // Inputs change at a falling edge, since Verilator makes a nonblocking assignment in an initial block blocking.
+    if (scan) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      txb_valid = 1'b1;
+      repeat (32) begin
+        txb_ctrl = 1'($urandom_range(1, 0));
+        txb_data = {$urandom, $urandom, $urandom, $urandom};
+        sd_rx_data = {$urandom, $urandom};
+        @(negedge clk);
+      end
+      scan_en = 1'b0;
+      txb_valid = 1'b0;
+    end
     repeat (4) @(posedge clk);
-    tx_rst_n <= 1'b1;
-    rx_rst_n <= 1'b1;
-    started <= 1'b1;
+    @(negedge clk);
+    tx_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    started = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -288,6 +342,8 @@ module tb_pcs_loop;
           fail("bad blocks after the phase was fixed");
         if (backlog > 12)
           fail("receive path fell behind");
+        if (scan && scan_checks < 24)
+          fail("the scan window was not checked");
         if (blocks_taken * 150 < words_sent * 40 || blocks_taken * 150 > words_sent * 40 + 5 * 150)
           fail("block requests do not follow the line rate");
         if (errors == 0)

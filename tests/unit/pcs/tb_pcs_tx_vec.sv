@@ -6,6 +6,7 @@ module tb_pcs_tx_vec;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  wire  scan_en = 1'b0;
   always #354 clk = ~clk;
 
   logic [128:0] blocks [0:BLOCKS - 1];
@@ -22,6 +23,7 @@ module tb_pcs_tx_vec;
   pcs_tx u_tx (
     .core_clk     (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .txb_data     (txb_data),
     .txb_ctrl     (txb_ctrl),
     .txb_valid    (txb_valid),
@@ -44,8 +46,10 @@ module tb_pcs_tx_vec;
     txb_valid = 1'b1;
     {txb_ctrl, txb_data} = blocks[0];
     sd_tx_strobe = 1'b0;
+    // Reset ends at a falling edge, since Verilator makes a nonblocking assignment in an initial block blocking.
     repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
   end
 
   always @(posedge clk) begin
