@@ -83,6 +83,7 @@ module replay_buf (
   wire [1:0] done = {fill_done & fill_slot, fill_done & ~fill_slot};
 
   integer s;
+  integer k;
   reg [9:0] freed;                        // slots freed in this cycle, 5 bits a slot
 
   // A flush frees every slot from the last counted ack up to the one that
@@ -104,17 +105,17 @@ module replay_buf (
       owed      <= 10'd0;
       eg_credit <= 2'b00;
     end else begin
-      for (s = 0; s < 2; s = s + 1) begin
-        owed[5*s +: 5] <= owed[5*s +: 5] + freed[5*s +: 5] + {4'd0, discard_credit[s]}
-                        - {4'd0, owed[5*s +: 5] != 5'd0};
-        eg_credit[s]   <= owed[5*s +: 5] != 5'd0;
+      for (k = 0; k < 2; k = k + 1) begin
+        owed[5*k +: 5] <= owed[5*k +: 5] + freed[5*k +: 5] + {4'd0, discard_credit[k]}
+                        - {4'd0, owed[5*k +: 5] != 5'd0};
+        eg_credit[k]   <= owed[5*k +: 5] != 5'd0;
 
         if (link_flush) begin
-          write_ptr[5*s +: 5] <= 5'd0;
-          ack_seen[5*s +: 5]  <= 5'd0;
+          write_ptr[5*k +: 5] <= 5'd0;
+          ack_seen[5*k +: 5]  <= 5'd0;
         end else begin
-          write_ptr[5*s +: 5] <= write_ptr[5*s +: 5] + {4'd0, done[s]};
-          ack_seen[5*s +: 5]  <= ack_ptr[5*s +: 5];
+          write_ptr[5*k +: 5] <= write_ptr[5*k +: 5] + {4'd0, done[k]};
+          ack_seen[5*k +: 5]  <= ack_ptr[5*k +: 5];
         end
       end
     end

@@ -43,8 +43,8 @@ tee -o $out/cells.txt stat $liberty -liberty $lib/SEQ.lib
 write_verilog -noattr $out/$unit.netlist.v
 YS
 yosys -q -l "$out/yosys.log" "$out/synth.ys"
-# Function locals of the CRC unrolling are left as signed wires, which the timer's reader refuses
-sed -i '/\$func\$/d' "$out/$unit.netlist.v"
+# Loop and function variables are left as signed wires, which the timer's reader refuses
+sed -i '/\$func\$/d; s/wire signed /wire /' "$out/$unit.netlist.v"
 
 cat > "$out/sta.tcl" <<TCL
 foreach file [glob $lib/*.lib] { read_liberty \$file }
@@ -60,6 +60,11 @@ report_checks -path_delay max -digits 1 -format end -group_path_count 5
 report_wns
 report_tns
 TCL
+if [ "$unit" = tx_sched ]; then
+  # The scheduler loop: paths that start at the request and pick state
+  echo 'report_checks -through [get_nets {req[0] req[1] req_ctrl last[*] grant_valid}] -path_delay max -fields {fanout net} -digits 1' > "$out/loop.tcl"
+  sed -i "/^report_wns/e cat $out/loop.tcl" "$out/sta.tcl"
+fi
 sta -no_init -exit "$out/sta.tcl" > "$out/sta.log" 2>&1
 grep -E "Number of cells|Chip area" "$out/cells.txt" | tail -2
 grep -E "^wns|^tns|slack" "$out/sta.log"
