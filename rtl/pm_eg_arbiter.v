@@ -21,7 +21,7 @@ module pm_eg_arbiter (
   output reg          eg_valid
 );
 
-  reg  [3:0]  last;                           // one-hot, channel granted last
+  reg  [2:0]  last;                           // one-hot channel granted last, zero for channel 3
   wire [3:0]  after = {last[2:0], 1'b0} | {last[1:0], 2'b00} | {last[0], 3'b000};
   wire [3:0]  first = request & after;
   wire [3:0]  pick = (first != 4'd0) ? first : request;
@@ -33,7 +33,7 @@ module pm_eg_arbiter (
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      last     <= 4'b1000;
+      last     <= 3'b000;
       eg_valid <= 1'b0;
       eg_slot  <= 1'b0;
       eg_sof   <= 1'b0;
@@ -46,7 +46,7 @@ module pm_eg_arbiter (
       eg_eof   <= |(grant & channel_eof);
       eg_half  <= |(grant & channel_half);
       if (grant != 4'd0) begin
-        last <= grant;
+        last <= grant[2:0];
       end
     end
   end

@@ -18,6 +18,7 @@ module pm_eg_channel #(
   // TABLE AND SLOTS
   input  wire [15:0]          accept,
   input  wire [16*LANES-1:0]  best_lane,
+  input  wire [47:0]          best_index,
   input  wire [15:0]          any_free,
   input  wire [2*LANES-1:0]   slot_free,
 
@@ -39,38 +40,38 @@ module pm_eg_channel #(
 );
 
   // INPUT BUFFER
+  // The head always sits in entry0, so that classification starts straight from registers.
+  // The port writes whichever entry is free whenever ready is high, and valid only steers the
+  // flags.
   reg  [70:0] entry0;                         // {half, eof, sof, conn, data}
   reg  [70:0] entry1;
-  reg         write_ptr;
-  reg         read_ptr;
-  reg  [1:0]  count;
+  reg         valid0;
+  reg         valid1;
 
   wire        push = tp_valid && tp_ready;
   wire        take;
-  wire [1:0]  count_next = count + push - take;
-  wire [70:0] head = read_ptr ? entry1 : entry0;
+  wire [70:0] port_beat = {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
+  wire [70:0] head = entry0;
+  wire        full_next = !take && (valid1 || (valid0 && push));
 
-  // The port writes the free entry whenever ready is high, so that valid only steers the count
   always @(posedge core_clk) begin
-    if (tp_ready && !write_ptr) begin
-      entry0 <= {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
+    if (take || !valid0) begin
+      entry0 <= (take && valid1) ? entry1 : port_beat;
     end
-    if (tp_ready && write_ptr) begin
-      entry1 <= {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
+    if ((take && valid1) || (!take && valid0 && !valid1)) begin
+      entry1 <= port_beat;
     end
   end
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      count     <= 2'd0;
-      write_ptr <= 1'b0;
-      read_ptr  <= 1'b0;
-      tp_ready  <= 1'b0;
+      valid0   <= 1'b0;
+      valid1   <= 1'b0;
+      tp_ready <= 1'b0;
     end else begin
-      count     <= count_next;
-      write_ptr <= write_ptr ^ push;
-      read_ptr  <= read_ptr ^ take;
-      tp_ready  <= port_open && count_next != 2'd2;
+      valid0   <= take ? (valid1 || push) : (valid0 || push);
+      valid1   <= full_next;
+      tp_ready <= port_open && !full_next;
     end
   end
 
@@ -80,7 +81,7 @@ module pm_eg_channel #(
   reg  [47:0] frame_lane;
 
   wire [3:0]  number = head[67:64];
-  wire        head_valid = count != 2'd0;
+  wire        head_valid = valid0;
   wire        head_sof = head[68];
   wire        head_eof = head[69];
   wire        head_half = head[70];
@@ -94,7 +95,7 @@ module pm_eg_channel #(
   wire        take_deliver;
   wire        beat_free = !beat_valid || beat_taken;
   wire [LANES-1:0] target;
-  reg  [2:0]  target_index;
+  wire [2:0]  target_index = head_sof ? best_index[3*number +: 3] : open_lane;
 
   assign take = head_valid && !stall && (!deliver || beat_free);
   assign take_deliver = take && deliver;
@@ -109,19 +110,9 @@ module pm_eg_channel #(
 
     for (i = 0; i < 16; i = i + 1) begin : g_number
       assign discard[i] = take && !deliver && slot_start && number == i;
-      assign held[i] = (count == 2'd2 || (count == 2'd1 && !read_ptr)) && entry0[67:64] == i || (count == 2'd2 || (count == 2'd1 && read_ptr)) && entry1[67:64] == i;
+      assign held[i] = valid0 && entry0[67:64] == i || valid1 && entry1[67:64] == i;
     end
   endgenerate
-
-  integer bit_index;
-  always @(*) begin
-    target_index = 3'd0;
-    for (bit_index = 0; bit_index < LANES; bit_index = bit_index + 1) begin
-      if (target[bit_index]) begin
-        target_index = target_index | bit_index;
-      end
-    end
-  end
 
   // A beat without sof and without an open frame is dropped and changes nothing
   always @(posedge core_clk) begin

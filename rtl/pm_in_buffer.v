@@ -30,8 +30,6 @@ module pm_in_buffer (
   reg  [67:0] entry0;
   reg  [67:0] entry1;
   reg  [67:0] entry2;
-  reg  [1:0]  write_ptr;
-  reg  [1:0]  read_ptr;
   reg  [1:0]  count;
   reg  [1:0]  frame_channel;
   reg  [3:0]  frame_conn;
@@ -39,22 +37,31 @@ module pm_in_buffer (
   wire        head_sof = head[64];
   wire        head_eof = head[65];
 
-  assign head = (read_ptr == 2'd0) ? entry0 : (read_ptr == 2'd1) ? entry1 : entry2;
+  wire [67:0] lane_beat = {in_half, in_err, in_eof, in_sof, in_data};
+  wire [1:0]  landing = count - pop;            // entry that a written beat goes to
+
+  assign head = entry0;
   assign head_valid = count != 2'd0;
   assign empty = count == 2'd0;
   assign head_channel = head_sof ? leader_channel : frame_channel;
   assign head_conn = head_sof ? leader : frame_conn;
 
   // STORAGE
+  // The head stays in entry0 and the others move up on a pop, so that the channels read
+  // registers without a multiplexer.
   always @(posedge core_clk) begin
-    if (in_write && write_ptr == 2'd0) begin
-      entry0 <= {in_half, in_err, in_eof, in_sof, in_data};
+    if (in_write && landing == 2'd0) begin
+      entry0 <= lane_beat;
+    end else if (pop) begin
+      entry0 <= entry1;
     end
-    if (in_write && write_ptr == 2'd1) begin
-      entry1 <= {in_half, in_err, in_eof, in_sof, in_data};
+    if (in_write && landing == 2'd1) begin
+      entry1 <= lane_beat;
+    end else if (pop) begin
+      entry1 <= entry2;
     end
-    if (in_write && write_ptr == 2'd2) begin
-      entry2 <= {in_half, in_err, in_eof, in_sof, in_data};
+    if (in_write && landing == 2'd2) begin
+      entry2 <= lane_beat;
     end
   end
 
@@ -63,13 +70,9 @@ module pm_in_buffer (
   // the depth. That drains half a beat a cycle, above the line rate of a lane.
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      write_ptr <= 2'd0;
-      read_ptr  <= 2'd0;
       count     <= 2'd0;
       in_ready  <= 1'b0;
     end else begin
-      write_ptr <= (write_ptr == 2'd2) ? (in_write ? 2'd0 : 2'd2) : write_ptr + in_write;
-      read_ptr  <= (read_ptr == 2'd2) ? (pop ? 2'd0 : 2'd2) : read_ptr + pop;
       count     <= count + in_write - pop;
       in_ready  <= count == 2'd0;
     end

@@ -5,6 +5,7 @@ module pm_steer #(
   input  wire [10*LANES-1:0]  free_slots,     // five bits for each lane-slot
   input  wire [8*LANES-1:0]   slot_leader,
   output wire [16*LANES-1:0]  best_lane,      // one-hot lane for each number
+  output wire [47:0]          best_index,     // the same lane as a number
   output wire [15:0]          any_free
 );
 
@@ -46,10 +47,22 @@ module pm_steer #(
       end
 
       assign any_free[n] = |(member & has_free);
+
+      // Encoded beside the one-hot form, to keep the encoder off the classification path
+      for (i = 0; i < 3; i = i + 1) begin : g_index
+        wire [LANES-1:0] weight;
+
+        for (j = 0; j < LANES; j = j + 1) begin : g_lane
+          assign weight[j] = ((j >> i) & 1) == 1;
+        end
+
+        assign best_index[3*n+i] = |(best_lane[LANES*n +: LANES] & weight);
+      end
     end
 
     for (n = N; n < 16; n = n + 1) begin : g_unused
       assign best_lane[LANES*n +: LANES] = {LANES{1'b0}};
+      assign best_index[3*n +: 3] = 3'd0;
       assign any_free[n] = 1'b0;
     end
   endgenerate

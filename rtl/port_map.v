@@ -83,6 +83,7 @@ module port_map #(
   wire [10*LANES-1:0]  free_slots;
   wire [N-1:0]         slot_free;
   wire [16*LANES-1:0]  best_lane;
+  wire [47:0]          best_index;
   wire [15:0]          any_free;
   wire [N-1:0]         credit_slot_busy;
   wire [N-1:0]         credit_number_busy;
@@ -146,6 +147,7 @@ module port_map #(
         .tp_ready   (tp_eg_ready[c]),
         .accept     (accept[16*c +: 16]),
         .best_lane  (best_lane),
+        .best_index (best_index),
         .any_free   (any_free),
         .slot_free  (slot_free),
         .beat_taken (beat_taken[c]),
@@ -214,6 +216,7 @@ module port_map #(
     .free_slots  (free_slots),
     .slot_leader (slot_leader),
     .best_lane   (best_lane),
+    .best_index  (best_index),
     .any_free    (any_free)
   );
 
