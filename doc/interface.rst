@@ -549,13 +549,21 @@ takes the defaults through the configuration crossing, and traffic stops in
 the disabled-connection order above. An address phase that the slave samples
 while its registers are still in reset, including the first cycle after
 ``fab_rst_n`` rises, is held: ``ahb_hreadyout`` is low in its data phase until
-the registers leave reset, and the access is then completed. Outside such a
-data phase ``ahb_hreadyout`` is high, in reset too.
+the registers leave reset, and the access is then completed. The hold lasts at
+most three cycles, which covers the release of the reset; an access made
+earlier in a longer reset ends after the fourth cycle with OKAY and no effect.
+Outside such a data phase ``ahb_hreadyout`` is high, in reset too.
+
+Either reset pin must stay low for at least four ``fab_clk`` cycles (10 ns).
+After a core reset the lanes start their links only once the core has taken
+the table, since ``LINK_RESET`` reaches them through it. A lane that leaves
+``READY`` because of a core reset does not set ``IRQ_STATUS``.
 
 AHB-Lite registers
 ------------------
 
-Registers are 32 bits wide at word addresses. Only word accesses
+Registers are 32 bits wide at word addresses, and ``haddr[1:0]`` is ignored.
+Only word accesses
 (``hsize`` = 2) are supported; another size gets an ERROR response (two
 cycles) and no effect. Unmapped addresses read zero and ignore writes, with an
 OKAY response. Writes to read-only registers are ignored. Reads of core-side
@@ -610,7 +618,8 @@ registers take a handshake with the core and insert wait states.
        errors; 3: NAKs sent; 4: replays started (NAK or timer); 5: frames with a
        bad frame CRC. 32 bits, wrapping, cleared by a core reset
 
-A register write and a counter update can meet: counters are read-only, so a
+A lane event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave
+the bit set. A register write and a counter update can meet: counters are read-only, so a
 write has no effect on them, and a read returns the count as sampled by the
 core at the read's handshake. A write to ``CONN_CFG`` is applied by the core
 at the next configuration transfer, within about 30 core cycles; the order of
