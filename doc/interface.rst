@@ -167,11 +167,18 @@ taken (at ``sof`` and at every eighth beat, including a frame that ends early).
 A frame that started while its connection was enabled is delivered whole, even
 if the connection is disabled before its ``eof``.
 
+A beat that has no ``sof`` while its connection has no open frame is dropped
+without a credit.
+
 A connection is idle when no frame is open in either direction at the block's
-ports, its transmit and receive buffers are empty, and all credits have come
-home (16 held by the transport). Its channel and width are applied in the core
-only while it is disabled and idle; a change made at another time waits until
-then. ``CONN_STATUS`` shows the applied values.
+ports, no beat of it waits in the top, and all credits have come home (16 held
+by the transport). Its channel and width are applied in the core only while it
+is disabled and idle; a change made at another time waits until then. While a
+requested channel or width differs from the applied one, the connection is
+handled as disabled, so that it drains; a connection that a requested wider
+group takes over is disabled at once for the same reason. ``CONN_STATUS``
+shows the applied values, with the enable clear for a connection that a group
+has taken over.
 
 Arbitration
 ~~~~~~~~~~~
@@ -193,7 +200,10 @@ waiting, so that a slow frame does not block the channel. Beats of one
 connection number are in order and frames of one connection number never
 interleave.
 
-A frame is forwarded as its packets arrive (cut-through). Its last beat has
+A frame is forwarded as its packets arrive (cut-through), whether or not its
+connection is enabled, on the channel applied to the connection (for a wide
+port, the leader's). Its channel and tag are fixed when its first beat leaves
+the lane. Its last beat has
 ``eof``, with ``err`` high if the frame CRC is wrong or the frame was cut short
 by a flush. A frame cut short ends with an extra beat that has ``eof``, ``err``
 and ``half`` set and data zero.
