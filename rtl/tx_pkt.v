@@ -9,6 +9,7 @@ module tx_pkt (
   input  wire         grant_slot,
   input  wire [4:0]   grant_seq,
   output reg          pkt_ready,
+  input  wire         link_flush,
 
   // TRANSMIT BUFFER
   output wire         desc_slot,
@@ -47,7 +48,9 @@ module tx_pkt (
   reg [2:0] word;                         // next word to read
   reg [2:0] room;                         // block entries neither filled nor reserved
 
-  wire start_data = grant_valid & ~grant_ctrl;
+  // A DATA grant picked as the link flushes is dropped, so that no packet of
+  // the old state starts after the flush.
+  wire start_data = grant_valid & ~grant_ctrl & ~link_flush;
   wire start_ctrl = grant_valid & grant_ctrl;
   wire has_room   = room != 3'd0;
 
@@ -97,6 +100,18 @@ module tx_pkt (
     end
   end
 
+  // A DATA packet caught by a flush is sent with a wrong CRC, so that the far
+  // end drops it. Words read after the flush may already hold new frames.
+  reg poison;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      poison <= 1'b0;
+    end else begin
+      poison <= (poison | (link_flush & busy)) & ~tail_issue;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (start_data) begin
       cur_slot  <= grant_slot;
@@ -118,6 +133,7 @@ module tx_pkt (
   reg [2:0]  s2_index;
   reg [1:0]  s2_mask;
   reg [31:0] s2_header;
+  reg        s2_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -133,7 +149,8 @@ module tx_pkt (
 
   // Payload dwords past the count go out as zero.
   always @(posedge core_clk) begin
-    s2_index <= word_now;
+    s2_index  <= word_now;
+    s2_poison <= poison | link_flush;
     s2_mask  <= {{word_now, 1'b1} <= count_now, {word_now, 1'b0} <= count_now};
     if (start_data) begin
       s2_header <= data_header;
@@ -161,6 +178,7 @@ module tx_pkt (
   reg [31:0] s3_header_crc;
   reg [31:0] s3_low;
   reg [31:0] s3_high;
+  reg        s3_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -176,6 +194,7 @@ module tx_pkt (
 
   always @(posedge core_clk) begin
     s3_index      <= s2_index;
+    s3_poison     <= s2_poison;
     s3_header     <= s2_header;
     s3_header_crc <= header_crc;
     s3_low        <= s2_mask[0] ? txbuf_rd_data[31:0] : 32'd0;
@@ -219,6 +238,7 @@ module tx_pkt (
   reg [31:0]  s4_header;
   reg [31:0]  s4_header_crc;
   reg [31:0]  s4_data_term;
+  reg         s4_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -236,6 +256,7 @@ module tx_pkt (
 
   always @(posedge core_clk) begin
     s4_first      <= first;
+    s4_poison     <= s3_poison;
     s4_block0     <= s3_index == 3'd1;
     s4_block      <= {s3_low, s3_tail ? {64'd0, carry} : part};
     s4_header     <= s3_header;
@@ -269,7 +290,7 @@ module tx_pkt (
     if (s4_ctrl) begin
       push_data = {64'd0, ~s4_header_crc, s4_header};
     end else if (s4_tail) begin
-      push_data = {status_crc, s4_header, ~crc, s4_block[31:0]};
+      push_data = {status_crc, s4_header, ~crc ^ {31'd0, s4_poison}, s4_block[31:0]};
     end else begin
       push_data = s4_block;
     end

@@ -61,7 +61,7 @@ module tx_sched (
   // A slot is held back while an ack of it is checked and its rewind done,
   // so that no packet behind ack is granted, and from a NAK's arrival, so
   // that the NAK wins over a new packet in the same cycle.
-  wire enable = pkt_ready & ~grant_valid;
+  wire enable = pkt_ready & ~grant_valid & ~link_flush;
   wire [1:0] nak_in = far_ack_valid & far_nak;
   wire [1:0] ask = req & ~(nak_in | cap_valid | rewind);
 

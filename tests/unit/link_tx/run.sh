@@ -4,10 +4,11 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/unit_link_tx}
 simulator=${1:-verilator}
-benches=${2:-"tb_tx_path tb_tx_sched"}
+benches=${2:-"tb_tx_path tb_tx_sched tb_link_ctrl tb_link_tx"}
 mkdir -p "$out"
 
 rtl="$root/rtl/lane_eg.v $root/rtl/replay_buf.v $root/rtl/tx_pkt.v $root/rtl/tx_crc.v $root/rtl/tx_sched.v
+     $root/rtl/link_ctrl.v
      $root/rtl/crc32_dword.v $root/rtl/sram_1r1w_128x64.v $root/rtl/macros/fakeregfile_128x64.v"
 
 for bench in $benches; do

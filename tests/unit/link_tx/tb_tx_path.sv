@@ -107,6 +107,7 @@ module tb_tx_path;
     .grant_slot     (grant_slot),
     .grant_seq      (grant_seq),
     .pkt_ready      (pkt_ready),
+    .link_flush     (link_flush),
     .desc_slot      (desc_slot),
     .desc_index     (desc_index),
     .desc_count     (desc_count),
@@ -162,6 +163,7 @@ module tb_tx_path;
     logic [4:0]   ack;
     logic [4:0]   credit;
     logic         has_status;
+    logic         poisoned;
     logic [31:0]  status;
     packet_t      packet;
   } grant_t;
@@ -228,6 +230,7 @@ module tb_tx_path;
   int  blocks;
   int  waiting_age;
   int  replays;
+  int  poisoned_packets;
 
   function automatic int in_flight_oldest(int slot);
     int oldest;
@@ -284,14 +287,23 @@ module tb_tx_path;
     end
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < 17; i++) crc = crc_step(crc, rx_dwords[i]);
-    for (int i = 0; i < 16; i++) begin
+    // A packet caught by a flush may carry new frames' words and must go out
+    // with a wrong CRC.
+    if (g.poisoned) begin
+      if (rx_dwords[17] == ~crc) begin
+        $error("slot %0d seq %0d: packet caught by a flush has a good CRC", g.slot, g.seq);
+        errors++;
+      end
+      poisoned_packets++;
+    end
+    for (int i = 0; i < 16 && !g.poisoned; i++) begin
       if (rx_dwords[1 + i] != g.packet.payload[32*i +: 32]) begin
         $error("slot %0d seq %0d: dword %0d is %h, expected %h", g.slot, g.seq, i,
                rx_dwords[1 + i], g.packet.payload[32*i +: 32]);
         errors++;
       end
     end
-    if (rx_dwords[17] != ~crc) begin
+    if (rx_dwords[17] != ~crc && !g.poisoned) begin
       $error("slot %0d seq %0d: CRC %h, expected %h", g.slot, g.seq, rx_dwords[17], ~crc);
       errors++;
     end
@@ -524,11 +536,19 @@ module tb_tx_path;
     end
   endtask
 
-  task automatic flush_link(int length);
+  task automatic flush_link(int length, bit mid_packet);
     hold_sof = 1'b1;
-    drain_grants();
-    wait_cycles(3);
-    @(negedge clk);
+    if (mid_packet) begin
+      // Flush while a DATA packet is being read
+      wait (u_tx_pkt.busy && u_tx_pkt.word == 3'd3);
+      sched_on = 1'b0;
+      @(negedge clk);
+      granted[$].poisoned = 1'b1;
+    end else begin
+      drain_grants();
+      wait_cycles(3);
+      @(negedge clk);
+    end
     link_flush = 1'b1;
     for (int s = 0; s < 2; s++) begin
       // Every packet made so far is gone. A frame not yet started is dropped
@@ -592,11 +612,11 @@ module tb_tx_path;
     // Codeword pairs, random line gaps, and a flush in mid-traffic in each.
     line_mode = 1;
     wait_cycles(4000);
-    flush_link(3);
+    flush_link(3, 1'b1);
     wait_cycles(3000);
     line_mode = 2;
     wait_cycles(3000);
-    flush_link(1);
+    flush_link(1, 1'b0);
     wait_cycles(4000);
     line_mode = 0;
 
@@ -617,7 +637,8 @@ module tb_tx_path;
         errors++;
       end
     end
-    if (data_packets < 500 || status_carried < 20 || ctrl_packets < 10 || replays < 5) begin
+    if (data_packets < 500 || status_carried < 20 || ctrl_packets < 10 || replays < 5
+        || poisoned_packets != 1) begin
       $error("too little covered: %0d DATA, %0d STATUS in spares, %0d control, %0d replays",
              data_packets, status_carried, ctrl_packets, replays);
       errors++;

@@ -1,0 +1,162 @@
+// Link control: INIT and READY states, flush, and the control packets that the lane owes.
+module link_ctrl (
+  input  wire        core_clk,
+  input  wire        rst_n,
+
+  input  wire        cfg_link_reset,
+  input  wire        rx_lock,
+
+  // RECEIVE SIDE
+  input  wire        far_init,
+  input  wire        far_init_seen,
+  input  wire        far_init_ready,
+  input  wire        far_init_fresh,
+  input  wire        far_data_ok,
+  input  wire [9:0]  near_expected,
+  input  wire [9:0]  near_credit,
+  input  wire [1:0]  near_nak_req,
+  input  wire        near_status_req,
+
+  // TRANSMIT SIDE
+  input  wire        ctrl_sent,
+  input  wire        data_sent,
+  output reg         init_due,
+  output reg         status_due,
+  output reg  [31:0] ctrl_header,
+  output reg         ready_entry,
+
+  output reg         link_ready,
+  output reg         link_flush,
+  output wire        st_ready,
+  output reg         st_nak
+);
+
+  localparam STATUS_WAIT = 8'd128;        // STATUS interval before queueing, so the line sees one within 256
+
+  reg        init_seen;                   // an INIT was received in this stay in INIT
+  reg        at_zero;                     // link state is at zero since reset or flush
+  reg        answer;                      // an INIT with ready clear is to be answered
+  reg        init_tick;                   // periodic INIT owed
+  reg [5:0]  init_timer;
+  reg [7:0]  status_timer;
+  reg [1:0]  nak_pending;
+  reg        duplicate;                   // a duplicate arrived since the last STATUS
+  reg [19:0] sent_totals;                 // totals of the last STATUS
+  reg [1:0]  nak_events;
+
+  assign st_ready = link_ready;
+
+  // WHAT THE HEADER OF THIS CYCLE CARRIED
+  wire sent_init   = ctrl_sent & init_due;
+  wire sent_status = ctrl_sent & ~init_due;
+  wire [1:0] sent_naks = sent_status ? {ctrl_header[8], ctrl_header[9]} : 2'b00;
+
+  // FLUSH AND LINK STATE
+  // A fresh INIT from an end that has not yet heard this one asks for a
+  // flush when this end is not at zero. It then counts as heard.
+  wire fresh_flush = far_init & far_init_fresh & ~far_init_seen & ~at_zero;
+  wire flush_now   = cfg_link_reset | fresh_flush;
+  wire zero_now    = flush_now | (at_zero & ~data_sent & ~far_data_ok);
+  wire stay_init   = flush_now | ~rx_lock;
+
+  // An INIT is heard in INIT, or as it flushes this end, and only when its
+  // fresh flag matches this end's own. Another INIT clears init_seen.
+  wire heard       = far_init & (~link_ready | fresh_flush) & (far_init_fresh == zero_now);
+  wire enter_ready = heard & far_init_seen & ~stay_init;
+  wire ready_next  = (link_ready | enter_ready) & ~stay_init;
+  wire seen_next   = ~ready_next & ~cfg_link_reset & rx_lock
+                   & (heard | (init_seen & ~(far_init & ~link_ready)));
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      link_ready  <= 1'b0;
+      link_flush  <= 1'b0;
+      ready_entry <= 1'b0;
+      init_seen   <= 1'b0;
+      at_zero     <= 1'b1;
+    end else begin
+      link_ready  <= ready_next;
+      link_flush  <= flush_now;
+      ready_entry <= enter_ready;
+      init_seen   <= seen_next;
+      at_zero     <= zero_now;
+    end
+  end
+
+  // INIT
+  // Sent every 64 cycles while not ready, and once to answer an INIT with
+  // ready clear in either state.
+  wire answer_next = (answer & ~sent_init) | (far_init & ~far_init_ready);
+  wire tick_next   = ~ready_next & ((init_tick & ~sent_init) | (init_timer == 6'd63));
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      answer     <= 1'b0;
+      init_tick  <= 1'b1;
+      init_timer <= 6'd0;
+    end else begin
+      answer     <= answer_next;
+      init_tick  <= tick_next;
+      init_timer <= ready_next ? 6'd0 : init_timer + 6'd1;
+    end
+  end
+
+  // STATUS
+  // Due on the interval, on a NAK or duplicate, and whenever a total moved
+  // since the last one.
+  wire [19:0] totals = {near_expected[4:0], near_credit[4:0], near_expected[9:5], near_credit[9:5]};
+  wire [19:0] sent_totals_next = sent_status ? ctrl_header[29:10] : sent_totals;
+  wire [1:0]  nak_next = (nak_pending & ~sent_naks) | near_nak_req;
+  wire        duplicate_next = (duplicate & ~sent_status) | near_status_req;
+  wire [7:0]  status_timer_next = (sent_status | ~link_ready) ? 8'd0
+                                : status_timer + {7'd0, status_timer != STATUS_WAIT};
+  wire        init_due_next = answer_next | tick_next;
+  wire        status_due_next = ready_next
+                              & ((status_timer_next == STATUS_WAIT) | (nak_next != 2'b00) | duplicate_next
+                                 | (totals != sent_totals_next));
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      nak_pending  <= 2'b00;
+      duplicate    <= 1'b0;
+      sent_totals  <= 20'd0;
+      status_timer <= 8'd0;
+      init_due     <= 1'b0;
+      status_due   <= 1'b0;
+    end else begin
+      nak_pending  <= ready_next ? nak_next : 2'b00;
+      duplicate    <= ready_next & duplicate_next;
+      sent_totals  <= sent_totals_next;
+      status_timer <= status_timer_next;
+      init_due     <= init_due_next;
+      status_due   <= status_due_next;
+    end
+  end
+
+  // CONTROL HEADER
+  // Formed from the same next state as the due flags, so that the header of
+  // a cycle matches its flags.
+  always @(posedge core_clk) begin
+    if (init_due_next) begin
+      ctrl_header <= {2'b11, totals, 2'b00, ready_next | seen_next, ready_next, zero_now, 5'd0};
+    end else begin
+      ctrl_header <= {2'b10, totals, nak_next[0], nak_next[1], 8'd0};
+    end
+  end
+
+  // NAK EVENTS
+  // One pulse a cycle for each slot's NAK sent, both can go in one STATUS.
+  wire [1:0] naks_now = {1'b0, sent_naks[0]} + {1'b0, sent_naks[1]};
+  wire       nak_out  = (nak_events != 2'd0) | (naks_now != 2'd0);
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      nak_events <= 2'd0;
+      st_nak     <= 1'b0;
+    end else begin
+      nak_events <= nak_events + naks_now - {1'b0, nak_out};
+      st_nak     <= nak_out;
+    end
+  end
+
+endmodule
