@@ -2,6 +2,7 @@
 module reasm_buf (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        link_flush,
 
@@ -71,7 +72,24 @@ module reasm_buf (
   wire [31:0] work_crc_next = high_due || write_any ? crc_out : work_crc;
   wire        work_bad_next = check_now ? check_bad : work_bad;
 
-  always @(posedge core_clk) begin
+  wire work_clk;
+  wire commit_clk;
+
+  clock_gate u_work_gate (
+    .clk         (core_clk),
+    .enable      (buf_start || write_any || high_due),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  clock_gate u_commit_gate (
+    .clk         (core_clk),
+    .enable      (|buf_commit),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always @(posedge work_clk) begin
     if (buf_start) begin
       work_crc <= buf_sof ? 32'hFFFFFFFF : frame_crc[buf_slot];
       work_bad <= 1'b0;
@@ -79,12 +97,11 @@ module reasm_buf (
       work_crc <= work_crc_next;
       work_bad <= work_bad_next;
     end
-    if (buf_commit[0]) begin
-      frame_crc[0] <= work_crc_next;
-    end
-    if (buf_commit[1]) begin
-      frame_crc[1] <= work_crc_next;
-    end
+  end
+
+  // Commit pulses of the two slots never meet, so one gate serves both
+  always @(posedge commit_clk) begin
+    frame_crc[commit_slot] <= work_crc_next;
   end
 
   // SLOT STATE
@@ -93,13 +110,11 @@ module reasm_buf (
   reg       desc_eof   [0:31];
   reg       desc_bad   [0:31];
 
-  always @(posedge core_clk) begin
-    if (|buf_commit) begin
-      desc_count[{commit_slot, commit_index}] <= buf_count;
-      desc_sof[{commit_slot, commit_index}]   <= buf_sof;
-      desc_eof[{commit_slot, commit_index}]   <= buf_eof;
-      desc_bad[{commit_slot, commit_index}]   <= buf_eof && work_bad_next;
-    end
+  always @(posedge commit_clk) begin
+    desc_count[{commit_slot, commit_index}] <= buf_count;
+    desc_sof[{commit_slot, commit_index}]   <= buf_sof;
+    desc_eof[{commit_slot, commit_index}]   <= buf_eof;
+    desc_bad[{commit_slot, commit_index}]   <= buf_eof && work_bad_next;
   end
 
   reg  [4:0]  read_ptr [0:1];
@@ -233,10 +248,17 @@ module reasm_buf (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (|pick) begin
-      in_data <= pick_cut ? 64'd0 : pick[1] ? read_data[1] : read_data[0];
-    end
+  wire out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (|pick),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    in_data <= pick_cut ? 64'd0 : pick[1] ? read_data[1] : read_data[0];
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rx_pkt (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [127:0] rxb_data,
   input  wire         rxb_ctrl,
@@ -48,12 +49,19 @@ module rx_pkt (
   reg         block_bad;
   reg [3:0]   step;                      // one-hot: dword k of the block is taken this cycle
 
-  always @(posedge core_clk) begin
-    if (rxb_valid) begin
-      block_data <= rxb_data;
-      block_ctrl <= rxb_ctrl;
-      block_bad  <= rxb_bad;
-    end
+  wire block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (core_clk),
+    .enable      (rxb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    block_data <= rxb_data;
+    block_ctrl <= rxb_ctrl;
+    block_bad  <= rxb_bad;
   end
 
   always @(posedge core_clk) begin
@@ -71,26 +79,40 @@ module rx_pkt (
 
   // The dword of each step is loaded a cycle ahead, which keeps the selection
   // out of the CRC path.
-  reg [31:0] dword;
+  reg  [31:0] dword;
+  wire        dword_clk;
 
-  always @(posedge core_clk) begin
+  clock_gate u_dword_gate (
+    .clk         (core_clk),
+    .enable      (rxb_valid || |step[2:0]),
+    .test_enable (scan_en),
+    .gated_clk   (dword_clk)
+  );
+
+  always @(posedge dword_clk) begin
     if (rxb_valid) begin
       dword <= rxb_data[31:0];
     end else if (step[0]) begin
       dword <= dword1;
     end else if (step[1]) begin
       dword <= dword2;
-    end else if (step[2]) begin
+    end else begin
       dword <= dword3;
     end
   end
 
-  reg [31:0] last_dword;                 // dword 3 of the previous block
+  reg  [31:0] last_dword;                // dword 3 of the previous block
+  wire        last_clk;
 
-  always @(posedge core_clk) begin
-    if (step[3]) begin
-      last_dword <= dword3;
-    end
+  clock_gate u_last_gate (
+    .clk         (core_clk),
+    .enable      (step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always @(posedge last_clk) begin
+    last_dword <= dword3;
   end
 
   // EXPECTED SEQUENCE NUMBERS
@@ -205,10 +227,17 @@ module rx_pkt (
     .crc_out (crc_next)
   );
 
-  always @(posedge core_clk) begin
-    if ((step[0] && (header_is_data || header_is_ctrl || block_continues)) || (|step[3:1] && block_in_data)) begin
-      packet_crc <= crc_next;
-    end
+  wire crc_clk;
+
+  clock_gate u_crc_gate (
+    .clk         (core_clk),
+    .enable      ((step[0] && (header_is_data || header_is_ctrl || block_continues)) || (|step[3:1] && block_in_data)),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always @(posedge crc_clk) begin
+    packet_crc <= crc_next;
   end
 
   // CHECK RESULTS
@@ -247,11 +276,18 @@ module rx_pkt (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (write_first || write_second) begin
-      buf_wr_addr <= {expected[data_conn][3:0], write_word};
-      buf_wr_data <= write_first ? {dword0, last_dword} : {dword2, dword1};
-    end
+  wire write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (write_first || write_second),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    buf_wr_addr <= {expected[data_conn][3:0], write_word};
+    buf_wr_data <= write_first ? {dword0, last_dword} : {dword2, dword1};
   end
 
   // DATA PACKET OUTCOME

@@ -271,6 +271,7 @@ module sas_lane (
   rx_pkt u_rx_pkt (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .rxb_data         (rxb_data),
     .rxb_ctrl         (rxb_ctrl),
     .rxb_bad          (rxb_bad),
@@ -305,6 +306,7 @@ module sas_lane (
   reasm_buf u_reasm_buf (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .link_flush    (link_flush),
     .buf_wr_en     (buf_wr_en),
     .buf_wr_addr   (buf_wr_addr),

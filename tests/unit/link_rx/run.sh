@@ -7,7 +7,7 @@ out=$root/build/unit_link_rx/tb_link_rx
 seed=${1:-1}
 
 mkdir -p "$out"
-verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_link_rx \
+verilator --binary --timing -Wno-fatal -Wno-WIDTH -Wno-UNUSED -Wno-LATCH --top-module tb_link_rx \
   -F "$here/files.f" -Mdir "$out/obj" -j 4 -o sim > "$out/build.log" 2>&1
 "$out/obj/sim" +verilator+seed+$seed | tee "$out/run.log" | grep -E "^(PASS|FAIL|ERROR)"
 grep -q "^PASS" "$out/run.log"

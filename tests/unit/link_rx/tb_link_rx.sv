@@ -54,6 +54,7 @@ module tb_link_rx;
   rx_pkt u_rx_pkt (
     .core_clk         (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .rxb_data         (rxb_data),
     .rxb_ctrl         (rxb_ctrl),
     .rxb_bad          (rxb_bad),
@@ -88,6 +89,7 @@ module tb_link_rx;
   reasm_buf u_reasm_buf (
     .core_clk      (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .link_flush    (link_flush),
     .buf_wr_en     (buf_wr_en),
     .buf_wr_addr   (buf_wr_addr),
