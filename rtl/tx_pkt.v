@@ -37,7 +37,9 @@ module tx_pkt (
   input  wire         txb_ready
 );
 
-  localparam DEPTH = 3'd4;
+  // Three blocks queued cover the next packet's five-cycle start at the
+  // PCS's fastest rate, a block every third cycle, with one block to spare.
+  localparam DEPTH = 2'd3;
 
   // SEQUENCER
   reg       busy;
@@ -46,13 +48,13 @@ module tx_pkt (
   reg [3:0] cur_index;
   reg [3:0] cur_count;
   reg [2:0] word;                         // next word to read
-  reg [2:0] room;                         // block entries neither filled nor reserved
+  reg [1:0] room;                         // block entries neither filled nor reserved
 
   // A DATA grant picked as the link flushes is dropped, so that no packet of
   // the old state starts after the flush.
   wire start_data = grant_valid & ~grant_ctrl & ~link_flush;
   wire start_ctrl = grant_valid & grant_ctrl;
-  wire has_room   = room != 3'd0;
+  wire has_room   = room != 2'd0;
 
   // An odd word finishes a block whose entry was reserved with the even word.
   wire word_issue = start_data | (busy & ~tail & (word[0] | has_room));
@@ -75,7 +77,7 @@ module tx_pkt (
 
   wire pop = txb_ready & txb_valid;
   wire busy_next = start_data | (busy & ~tail_issue);
-  wire [2:0] room_next = room - {2'd0, reserve} + {2'd0, pop};
+  wire [1:0] room_next = room - {1'b0, reserve} + {1'b0, pop};
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -87,7 +89,7 @@ module tx_pkt (
     end else begin
       busy      <= busy_next;
       room      <= room_next;
-      pkt_ready <= ~busy_next & (room_next != 3'd0);
+      pkt_ready <= ~busy_next & (room_next != 2'd0);
       if (start_data) begin
         word <= 3'd1;
         tail <= 1'b0;
@@ -297,20 +299,24 @@ module tx_pkt (
   end
 
   // BLOCK FIFO
-  reg [128:0] entry [0:3];                // {ctrl, data}
+  reg [128:0] entry [0:2];                // {ctrl, data}
   reg [1:0]   wr_ptr;
   reg [1:0]   rd_ptr;
-  reg [2:0]   fill;
+  reg [1:0]   fill;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       wr_ptr <= 2'd0;
       rd_ptr <= 2'd0;
-      fill   <= 3'd0;
+      fill   <= 2'd0;
     end else begin
-      wr_ptr <= wr_ptr + {1'b0, push};
-      rd_ptr <= rd_ptr + {1'b0, pop};
-      fill   <= fill + {2'd0, push} - {2'd0, pop};
+      if (push) begin
+        wr_ptr <= (wr_ptr == 2'd2) ? 2'd0 : wr_ptr + 2'd1;
+      end
+      if (pop) begin
+        rd_ptr <= (rd_ptr == 2'd2) ? 2'd0 : rd_ptr + 2'd1;
+      end
+      fill <= fill + {1'b0, push} - {1'b0, pop};
     end
   end
 
@@ -320,7 +326,7 @@ module tx_pkt (
     end
   end
 
-  assign txb_valid = fill != 3'd0;
+  assign txb_valid = fill != 2'd0;
   assign {txb_ctrl, txb_data} = entry[rd_ptr];
 
 endmodule

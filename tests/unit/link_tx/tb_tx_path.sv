@@ -328,7 +328,7 @@ module tb_tx_path;
 
   // STIMULUS AND CHECKS, ONE CYCLE AT A TIME
   int  line_phase;
-  int  line_mode;                       // 0: 24G pattern, 1: pairs, 2: random gaps
+  int  line_mode;                       // 0: 24G pattern, 1: pairs, 2: random gaps, 3: every third cycle
   int  line_gap;
   int  ack_delay [2];
   bit  granted_last;
@@ -365,6 +365,10 @@ module tb_tx_path;
         line_gap--;
         txb_ready <= line_gap <= 0;
         if (line_gap <= 0) line_gap = 2 + ($urandom % 10);
+      end else if (line_mode == 3) begin
+        // The PCS's fastest rate, a block every third cycle
+        line_gap = (line_gap >= 2) ? 0 : line_gap + 1;
+        txb_ready <= line_gap == 0;
       end else if (line_mode == 1) begin
         // Blocks in pairs two cycles apart, as for the two blocks of a codeword.
         line_phase += 10;
@@ -608,6 +612,9 @@ module tb_tx_path;
     saved_blocks = blocks;
     wait_cycles(3760);
     $display("FIGURE tx_path_blocks_per_188 %0.3f", 188.0 * (blocks - saved_blocks) / (cycle - window));
+
+    line_mode = 3;
+    wait_cycles(2000);
 
     // Codeword pairs, random line gaps, and a flush in mid-traffic in each.
     line_mode = 1;
