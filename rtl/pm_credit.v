@@ -16,7 +16,8 @@ module pm_credit #(
 
   // RESULTS
   output reg  [63:0]          tp_eg_credit,
-  output reg  [10*LANES-1:0]  free_slots,
+  output reg  [10*LANES-1:0]  free_slots,     // claims count a cycle late
+  output reg  [2*LANES-1:0]   claimed,        // claims of the cycle before
   output wire [2*LANES-1:0]   slot_busy,
   output wire [2*LANES-1:0]   number_busy
 );
@@ -46,14 +47,18 @@ module pm_credit #(
   always @(posedge core_clk) begin
     if (!rst_n) begin
       returned  <= {N{1'b0}};
+      claimed   <= {N{1'b0}};
       discarded <= 64'd0;
     end else begin
       returned  <= eg_credit;
+      claimed   <= claim;
       discarded <= discard;
     end
   end
 
   // FREE SLOTS PER LANE-SLOT
+  // The count takes a claim from its register, which keeps the update off the loop from the
+  // count through the steering back to the claims.
   generate
     for (k = 0; k < N; k = k + 1) begin : g_slot
       wire [4:0] free = free_slots[5*k +: 5];
@@ -61,14 +66,14 @@ module pm_credit #(
       always @(posedge core_clk) begin
         if (!rst_n) begin
           free_slots[5*k +: 5] <= 5'd16;
-        end else if (claim[k] && !returned[k]) begin
+        end else if (claimed[k] && !returned[k]) begin
           free_slots[5*k +: 5] <= free - 5'd1;
-        end else if (!claim[k] && returned[k]) begin
+        end else if (!claimed[k] && returned[k]) begin
           free_slots[5*k +: 5] <= free + 5'd1;
         end
       end
 
-      assign slot_busy[k] = returned[k] || free != 5'd16;
+      assign slot_busy[k] = returned[k] || claimed[k] || free != 5'd16;
     end
   endgenerate
 

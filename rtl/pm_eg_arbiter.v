@@ -2,6 +2,7 @@
 module pm_eg_arbiter (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // CHANNELS
   input  wire [3:0]   request,
@@ -51,7 +52,17 @@ module pm_eg_arbiter (
     end
   end
 
-  always @(posedge core_clk) begin
+  // Data holds while no channel asks, which the lane ignores without eg_valid
+  wire data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (request != 4'd0),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
     eg_data <= ({64{grant[0]}} & channel_data[63:0]) | ({64{grant[1]}} & channel_data[127:64]) | ({64{grant[2]}} & channel_data[191:128]) | ({64{grant[3]}} & channel_data[255:192]);
   end
 

@@ -4,6 +4,7 @@ module pm_eg_channel #(
 ) (
   input  wire                 core_clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
   input  wire                 port_open,
 
   // TRANSPORT
@@ -40,18 +41,24 @@ module pm_eg_channel #(
 );
 
   // INPUT BUFFER
-  // The head always sits in entry0, so that classification starts straight from registers.
-  // The port writes whichever entry is free whenever ready is high, and valid only steers the
-  // flags.
-  reg  [70:0] entry0;                         // {half, eof, sof, conn, data}
-  reg  [70:0] entry1;
+  // The head's number and flags always sit in entry0, so that classification starts straight
+  // from registers. The port writes whichever entry is free whenever ready is high, and valid
+  // only steers the flags. Data goes to two entries in turn, written from the port alone, and
+  // is read only by the beat register.
+  reg  [6:0]  entry0;                         // {half, eof, sof, conn}
+  reg  [6:0]  entry1;
   reg         valid0;
   reg         valid1;
+  reg  [63:0] data0;
+  reg  [63:0] data1;
+  reg         data_write;
+  reg         data_read;
 
   wire        push = tp_valid && tp_ready;
   wire        take;
-  wire [70:0] port_beat = {tp_half, tp_eof, tp_sof, tp_conn, tp_data};
-  wire [70:0] head = entry0;
+  wire [6:0]  port_beat = {tp_half, tp_eof, tp_sof, tp_conn};
+  wire [6:0]  head = entry0;
+  wire [63:0] head_data = data_read ? data1 : data0;
   wire        full_next = !take && (valid1 || (valid0 && push));
 
   always @(posedge core_clk) begin
@@ -63,15 +70,44 @@ module pm_eg_channel #(
     end
   end
 
+  wire data0_clk;
+  wire data1_clk;
+
+  clock_gate u_data0_gate (
+    .clk         (core_clk),
+    .enable      (push && !data_write),
+    .test_enable (scan_en),
+    .gated_clk   (data0_clk)
+  );
+
+  clock_gate u_data1_gate (
+    .clk         (core_clk),
+    .enable      (push && data_write),
+    .test_enable (scan_en),
+    .gated_clk   (data1_clk)
+  );
+
+  always @(posedge data0_clk) begin
+    data0 <= tp_data;
+  end
+
+  always @(posedge data1_clk) begin
+    data1 <= tp_data;
+  end
+
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      valid0   <= 1'b0;
-      valid1   <= 1'b0;
-      tp_ready <= 1'b0;
+      valid0     <= 1'b0;
+      valid1     <= 1'b0;
+      data_write <= 1'b0;
+      data_read  <= 1'b0;
+      tp_ready   <= 1'b0;
     end else begin
-      valid0   <= take ? (valid1 || push) : (valid0 || push);
-      valid1   <= full_next;
-      tp_ready <= port_open && !full_next;
+      valid0     <= take ? (valid1 || push) : (valid0 || push);
+      valid1     <= full_next;
+      data_write <= data_write ^ push;
+      data_read  <= data_read ^ take;
+      tp_ready   <= port_open && !full_next;
     end
   end
 
@@ -80,11 +116,11 @@ module pm_eg_channel #(
   reg  [47:0] beat_index;                     // beats since sof, modulo 8
   reg  [47:0] frame_lane;
 
-  wire [3:0]  number = head[67:64];
+  wire [3:0]  number = head[3:0];
   wire        head_valid = valid0;
-  wire        head_sof = head[68];
-  wire        head_eof = head[69];
-  wire        head_half = head[70];
+  wire        head_sof = head[4];
+  wire        head_eof = head[5];
+  wire        head_half = head[6];
   wire        is_open = frame_open[number];
   wire [2:0]  open_lane = frame_lane[3*number +: 3];
   wire        deliver = head_sof ? accept[number] : is_open && delivering[number];
@@ -110,7 +146,7 @@ module pm_eg_channel #(
 
     for (i = 0; i < 16; i = i + 1) begin : g_number
       assign discard[i] = take && !deliver && slot_start && number == i;
-      assign held[i] = valid0 && entry0[67:64] == i || valid1 && entry1[67:64] == i;
+      assign held[i] = valid0 && entry0[3:0] == i || valid1 && entry1[3:0] == i;
     end
   endgenerate
 
@@ -150,10 +186,17 @@ module pm_eg_channel #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (beat_free) begin
-      beat_data <= head[63:0];
-    end
+  wire beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (beat_free),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
+    beat_data <= head_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module pm_in_buffer (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // LANE
   input  wire         in_write,
@@ -27,10 +28,12 @@ module pm_in_buffer (
   output wire         empty
 );
 
-  reg  [67:0] entry0;
-  reg  [67:0] entry1;
-  reg  [67:0] entry2;
+  reg  [67:0] head_entry;
+  reg  [67:0] back0;
+  reg  [67:0] back1;
   reg  [1:0]  count;
+  reg         back_write;                     // back entry that the next beat behind the head goes to
+  reg         back_read;                      // oldest back entry
   reg  [1:0]  frame_channel;
   reg  [3:0]  frame_conn;
 
@@ -38,31 +41,61 @@ module pm_in_buffer (
   wire        head_eof = head[65];
 
   wire [67:0] lane_beat = {in_half, in_err, in_eof, in_sof, in_data};
-  wire [1:0]  landing = count - pop;            // entry that a written beat goes to
+  wire [1:0]  landing = count - pop;          // beats left ahead of a written beat
+  wire        refill = pop && count[1];       // the head is taken and a back entry moves up
 
-  assign head = entry0;
+  assign head = head_entry;
   assign head_valid = count != 2'd0;
   assign empty = count == 2'd0;
   assign head_channel = head_sof ? leader_channel : frame_channel;
   assign head_conn = head_sof ? leader : frame_conn;
 
   // STORAGE
-  // The head stays in entry0 and the others move up on a pop, so that the channels read
-  // registers without a multiplexer.
-  always @(posedge core_clk) begin
-    if (in_write && landing == 2'd0) begin
-      entry0 <= lane_beat;
-    end else if (pop) begin
-      entry0 <= entry1;
+  // The head stays in its own register, so that the channels read registers without a
+  // multiplexer. A beat goes to the head only when nothing is ahead of it, otherwise to the
+  // two back entries in turn, which are written from the lane alone.
+  wire head_clk;
+  wire back0_clk;
+  wire back1_clk;
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      ((in_write && landing == 2'd0) || refill),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  clock_gate u_back0_gate (
+    .clk         (core_clk),
+    .enable      (in_write && landing != 2'd0 && !back_write),
+    .test_enable (scan_en),
+    .gated_clk   (back0_clk)
+  );
+
+  clock_gate u_back1_gate (
+    .clk         (core_clk),
+    .enable      (in_write && landing != 2'd0 && back_write),
+    .test_enable (scan_en),
+    .gated_clk   (back1_clk)
+  );
+
+  // Two or more beats held means the head refills from the back, otherwise from the lane
+  always @(posedge head_clk) begin
+    if (!count[1]) begin
+      head_entry <= lane_beat;
+    end else if (back_read) begin
+      head_entry <= back1;
+    end else begin
+      head_entry <= back0;
     end
-    if (in_write && landing == 2'd1) begin
-      entry1 <= lane_beat;
-    end else if (pop) begin
-      entry1 <= entry2;
-    end
-    if (in_write && landing == 2'd2) begin
-      entry2 <= lane_beat;
-    end
+  end
+
+  always @(posedge back0_clk) begin
+    back0 <= lane_beat;
+  end
+
+  always @(posedge back1_clk) begin
+    back1 <= lane_beat;
   end
 
   // Fewer than three free entries means anything but empty. Ready follows the registered
@@ -70,11 +103,15 @@ module pm_in_buffer (
   // the depth. That drains half a beat a cycle, above the line rate of a lane.
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      count     <= 2'd0;
-      in_ready  <= 1'b0;
+      count      <= 2'd0;
+      back_write <= 1'b0;
+      back_read  <= 1'b0;
+      in_ready   <= 1'b0;
     end else begin
-      count     <= count + in_write - pop;
-      in_ready  <= count == 2'd0;
+      count      <= count + in_write - pop;
+      back_write <= back_write ^ (in_write && landing != 2'd0);
+      back_read  <= back_read ^ refill;
+      in_ready   <= count == 2'd0;
     end
   end
 

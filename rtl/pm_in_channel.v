@@ -5,6 +5,7 @@ module pm_in_channel #(
 ) (
   input  wire                     core_clk,
   input  wire                     rst_n,
+  input  wire                     scan_en,
 
   // LANE-SLOT HEADS
   input  wire [2*LANES-1:0]       head_valid,
@@ -41,7 +42,7 @@ module pm_in_channel #(
   reg           write_ptr;
   reg           read_ptr;
   reg  [1:0]    count;
-  wire          landing = select != {N{1'b0}};
+  reg           landing;                        // select holds a grant
   wire          room = count == 2'd0 || (count == 2'd1 && !landing);
 
   // ROUND ROBIN
@@ -72,10 +73,12 @@ module pm_in_channel #(
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
-      after  <= {N{1'b0}};
-      select <= {N{1'b0}};
+      after   <= {N{1'b0}};
+      select  <= {N{1'b0}};
+      landing <= 1'b0;
     end else begin
-      select <= grant;
+      select  <= grant;
+      landing <= granted;
       if (granted) begin
         after <= passed;
       end
@@ -104,13 +107,29 @@ module pm_in_channel #(
 
   // A landing beat is written to the free entry in any case, so that the port ready only
   // decides whether the entry counts
-  always @(posedge core_clk) begin
-    if (landing && !write_ptr) begin
-      entry0 <= chosen;
-    end
-    if (landing && write_ptr) begin
-      entry1 <= chosen;
-    end
+  wire entry0_clk;
+  wire entry1_clk;
+
+  clock_gate u_entry0_gate (
+    .clk         (core_clk),
+    .enable      (landing && !write_ptr),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
+
+  clock_gate u_entry1_gate (
+    .clk         (core_clk),
+    .enable      (landing && write_ptr),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
+  always @(posedge entry0_clk) begin
+    entry0 <= chosen;
+  end
+
+  always @(posedge entry1_clk) begin
+    entry1 <= chosen;
   end
 
   always @(posedge core_clk) begin
@@ -139,11 +158,29 @@ module pm_in_channel #(
     end
   end
 
+  // DATA REGISTER
+  // The data register takes the port ready through four copies of valid, each for 16 bits,
+  // so that the input drives few loads. An output register stays off clock gates, which
+  // would launch it late.
+  reg  [3:0]    valid_copy;
+
   always @(posedge core_clk) begin
-    if (advance) begin
-      tp_data <= next_beat[63:0];
+    if (!rst_n) begin
+      valid_copy <= 4'd0;
+    end else if (advance) begin
+      valid_copy <= {4{next_valid}};
     end
   end
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_data
+      always @(posedge core_clk) begin
+        if (!valid_copy[k] || tp_ready) begin
+          tp_data[16*k +: 16] <= next_beat[16*k +: 16];
+        end
+      end
+    end
+  endgenerate
 
   generate
     for (k = 0; k < 16; k = k + 1) begin : g_number

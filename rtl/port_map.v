@@ -4,6 +4,7 @@ module port_map #(
 ) (
   input  wire                 core_clk,
   input  wire                 rst_n,
+  input  wire                 scan_en,
 
   // TRANSPORT EGRESS, CHANNEL c IN SLICE c
   input  wire [255:0]         tp_eg_data,
@@ -81,6 +82,7 @@ module port_map #(
   wire [63:0]          eg_open;
   wire [63:0]          eg_held;
   wire [10*LANES-1:0]  free_slots;
+  wire [N-1:0]         claimed;
   wire [N-1:0]         slot_free;
   wire [16*LANES-1:0]  best_lane;
   wire [47:0]          best_index;
@@ -101,7 +103,7 @@ module port_map #(
   wire [4*N-1:0]       in_select;             // channel c takes the head of lane-slot k on bit N*c+k
   wire [N-1:0]         pop;
   wire [N-1:0]         starting;              // a popped head starts a frame
-  reg  [N*N-1:0]       same_group;            // lane-slots k and j share a leader, bit N*k+j
+  wire [N*N-1:0]       same_group;            // lane-slots k and j share a leader, bit N*k+j
   wire [63:0]          in_held;
 
   pm_conn_table #(
@@ -137,6 +139,7 @@ module port_map #(
       ) u_channel (
         .core_clk   (core_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .port_open  (port_open),
         .tp_data    (tp_eg_data[64*c +: 64]),
         .tp_conn    (tp_eg_conn[4*c +: 4]),
@@ -176,6 +179,7 @@ module port_map #(
       pm_eg_arbiter u_arbiter (
         .core_clk     (core_clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .request      (beat_valid & {beat_lane[3*LANES+l], beat_lane[2*LANES+l], beat_lane[LANES+l], beat_lane[l]}),
         .channel_data (beat_data),
         .channel_slot (beat_slot),
@@ -206,6 +210,7 @@ module port_map #(
     .conn_channel (conn_channel),
     .tp_eg_credit (tp_eg_credit),
     .free_slots   (free_slots),
+    .claimed      (claimed),
     .slot_busy    (credit_slot_busy),
     .number_busy  (credit_number_busy)
   );
@@ -213,11 +218,14 @@ module port_map #(
   pm_steer #(
     .LANES (LANES)
   ) u_steer (
+    .core_clk    (core_clk),
     .free_slots  (free_slots),
+    .claimed     (claimed),
     .slot_leader (slot_leader),
     .best_lane   (best_lane),
     .best_index  (best_index),
-    .any_free    (any_free)
+    .any_free    (any_free),
+    .slot_free   (slot_free)
   );
 
   // INGRESS BUFFERS
@@ -226,6 +234,7 @@ module port_map #(
       pm_in_buffer u_buffer (
         .core_clk       (core_clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .in_write       (in_valid[k/2] && in_slot[k/2] == k % 2),
         .in_data        (in_data[64*(k/2) +: 64]),
         .in_sof         (in_sof[k/2]),
@@ -248,20 +257,32 @@ module port_map #(
       assign head_sof[k] = head[68*k+64];
       assign pop[k] = in_select[k] || in_select[N+k] || in_select[2*N+k] || in_select[3*N+k];
       assign starting[k] = pop[k] && head_sof[k];
-      assign slot_free[k] = free_slots[5*k +: 5] != 5'd0;
     end
   endgenerate
 
-  // Frames of one wide port go out one at a time, whichever member lane they come from
+  // Frames of one wide port go out one at a time, whichever member lane they come from.
+  // Leaders keep the slot, so only lane-slots of one slot are compared, each pair once.
   generate
     for (k = 0; k < N; k = k + 1) begin : g_group
       for (l = 0; l < N; l = l + 1) begin : g_other
-        always @(posedge core_clk) begin
-          if (!rst_n) begin
-            same_group[N*k+l] <= k == l;
-          end else begin
-            same_group[N*k+l] <= slot_leader[4*l +: 4] == slot_leader[4*k +: 4];
+        if (l == k) begin : g_self
+          assign same_group[N*k+l] = 1'b1;
+        end else if (l % 2 != k % 2) begin : g_other_slot
+          assign same_group[N*k+l] = 1'b0;
+        end else if (l < k) begin : g_below
+          assign same_group[N*k+l] = same_group[N*l+k];
+        end else begin : g_above
+          reg shared;
+
+          always @(posedge core_clk) begin
+            if (!rst_n) begin
+              shared <= 1'b0;
+            end else begin
+              shared <= slot_leader[4*l +: 4] == slot_leader[4*k +: 4];
+            end
           end
+
+          assign same_group[N*k+l] = shared;
         end
       end
 
@@ -278,6 +299,7 @@ module port_map #(
       ) u_channel (
         .core_clk     (core_clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .head_valid   (head_valid),
         .head_sof     (head_sof),
         .head_channel (head_channel),

@@ -1,3 +1,5 @@
+rtl/clock_gate.v
+tests/unit/common/ICGx1_ASAP7_75t_R.v
 rtl/port_map.v
 rtl/pm_conn_table.v
 rtl/pm_steer.v

@@ -7,6 +7,7 @@ module tb_port_map;
   // DUT PORTS
   logic                 clk = 1'b0;
   logic                 rst_n = 1'b0;
+  logic                 scan_en = 1'b0;
   logic [255:0]         tp_eg_data = '0;
   logic [15:0]          tp_eg_conn = '0;
   logic [3:0]           tp_eg_sof = '0;
@@ -52,6 +53,7 @@ module tb_port_map;
   ) dut (
     .core_clk         (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .tp_eg_data       (tp_eg_data),
     .tp_eg_conn       (tp_eg_conn),
     .tp_eg_sof        (tp_eg_sof),
