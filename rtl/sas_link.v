@@ -242,6 +242,7 @@ module sas_link #(
   port_map #(.LANES(LANES)) u_port_map (
     .core_clk         (core_clk),
     .rst_n            (core_rst_copy[PORT_MAP]),
+    .scan_en          (scan_en),
     .tp_eg_data       ({tp_eg3_data, tp_eg2_data, tp_eg1_data, tp_eg0_data}),
     .tp_eg_conn       ({tp_eg3_conn, tp_eg2_conn, tp_eg1_conn, tp_eg0_conn}),
     .tp_eg_sof        ({tp_eg3_sof, tp_eg2_sof, tp_eg1_sof, tp_eg0_sof}),
