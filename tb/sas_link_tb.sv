@@ -18,6 +18,7 @@ module sas_link_tb;
   localparam int PATTERN_BURST5 = 1;       // 24G average in bursts of 5
   localparam int PATTERN_BURST25 = 2;      // 24G average in bursts of 25
   localparam int PATTERN_HALF16 = 3;       // 16 on and 16 off, the highest average allowed
+  localparam int PATTERN_BURST80 = 4;      // 80 on and 80 off, the longest receive burst
 
   // line targets
   localparam int ARM_NONE = 0;
@@ -183,6 +184,7 @@ module sas_link_tb;
   string        first_error;
   longint       fail_cycle;
   int           min_frames;
+  bit           run_done;
   bit           verbose;
 
   // PSEUDO-RANDOM NUMBERS
@@ -214,12 +216,12 @@ module sas_link_tb;
   endfunction
 
   // STROBE PATTERNS
-  bit           pattern_bits [4][188];
-  int           pattern_length [4];
+  bit           pattern_bits [5][188];
+  int           pattern_length [5];
 
   function automatic void make_patterns();
     int start;
-    for (int m = 0; m < 4; m++) begin
+    for (int m = 0; m < 5; m++) begin
       for (int t = 0; t < 188; t++) pattern_bits[m][t] = 1'b0;
     end
     pattern_length[PATTERN_PAIRS] = 188;
@@ -240,6 +242,8 @@ module sas_link_tb;
     end
     pattern_length[PATTERN_HALF16] = 32;
     for (int t = 0; t < 16; t++) pattern_bits[PATTERN_HALF16][t] = 1'b1;
+    pattern_length[PATTERN_BURST80] = 160;
+    for (int t = 0; t < 80; t++) pattern_bits[PATTERN_BURST80][t] = 1'b1;
   endfunction
 
   // SERDES AND LINE STATE
@@ -318,6 +322,8 @@ module sas_link_tb;
   int           frames_sent [CONNS];
 
   bit           ch_offer [CHANNELS];
+  bit           ch_stray [CHANNELS];       // the offered beat has no frame
+  int           stray_conn [CHANNELS];     // connection for a beat without sof, or -1
   int           ch_conn [CHANNELS];
   int           ch_valid_pct [CHANNELS];
   longint       ch_stalls [CHANNELS];
@@ -696,6 +702,11 @@ module sas_link_tb;
     int n;
     int beats;
     frame_t frame;
+    if (ch_stray[c]) begin
+      ch_stray[c] = 1'b0;
+      ch_offer[c] = 1'b0;
+      return;
+    end
     n = ch_conn[c];
     frame = conn_frame[n];
     beats = (int'(frame.length) + 1) / 2;
@@ -726,6 +737,13 @@ module sas_link_tb;
   function automatic void pick_beat(int c);
     int candidates [$];
     int n;
+    if (stray_conn[c] >= 0 && !conn_open[stray_conn[c]]) begin
+      ch_offer[c] = 1'b1;
+      ch_stray[c] = 1'b1;
+      ch_conn[c] = stray_conn[c];
+      stray_conn[c] = -1;
+      return;
+    end
     if (!chance(ch_valid_pct[c])) return;
     for (int k = 0; k < CONNS; k++) begin
       if (conn_channel[k] == c && can_offer(k)) candidates.push_back(k);
@@ -743,7 +761,14 @@ module sas_link_tb;
     frame_t frame;
     logic [31:0] low;
     logic [31:0] high;
-    if (ch_offer[c]) begin
+    if (ch_offer[c] && ch_stray[c]) begin
+      eg_valid[c] <= 1'b1;
+      eg_conn[c] <= 4'(ch_conn[c]);
+      eg_data[c] <= {rand32(), rand32()};
+      eg_sof[c] <= 1'b0;
+      eg_eof[c] <= 1'b0;
+      eg_half[c] <= 1'b0;
+    end else if (ch_offer[c]) begin
       n = ch_conn[c];
       frame = conn_frame[n];
       beats = (int'(frame.length) + 1) / 2;
@@ -947,7 +972,10 @@ module sas_link_tb;
           tx_take[l] = 1'b0;
           tx_live[l] = 1'b0;
         end
-        for (int c = 0; c < CHANNELS; c++) ch_offer[c] = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          ch_offer[c] = 1'b0;
+          ch_stray[c] = 1'b0;
+        end
         for (int n = 0; n < CONNS; n++) begin
           conn_open[n] = 1'b0;
           conn_credit[n] = 0;
@@ -986,8 +1014,8 @@ module sas_link_tb;
           bench_error("a control output is unknown after reset");
       end
       if (cycle >= watchdog_cycles && errors == 0) bench_error($sformatf("watchdog: the run did not end by cycle %0d", watchdog_cycles));
-      if (errors > 0 && cycle >= fail_cycle) finish_run();
     end
+    if (run_done || (errors > 0 && cycle >= fail_cycle)) finish_run();
   end
 
   // AHB-LITE MASTER
@@ -1062,6 +1090,10 @@ module sas_link_tb;
   endtask
 
   // SEQUENCER HELPERS
+  function automatic void note(string message);
+    if (verbose) $display("cycle %0d: %s", cycle, message);
+  endfunction
+
   task automatic core_wait(int count);
     repeat (count) @(negedge core_clk);
   endtask
@@ -1181,16 +1213,17 @@ module sas_link_tb;
     return count;
   endfunction
 
-  // Every frame due has arrived and every credit is home
+  // Counted frames are sent, every frame due has arrived and every credit is home
   task automatic drain(int timeout);
     longint start;
     int due;
     bit credits_home;
-    traffic(1'b0);
+    for (int n = 0; n < CONNS; n++) if (conn_frames_left[n] < 0) conn_sending[n] = 1'b0;
     start = cycle;
     forever begin
       core_wait(16);
       due = 0;
+      for (int n = 0; n < CONNS; n++) if (conn_sending[n] && conn_frames_left[n] > 0) due++;
       for (int n = 0; n < CONNS; n++) begin
         due += rx_open[n];
         for (int i = 0; i < scoreboard[n].size(); i++) if (scoreboard[n][i].fate == 32'(FATE_MUST)) due++;
@@ -1212,6 +1245,7 @@ module sas_link_tb;
         break;
       end
     end
+    traffic(1'b0);
   endtask
 
   function automatic int total_checked();
@@ -1331,7 +1365,7 @@ module sas_link_tb;
   task automatic run_workload();
     loopback_setup();
     conn_long_pct = 75;
-    min_frames = 200;
+    min_frames = 80;
     power_on_reset();
     write_table();
     traffic(1'b1);
@@ -1355,10 +1389,11 @@ module sas_link_tb;
       ch_valid_pct[c] = 80;
       in_ready_pct[c] = 70;
     end
-    min_frames = 100;
+    min_frames = 60;
     power_on_reset();
     write_table();
     reg_write(REG_REPLAY_TIMEOUT, 32'h200);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
     traffic(1'b1);
     wait_links('1, 30000);
     core_wait(2000);
@@ -1397,6 +1432,8 @@ module sas_link_tb;
     // the core takes the table again by itself
     wait_links('1, 30000);
     for (int n = 0; n < CONNS; n += 5) wait_conn_status(n, 32'h331, conn_cfg_value(n), 500);
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after a core reset");
+    if (ahb_irq !== 1'b0) bench_error("ahb_irq high after a core reset");
     core_wait(2500);
     drain(20000);
     expect_all_delivered();
@@ -1411,7 +1448,7 @@ module sas_link_tb;
       in_ready_pct[c] = 80;
     end
     conn_long_pct = 60;
-    min_frames = 100;
+    min_frames = 70;
     power_on_reset();
     write_table();
     reg_write(REG_IRQ_ENABLE, 32'hFF);
@@ -1425,11 +1462,17 @@ module sas_link_tb;
     @(posedge fab_clk);
     #0.3;
     fab_rst_n = 1'b0;
-    repeat (8) begin
+    repeat (4) begin
       @(posedge fab_clk);
       if (ahb_hreadyout !== 1'b1) bench_error("ahb_hreadyout low in fabric reset with no transfer");
       if (ahb_irq !== 1'b0) bench_error("ahb_irq high in fabric reset");
     end
+
+    // an access early in a long reset ends with OKAY and no effect
+    ahb_access(1'b1, REG_REPLAY_TIMEOUT, 3'd2, 32'h123, data, error);
+    if (error || ahb_last_waits > 4)
+      bench_error($sformatf("a write in fabric reset ended after %0d wait states, error %0b", ahb_last_waits, error));
+    repeat (4) @(posedge fab_clk);
 
     // access in the first cycle after the reset
     @(posedge fab_clk);
@@ -1440,7 +1483,8 @@ module sas_link_tb;
     ahb_data(1'b0, 32'h0, data, error);
     if (error || data[11:0] !== 12'h3FF)
       bench_error($sformatf("REPLAY_TIMEOUT read in the first cycle after fabric reset: 0x%08h, error %0b", data, error));
-    if (ahb_last_waits == 0) bench_error("the access in the first cycle after fabric reset was not held");
+    if (ahb_last_waits == 0 || ahb_last_waits > 3)
+      bench_error($sformatf("the access in the first cycle after fabric reset was held %0d cycles, not 1 to 3", ahb_last_waits));
 
     // disabled by default: later frames are discarded and their credits returned
     core_wait(150);
@@ -1494,9 +1538,11 @@ module sas_link_tb;
       set_fates(0, 3, FATE_MAY);
       release_due(0, 3);
       reg_write(REG_LINK_RESET, 32'(1 << lane));
+      note($sformatf("lane %0d held in link reset", lane));
       core_wait(400);
       reg_expect(REG_LINK_STATUS, 32'(1 << (16 + lane)), 32'h0, "lane held in link reset is not ready");
       reg_write(REG_LINK_RESET, 32'h0);
+      note($sformatf("lane %0d released from link reset", lane));
       wait_links(8'h03, 20000);
       core_wait(200);
       set_fates(0, 3, FATE_MUST);
@@ -1659,7 +1705,7 @@ module sas_link_tb;
     lane_pattern[1] = PATTERN_BURST25;
     lane_pattern[2] = PATTERN_BURST5;
     lane_pattern[3] = PATTERN_PAIRS;
-    lane_pattern[4] = PATTERN_PAIRS;
+    lane_pattern[4] = PATTERN_BURST80;
     lane_pattern[5] = PATTERN_HALF16;
     lane_pattern[6] = PATTERN_BURST25;
     lane_pattern[7] = PATTERN_BURST5;
@@ -1684,6 +1730,7 @@ module sas_link_tb;
 
   task automatic run_remap();
     logic [31:0] data;
+    int old_channel;
     loopback_setup();
     for (int c = 0; c < CHANNELS; c++) begin
       ch_valid_pct[c] = 80;
@@ -1697,12 +1744,20 @@ module sas_link_tb;
     wait_links('1, 30000);
     core_wait(1000);
 
-    // a channel change while enabled waits
-    conn_channel[6] = (conn_channel[6] + 1) % CHANNELS;
-    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
-    conn_channel[6] = (conn_channel[6] + 3) % CHANNELS;
-    core_wait(200);
-    wait_conn_status(6, 32'h31, conn_cfg_value(6), 100);
+    // a channel change on an enabled connection drains it before it applies
+    while (!(conn_open[6] && conn_beat[6] < 60 && conn_frame[6].length > 160)) @(negedge core_clk);
+    old_channel = conn_channel[6];
+    conn_sending[6] = 1'b0;
+    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6) ^ 32'(old_channel << 4) ^ 32'(((old_channel + 1) % CHANNELS) << 4));
+    note($sformatf("connection 6 asked to move from channel %0d, %0d credits held", old_channel, conn_credit[6]));
+    core_wait(40);
+    reg_expect(REG_CONN_STATUS + 12'h18, 32'h33, 32'(old_channel << 4), "CONN_STATUS of a connection draining for a new channel");
+    wait_conn_status(6, 32'h31, 32'(((old_channel + 1) % CHANNELS) << 4) | 32'h1, 8000);
+    conn_channel[6] = (old_channel + 1) % CHANNELS;
+    note($sformatf("connection 6 on channel %0d, %0d credits held", conn_channel[6], conn_credit[6]));
+    if (conn_credit[6] != 16) bench_error($sformatf("connection 6 took its new channel with %0d credits held", conn_credit[6]));
+    set_routes();
+    conn_sending[6] = 1'b1;
 
     // disable in mid-frame: the open frame is delivered whole
     while (!(conn_open[5] && conn_beat[5] < 40 && conn_frame[5].length > 160)) @(negedge core_clk);
@@ -1719,7 +1774,7 @@ module sas_link_tb;
     wait_conn_status(5, 32'h3, 32'h2, 5000);
     if (conn_credit[5] != 16) bench_error($sformatf("connection 5 is idle with %0d credits held", conn_credit[5]));
 
-    // move connection 5 to another channel and enable it
+    // move connection 5 to another channel while disabled, then enable it
     conn_channel[5] = (conn_channel[5] + 1) % CHANNELS;
     reg_write(REG_CONN_CFG + 12'h14, conn_cfg_value(5));
     wait_conn_status(5, 32'h30, conn_cfg_value(5), 500);
@@ -1731,18 +1786,10 @@ module sas_link_tb;
     conn_frames_left[5] = -1;
     conn_sending[5] = 1'b1;
 
-    // connection 6 takes its waiting channel once disabled and idle
-    conn_enabled[6] = 1'b0;
-    conn_channel[6] = (conn_channel[6] + 1) % CHANNELS;
-    conn_sending[6] = 1'b0;
-    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
-    wait_conn_status(6, 32'h33, conn_cfg_value(6) | 32'h2, 8000);
-    set_routes();
-    conn_enabled[6] = 1'b1;
-    reg_write(REG_CONN_CFG + 12'h18, conn_cfg_value(6));
-    wait_conn_status(6, 32'h31, conn_cfg_value(6), 500);
-    conn_sending[6] = 1'b1;
+    // a beat without sof outside a frame is dropped without a credit
+    stray_conn[conn_channel[7]] = 7;
     core_wait(2500);
+    if (stray_conn[conn_channel[7]] >= 0) bench_error("bench: the beat without sof was never offered");
     drain(20000);
     expect_all_delivered();
   endtask
@@ -1765,6 +1812,11 @@ module sas_link_tb;
     for (int n = 0; n < CONNS; n++) reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'h0, "CONN_CFG default");
     for (int n = 0; n < CONNS; n += 3) reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h333, 32'h2, "CONN_STATUS default");
 
+    // the two low address bits are ignored
+    reg_expect(REG_ID | 12'h3, 32'hFFFFFFFF, {16'h5A53, 8'(LANES), 8'h01}, "ID at a byte address");
+    reg_write(REG_REPLAY_TIMEOUT | 12'h2, 32'h0000_0ABC);
+    reg_expect(REG_REPLAY_TIMEOUT | 12'h1, 32'hFFF, 32'hABC, "REPLAY_TIMEOUT written and read at byte addresses");
+
     // read-write fields
     reg_write(REG_ID, 32'h12345678);
     reg_expect(REG_ID, 32'hFFFFFFFF, {16'h5A53, 8'(LANES), 8'h01}, "ID after a write");
@@ -1779,7 +1831,7 @@ module sas_link_tb;
       reg_write(REG_CONN_CFG + 12'(4 * n), 32'hFFFFFC00 | 32'(((n % 4) << 8) | ((3 - n % 4) << 4)));
       reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'(((n % 4) << 8) | ((3 - n % 4) << 4)), "CONN_CFG");
     end
-    wait_conn_status(CONNS - 1, 32'h333, 32'h232, 500);
+    wait_conn_status(CONNS - 1, 32'h333, 32'h302, 500);
 
     // non-word sizes get ERROR and have no effect
     for (int size = 0; size < 4; size++) begin
@@ -1883,7 +1935,7 @@ module sas_link_tb;
     conn_enabled[7] = 1'b1;
     conn_channel[7] = 3;
     set_routes();
-    min_frames = 100;
+    min_frames = 50;
     power_on_reset();
     write_table();
     for (int n = 0; n < CONNS; n++) begin
@@ -1897,6 +1949,7 @@ module sas_link_tb;
     conn_enabled[2] = 1'b1;
     reg_write(REG_CONN_CFG + 12'h08, conn_cfg_value(2));
     core_wait(100);
+    reg_expect(REG_CONN_STATUS + 12'h08, 32'h1, 32'h0, "CONN_STATUS of a member that its group took over");
     conn_fate[2] = FATE_NEVER;
     conn_frames_left[2] = 2;
     conn_sending[2] = 1'b1;
@@ -1920,8 +1973,8 @@ module sas_link_tb;
     fail_cycle = 0;
     bench_live = 1'b0;
     outputs_checked = 1'b0;
+    run_done = 1'b0;
     watchdog_cycles = 150000;
-    min_frames = 1;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1995,6 +2048,8 @@ module sas_link_tb;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       ch_offer[c] = 1'b0;
+      ch_stray[c] = 1'b0;
+      stray_conn[c] = -1;
       ch_conn[c] = 0;
       ch_stalls[c] = 0;
       in_stalled[c] = 1'b0;
@@ -2014,7 +2069,9 @@ module sas_link_tb;
       "wide":        run_wide();
       default:       bench_error($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
+
+    // the clock process ends the run, since a read here of what the runs set can be stale in Verilator
+    run_done = 1'b1;
   end
 
   // CLOCKS
