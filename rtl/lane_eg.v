@@ -2,6 +2,7 @@
 module lane_eg (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // EGRESS BEATS FROM THE TOP
   input  wire [63:0] eg_data,
@@ -41,7 +42,17 @@ module lane_eg (
     end
   end
 
-  always @(posedge core_clk) begin
+  wire beat_clk;
+  wire fill_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (eg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
     beat_data <= eg_data;
     beat_slot <= eg_slot;
     beat_sof  <= eg_sof;
@@ -118,7 +129,14 @@ module lane_eg (
     end
   end
 
-  always @(posedge core_clk) begin
+  clock_gate u_fill_gate (
+    .clk         (core_clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
     fill_slot  <= beat_slot;
     fill_addr  <= {beat_index, beat_position};
     fill_data  <= beat_data;

@@ -2,6 +2,7 @@
 module replay_buf (
   input  wire        core_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // FILL FROM LANE_EG
   input  wire        fill_en,
@@ -69,10 +70,17 @@ module replay_buf (
   // DESCRIPTORS
   reg [5:0] descriptor [0:31];            // {count, sof, eof} at {slot, packet slot}
 
-  always @(posedge core_clk) begin
-    if (fill_done) begin
-      descriptor[{fill_slot, fill_addr[6:3]}] <= {fill_count, fill_sof, fill_eof};
-    end
+  wire descriptor_clk;
+
+  clock_gate u_descriptor_gate (
+    .clk         (core_clk),
+    .enable      (fill_done),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always @(posedge descriptor_clk) begin
+    descriptor[{fill_slot, fill_addr[6:3]}] <= {fill_count, fill_sof, fill_eof};
   end
 
   assign {desc_count, desc_sof, desc_eof} = descriptor[{desc_slot, desc_index}];

@@ -2,6 +2,7 @@
 module tx_pkt (
   input  wire         core_clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // GRANT FROM TX_SCHED
   input  wire         grant_valid,
@@ -149,8 +150,17 @@ module tx_pkt (
     end
   end
 
+  wire issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (word_issue | tail_issue | ctrl_issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
   // Payload dwords past the count go out as zero.
-  always @(posedge core_clk) begin
+  always @(posedge issue_clk) begin
     s2_index  <= word_now;
     s2_poison <= poison | link_flush;
     s2_mask  <= {{word_now, 1'b1} <= count_now, {word_now, 1'b0} <= count_now};
@@ -194,7 +204,16 @@ module tx_pkt (
     end
   end
 
-  always @(posedge core_clk) begin
+  wire read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (s2_word | s2_tail | s2_ctrl),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     s3_index      <= s2_index;
     s3_poison     <= s2_poison;
     s3_header     <= s2_header;
@@ -208,8 +227,16 @@ module tx_pkt (
 
   reg [31:0] carry;                       // odd dword left over from the last block
   reg [95:0] part;                        // first three dwords of the block being built
+  wire       build_clk;
 
-  always @(posedge core_clk) begin
+  clock_gate u_build_gate (
+    .clk         (core_clk),
+    .enable      (s3_word | s3_tail | s3_ctrl),
+    .test_enable (scan_en),
+    .gated_clk   (build_clk)
+  );
+
+  always @(posedge build_clk) begin
     if (s3_word) begin
       if (odd) begin
         carry <= s3_high;
@@ -256,7 +283,7 @@ module tx_pkt (
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge build_clk) begin
     s4_first      <= first;
     s4_poison     <= s3_poison;
     s4_block0     <= s3_index == 3'd1;
@@ -275,10 +302,17 @@ module tx_pkt (
     .crc_out (crc_shifted)
   );
 
-  always @(posedge core_clk) begin
-    if (s4_word) begin
-      crc <= crc_shifted ^ s4_data_term;
-    end
+  wire crc_clk;
+
+  clock_gate u_crc_gate (
+    .clk         (core_clk),
+    .enable      (s4_word),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  always @(posedge crc_clk) begin
+    crc <= crc_shifted ^ s4_data_term;
   end
 
   // The spare dwords of the last block hold a STATUS (nonzero type) or fill.
@@ -299,7 +333,7 @@ module tx_pkt (
   end
 
   // BLOCK FIFO
-  reg [128:0] entry [0:2];                // {ctrl, data}
+  reg [386:0] entries;                    // three of {ctrl, data}
   reg [1:0]   wr_ptr;
   reg [1:0]   rd_ptr;
   reg [1:0]   fill;
@@ -320,13 +354,26 @@ module tx_pkt (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (push) begin
-      entry[wr_ptr] <= {push_ctrl, push_data};
+  genvar e;
+
+  generate
+    for (e = 0; e < 3; e = e + 1) begin : gen_entry
+      wire entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (core_clk),
+        .enable      (push & (wr_ptr == e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entries[129*e +: 129] <= {push_ctrl, push_data};
+      end
     end
-  end
+  endgenerate
 
   assign txb_valid = fill != 2'd0;
-  assign {txb_ctrl, txb_data} = entry[rd_ptr];
+  assign {txb_ctrl, txb_data} = entries[129*rd_ptr +: 129];
 
 endmodule

@@ -9,7 +9,8 @@ mkdir -p "$out"
 
 rtl="$root/rtl/lane_eg.v $root/rtl/replay_buf.v $root/rtl/tx_pkt.v $root/rtl/tx_crc.v $root/rtl/tx_sched.v
      $root/rtl/link_ctrl.v
-     $root/rtl/crc32_dword.v $root/rtl/sram_1r1w_128x64.v $root/rtl/macros/fakeregfile_128x64.v"
+     $root/rtl/crc32_dword.v $root/rtl/sram_1r1w_128x64.v $root/rtl/macros/fakeregfile_128x64.v
+     $root/rtl/clock_gate.v $root/tests/unit/common/ICGx1_ASAP7_75t_R.v"
 
 for bench in $benches; do
   echo "== $bench ($simulator)"

@@ -73,7 +73,7 @@ module tb_link_tx;
   logic         data_sent;
 
   lane_eg u_lane_eg (
-    .core_clk (clk), .rst_n (rst_n),
+    .core_clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .eg_data (eg_data), .eg_slot (eg_slot), .eg_sof (eg_sof), .eg_eof (eg_eof),
     .eg_half (eg_half), .eg_valid (eg_valid), .link_flush (link_flush),
     .fill_en (fill_en), .fill_slot (fill_slot), .fill_addr (fill_addr), .fill_data (fill_data),
@@ -82,7 +82,7 @@ module tb_link_tx;
   );
 
   replay_buf u_replay_buf (
-    .core_clk (clk), .rst_n (rst_n),
+    .core_clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .fill_en (fill_en), .fill_slot (fill_slot), .fill_addr (fill_addr), .fill_data (fill_data),
     .fill_done (fill_done), .fill_count (fill_count), .fill_sof (fill_sof), .fill_eof (fill_eof),
     .discard_credit (discard_credit), .link_flush (link_flush), .ack_ptr (ack_ptr),
@@ -102,7 +102,7 @@ module tb_link_tx;
   );
 
   tx_pkt u_tx_pkt (
-    .core_clk (clk), .rst_n (rst_n),
+    .core_clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .grant_valid (grant_valid), .grant_ctrl (grant_ctrl), .grant_slot (grant_slot),
     .grant_seq (grant_seq), .pkt_ready (pkt_ready), .link_flush (link_flush),
     .desc_slot (desc_slot), .desc_index (desc_index), .desc_count (desc_count),

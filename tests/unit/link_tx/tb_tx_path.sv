@@ -54,7 +54,7 @@ module tb_tx_path;
 
   lane_eg u_lane_eg (
     .core_clk       (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n), .scan_en (1'b0),
     .eg_data        (eg_data),
     .eg_slot        (eg_slot),
     .eg_sof         (eg_sof),
@@ -75,7 +75,7 @@ module tb_tx_path;
 
   replay_buf u_replay_buf (
     .core_clk       (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n), .scan_en (1'b0),
     .fill_en        (fill_en),
     .fill_slot      (fill_slot),
     .fill_addr      (fill_addr),
@@ -101,7 +101,7 @@ module tb_tx_path;
 
   tx_pkt u_tx_pkt (
     .core_clk       (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n), .scan_en (1'b0),
     .grant_valid    (grant_valid),
     .grant_ctrl     (grant_ctrl),
     .grant_slot     (grant_slot),

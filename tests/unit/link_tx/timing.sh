@@ -34,6 +34,9 @@ stime -p
 ABC
 
 cat > "$out/synth.ys" <<YS
+read_verilog -lib $root/rtl/sram_1r1w_128x64.v
+read_liberty -lib $lib/SEQ.lib
+read_verilog $root/rtl/clock_gate.v
 read_verilog $root/rtl/$unit.v $root/rtl/tx_crc.v $root/rtl/crc32_dword.v
 synth -top $unit -flatten
 dfflibmap -liberty $lib/SEQ.lib
