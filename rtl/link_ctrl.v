@@ -12,6 +12,7 @@ module link_ctrl (
   input  wire        far_init_ready,
   input  wire        far_init_fresh,
   input  wire        far_data_ok,
+  input  wire [1:0]  far_ack_valid,
   input  wire [9:0]  near_expected,
   input  wire [9:0]  near_credit,
   input  wire [1:0]  near_nak_req,
@@ -26,6 +27,7 @@ module link_ctrl (
   output reg         ready_entry,
 
   output reg         link_ready,
+  output reg         send_ready,
   output reg         link_flush,
   output wire        st_ready,
   output reg         st_nak
@@ -52,30 +54,39 @@ module link_ctrl (
   wire [1:0] sent_naks = sent_status ? {ctrl_header[8], ctrl_header[9]} : 2'b00;
 
   // FLUSH AND LINK STATE
-  // A fresh INIT from an end that has not yet heard this one asks for a
-  // flush when this end is not at zero. It then counts as heard.
-  wire fresh_flush = far_init & far_init_fresh & ~far_init_seen & ~at_zero;
+  // A fresh INIT flushes this end when it is not at zero, except in READY
+  // where one with init_seen set is a late copy from the start of this state.
+  wire fresh_flush = far_init & far_init_fresh & ~at_zero & (~link_ready | ~far_init_seen);
   wire flush_now   = cfg_link_reset | fresh_flush;
   wire zero_now    = flush_now | (at_zero & ~data_sent & ~far_data_ok);
-  wire stay_init   = flush_now | ~rx_lock;
+  wire leave       = flush_now | ~rx_lock;
 
   // An INIT is heard in INIT, or as it flushes this end, and only when its
   // fresh flag matches this end's own. Another INIT clears init_seen.
   wire heard       = far_init & (~link_ready | fresh_flush) & (far_init_fresh == zero_now);
-  wire enter_ready = heard & far_init_seen & ~stay_init;
-  wire ready_next  = (link_ready | enter_ready) & ~stay_init;
+  wire enter_ready = heard & far_init_seen & rx_lock & ~cfg_link_reset;
+  wire ready_next  = (link_ready & ~leave) | enter_ready;
   wire seen_next   = ~ready_next & ~cfg_link_reset & rx_lock
                    & (heard | (init_seen & ~(far_init & ~link_ready)));
+
+  // DATA waits until the far end is known to be READY too: from the ready
+  // flag of its INITs, or from any DATA or STATUS that it sends.
+  wire far_heard = (far_ack_valid != 2'b00) & ~far_init;
+  wire send_next = ready_next & (enter_ready ? far_init_ready
+                                : far_init ? far_init_ready
+                                : (send_ready | far_heard));
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       link_ready  <= 1'b0;
+      send_ready  <= 1'b0;
       link_flush  <= 1'b0;
       ready_entry <= 1'b0;
       init_seen   <= 1'b0;
       at_zero     <= 1'b1;
     end else begin
       link_ready  <= ready_next;
+      send_ready  <= send_next;
       link_flush  <= flush_now;
       ready_entry <= enter_ready;
       init_seen   <= seen_next;

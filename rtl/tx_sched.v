@@ -12,6 +12,7 @@ module tx_sched (
 
   // LINK CONTROL
   input  wire        link_ready,
+  input  wire        send_ready,
   input  wire        link_flush,
   input  wire        ready_entry,
   input  wire        init_due,
@@ -172,7 +173,7 @@ module tx_sched (
         rewind[k]           <= record_next[k];
         credit[5*k +: 5]    <= credit_next[5*k +: 5];
         resend[k]           <= resend_next[k];
-        req[k]              <= link_ready & ~nak_in[k]
+        req[k]              <= send_ready & ~nak_in[k]
                              & (resend_next[k] | (fresh_next[k] & credit_ok_next[k]));
 
         if (in_window[k]) begin

@@ -23,6 +23,8 @@ module tb_link_ctrl;
   logic [31:0] ctrl_header;
   logic        ready_entry;
   logic        link_ready;
+  logic        send_ready;
+  logic [1:0]  far_ack_valid;
   logic        link_flush;
   logic        st_ready;
   logic        st_nak;
@@ -37,6 +39,7 @@ module tb_link_ctrl;
     .far_init_ready  (far_init_ready),
     .far_init_fresh  (far_init_fresh),
     .far_data_ok     (far_data_ok),
+    .far_ack_valid   (far_ack_valid),
     .near_expected   (near_expected),
     .near_credit     (near_credit),
     .near_nak_req    (near_nak_req),
@@ -48,6 +51,7 @@ module tb_link_ctrl;
     .ctrl_header     (ctrl_header),
     .ready_entry     (ready_entry),
     .link_ready      (link_ready),
+    .send_ready      (send_ready),
     .link_flush      (link_flush),
     .st_ready        (st_ready),
     .st_nak          (st_nak)
@@ -159,6 +163,7 @@ module tb_link_ctrl;
     far_init_ready = 1'b0;
     far_init_fresh = 1'b0;
     far_data_ok = 1'b0;
+    far_ack_valid = 2'b00;
     near_expected = 10'd0;
     near_credit = 10'd0;
     near_nak_req = 2'b00;
@@ -191,9 +196,11 @@ module tb_link_ctrl;
     check(sent_inits == inits_before + 1, "an INIT with ready clear was not answered at once");
     far_sends_init(1'b1, 1'b1, 1'b0);
     check(link_ready && entries == entries_before + 1, "READY not entered on an INIT with init_seen");
+    check(!send_ready, "DATA allowed before the far end is known to be READY");
     check(sent_inits == inits_before + 2, "READY end did not answer an INIT with ready clear");
     far_sends_init(1'b1, 1'b1, 1'b1);
     check(sent_inits == inits_before + 2, "an INIT with ready set was answered");
+    check(send_ready, "DATA not allowed after an INIT with ready set");
     check(link_ready && flushes == 0, "left READY on an INIT with ready set");
 
     // STATUS: interval, totals, NAKs and duplicates
@@ -242,13 +249,36 @@ module tb_link_ctrl;
     check(flushes == flushes_before + 1 && !link_ready, "no single-cycle flush on a fresh INIT");
     check(u_link_ctrl.at_zero && u_link_ctrl.init_seen, "flush did not return to zero with the INIT heard");
     far_sends_init(1'b1, 1'b1, 1'b0);
-    check(link_ready, "READY not entered after the flush");
+    check(link_ready && !send_ready, "READY not entered after the flush");
+    // Any STATUS or DATA of the far end shows that it is READY
+    @(negedge clk);
+    far_ack_valid = 2'b01;
+    @(negedge clk);
+    far_ack_valid = 2'b00;
+    wait_cycles(1);
+    check(send_ready, "DATA not allowed after the far end's STATUS");
 
     // A fresh INIT from an end that has heard this one asks for no flush
     pulse_data_sent();
     flushes_before = flushes;
     far_sends_init(1'b1, 1'b1, 1'b0);
     check(flushes == flushes_before && link_ready, "flushed on a fresh INIT with init_seen");
+
+    // A fresh INIT with init_seen flushes an end in INIT that is not at zero,
+    // and is heard in the same cycle.
+    @(negedge clk);
+    rx_lock = 1'b0;
+    @(negedge clk);
+    rx_lock = 1'b1;
+    wait_cycles(2);
+    check(!link_ready && !u_link_ctrl.at_zero, "lock loss did not keep the state");
+    flushes_before = flushes;
+    entries_before = entries;
+    far_sends_init(1'b1, 1'b1, 1'b1);
+    check(flushes == flushes_before + 1 && u_link_ctrl.at_zero, "no flush on a fresh INIT in INIT");
+    check(link_ready && send_ready && entries == entries_before + 1, "not READY on the flushing INIT");
+    pulse_data_sent();
+    flushes_before = flushes;
 
     // LOSS OF LOCK: INIT without flush, handshake between ends not at zero
     @(negedge clk);
@@ -264,8 +294,6 @@ module tb_link_ctrl;
     check(init_due && ctrl_header[5] == 1'b0, "INIT after lock loss claims fresh");
     auto_send = 1'b1;
     entries_before = entries;
-    far_sends_init(1'b1, 1'b1, 1'b0);
-    check(!link_ready, "READY entered on an INIT whose fresh flag differs");
     far_sends_init(1'b0, 1'b1, 1'b0);
     check(link_ready && entries == entries_before + 1, "READY not entered after relock");
 
@@ -289,6 +317,7 @@ module tb_link_ctrl;
     far_data_ok = 1'b1;
     @(negedge clk);
     far_data_ok = 1'b0;
+    far_ack_valid = 2'b00;
     wait_cycles(1);
     check(!u_link_ctrl.at_zero, "an accepted DATA packet left the state at zero");
 

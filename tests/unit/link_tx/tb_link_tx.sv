@@ -31,6 +31,7 @@ module tb_link_tx;
   logic [1:0]   near_nak_req;
   logic         near_status_req;
   logic         link_ready;
+  logic         send_ready;
   logic         link_flush;
   logic         st_ready;
   logic         st_nak;
@@ -94,7 +95,7 @@ module tb_link_tx;
   tx_sched u_tx_sched (
     .core_clk (clk), .rst_n (rst_n),
     .pkt_ready (pkt_ready), .grant_valid (grant_valid), .grant_ctrl (grant_ctrl),
-    .grant_slot (grant_slot), .grant_seq (grant_seq), .link_ready (link_ready),
+    .grant_slot (grant_slot), .grant_seq (grant_seq), .link_ready (link_ready), .send_ready (send_ready),
     .link_flush (link_flush), .ready_entry (ready_entry), .init_due (init_due),
     .status_due (status_due), .cfg_replay_timeout (cfg_replay_timeout), .write_ptr (write_ptr),
     .ack_ptr (ack_ptr), .far_ack_valid (far_ack_valid), .far_ack (far_ack), .far_nak (far_nak),
@@ -117,11 +118,11 @@ module tb_link_tx;
     .core_clk (clk), .rst_n (rst_n),
     .cfg_link_reset (cfg_link_reset), .rx_lock (rx_lock),
     .far_init (far_init), .far_init_seen (far_init_seen), .far_init_ready (far_init_ready),
-    .far_init_fresh (far_init_fresh), .far_data_ok (far_data_ok),
+    .far_init_fresh (far_init_fresh), .far_data_ok (far_data_ok), .far_ack_valid (far_ack_valid),
     .near_expected (near_expected), .near_credit (near_credit), .near_nak_req (near_nak_req),
     .near_status_req (near_status_req), .ctrl_sent (ctrl_sent), .data_sent (data_sent),
     .init_due (init_due), .status_due (status_due), .ctrl_header (ctrl_header),
-    .ready_entry (ready_entry), .link_ready (link_ready), .link_flush (link_flush),
+    .ready_entry (ready_entry), .link_ready (link_ready), .send_ready (send_ready), .link_flush (link_flush),
     .st_ready (st_ready), .st_nak (st_nak)
   );
 
@@ -195,6 +196,7 @@ module tb_link_tx;
   bit          far_status_owed;
   bit          far_answer;
   int          far_init_timer;
+  int          far_status_timer;
   logic [31:0] far_frame [2][$];        // dwords of the frame being collected
   bit          far_in_frame [2];
   int          delivered;
@@ -354,7 +356,7 @@ module tb_link_tx;
       seen = header[7];
       ready = header[6];
       fresh = header[5];
-      if (fresh && !seen && far_zero == 0) far_flush();
+      if (fresh && far_zero == 0 && (far_ready == 0 || !seen)) far_flush();
       if (far_ready == 0) begin
         if (fresh == far_zero) begin
           far_seen = 1;
@@ -476,14 +478,17 @@ module tb_link_tx;
           far_status_owed = 1'b1;
         end
       end
+      // A STATUS when owed, and at least every 200 cycles while ready
       far_init_timer++;
+      far_status_timer++;
       if ((far_ready == 0 && far_init_timer >= 64) || far_answer) begin
         messages.push_back(far_totals(1'b1));
         far_init_timer = 0;
         far_answer = 1'b0;
-      end else if (far_ready != 0 && far_status_owed && $urandom % 8 == 0) begin
+      end else if (far_ready != 0 && ((far_status_owed && $urandom % 8 == 0) || far_status_timer >= 200)) begin
         messages.push_back(far_totals(1'b0));
         far_status_owed = 1'b0;
+        far_status_timer = 0;
       end
 
       // THIS END'S RECEIVE SIDE, as rx_pkt reports the far end's packets

@@ -34,6 +34,7 @@ module tb_tx_sched;
     .grant_slot         (grant_slot),
     .grant_seq          (grant_seq),
     .link_ready         (link_ready),
+    .send_ready         (link_ready),
     .link_flush         (link_flush),
     .ready_entry        (ready_entry),
     .init_due           (init_due),
