@@ -47,6 +47,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # SYNTHESIS
+# Paths between registers are built 5% shorter than the clock asks, for what placement loses on long wires.
+set_layout_estimate -figures {derate 0.05}
 synthesize -stages $out/stages
 report_results
 report_results > $out/results.txt

@@ -75,10 +75,9 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(wi
 
 # The lane's abstract and timing views, for the top, from its placed database. Each corner's view is written in a session
 # of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
-$(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/placed.def
+$(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/placed.def flow/common/views.tcl
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  $(LANE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
-	  cp $(LANE_RESULTS)/sas_lane_$$corner.lib $(@D); \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner VIEW_SOURCE=3_place \
+	    VIEW_DIR=$(abspath $(@D)) || exit 1; \
 	done
-	cp $(LANE_RESULTS)/sas_lane.lef $(@D)
