@@ -25,13 +25,17 @@ set_input_delay {*}$core -min 0 $serdes_inputs
 set_output_delay {*}$core -max 375 [get_ports {sd_tx_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {sd_tx_data[*]}]
 
-# Port map, reset tree and configuration registers in the top
-set top_inputs [get_ports {eg_data[*] eg_slot eg_sof eg_eof eg_half eg_valid in_ready[*] cfg_* rst_n}]
+# Port map and reset tree in the top
+set top_inputs [get_ports {eg_data[*] eg_slot eg_sof eg_eof eg_half eg_valid in_ready[*] rst_n}]
 set_input_delay {*}$core -max 200 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
 set top_outputs [get_ports {eg_credit[*] in_data[*] in_slot in_sof in_eof in_err in_half in_valid st_*}]
 set_output_delay {*}$core -max 200 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
+
+# Configuration registers, one set for all lanes
+set_input_delay {*}$core -max 400 [get_ports cfg_*]
+set_input_delay {*}$core -min 0 [get_ports cfg_*]
 
 # Scan
 set_input_delay {*}$core -max 200 [get_ports {scan_en scan_in[*]}]

@@ -82,12 +82,16 @@ another 20 um in the channel and strip.
   top's mean clock arrival, to which the block budget counts, and the lane's.
   That gives 375 ps, which leaves 313 ps inside the lane for a path that ends
   or starts at a register on the lane's edge.
-- Port map, reset and configuration ports. ``eg_*``, ``in_ready``, ``cfg_*``
-  and ``rst_n`` come from registers of the top, and ``in_*``, ``eg_credit``
-  and ``st_*`` go to registers there. A clock-to-output of about 50 ps, the
-  same 100 ps of wire and buffer and the 25 ps of clock difference leave
-  200 ps outside the lane. The lane's scan ports, which join the top's chains,
-  take the same.
+- Port map and reset ports. ``eg_*``, ``in_ready`` and ``rst_n`` come from
+  registers of the top, and ``in_*``, ``eg_credit`` and ``st_*`` go to
+  registers there. A clock-to-output of about 50 ps, the same 100 ps of wire
+  and buffer and the 25 ps of clock difference leave 200 ps outside the lane.
+  The lane's scan ports, which join the top's chains, take the same.
+- Configuration ports. The configuration crossing holds one register for each
+  bit of ``cfg_replay_timeout``, which reaches all lanes, up to 450 um away for
+  a corner lane. With 50 ps to the register's output, about 300 ps of
+  buffered wire and the 25 ps of clock difference, ``cfg_*`` gets 400 ps
+  outside the lane, which leaves the lane 288 ps to its first register.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +103,12 @@ another 20 um in the channel and strip.
    * - ``sd_tx_strobe``, ``sd_rx_strobe``, ``sd_rx_data``, ``sd_tx_data``
      - 375 ps
      - 375 ps
-   * - ``eg_*``, ``in_ready``, ``cfg_*``, ``rst_n``, ``in_*``, ``eg_credit``,
-       ``st_*``
+   * - ``eg_*``, ``in_ready``, ``rst_n``, ``in_*``, ``eg_credit``, ``st_*``
      - 200 ps
      - 200 ps
+   * - ``cfg_link_reset``, ``cfg_replay_timeout``
+     - 400 ps
+     -
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 200 ps
      - 200 ps
