@@ -34,4 +34,5 @@ export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export OR_SEED = 1

@@ -1,3 +1,7 @@
+# BARRED CELLS
+# The flow's floorplan step repairs timing before it bars any cell, so the barred cells are set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # LANE OUTLINE
 # The outline is frozen in config.mk once a lane has been placed. Until then it is sized here from the netlist.
 if {[env_var_exists_and_non_empty DIE_AREA]} {

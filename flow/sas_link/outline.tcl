@@ -1,3 +1,7 @@
+# BARRED CELLS
+# The flow's floorplan step repairs timing before it bars any cell, so the barred cells are set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # BLOCK OUTLINE
 source $::env(FLOW_DIR)/sas_link/geometry.tcl
 if {[lane_count] % 2} {

@@ -1,0 +1,15 @@
+# TIMING AND ABSTRACT VIEWS
+# One corner a session, from the database of VIEW_SOURCE, with the layout constraints less the port drivers.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set ::timing_views 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The view holds no source latency of the clock
+set_clock_latency -source 0 [all_clocks]
+set corner [lindex $::env(CORNERS) 0]
+write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
