@@ -561,6 +561,7 @@ module sas_link_tb;
     wire_word_t entry;
     longint index;
     index = tx_words[l];
+    if ($isunknown(word)) bench_error($sformatf("lane %0d sent word %0d with unknown bits: %h", l, index, word));
     entry.word = word ^ flip_ring[l][index % 1024];
     flip_ring[l][index % 1024] = '0;
     entry.due = 64'(cycle + WIRE_DELAY);
