@@ -1068,6 +1068,29 @@ module sas_link_tb;
     ahb_data(write, wdata, rdata, error);
   endtask
 
+  // Two transfers back to back, the second address phase during the first data phase
+  task automatic ahb_pair(bit first_write, logic [11:0] first, logic [31:0] first_wdata,
+                          bit second_write, logic [11:0] second, logic [31:0] second_wdata,
+                          output logic [31:0] first_rdata, output logic [31:0] second_rdata);
+    @(posedge fab_clk);
+    #0.2;
+    ahb_address(first_write, first, 3'd2);
+    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    #0.2;
+    ahb_address(second_write, second, 3'd2);
+    ahb_hwdata = first_write ? first_wdata : rand32();
+    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp !== 1'b0) bench_error($sformatf("AHB access to 0x%03h in a pair got ERROR", first));
+    first_rdata = ahb_hrdata;
+    #0.2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = second_write ? second_wdata : rand32();
+    do @(posedge fab_clk); while (ahb_hreadyout !== 1'b1);
+    if (ahb_hresp !== 1'b0) bench_error($sformatf("AHB access to 0x%03h in a pair got ERROR", second));
+    second_rdata = ahb_hrdata;
+  endtask
+
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] rdata;
     bit error;
@@ -1797,6 +1820,7 @@ module sas_link_tb;
 
   task automatic run_registers();
     logic [31:0] data;
+    logic [31:0] data_second;
     bit error;
     loopback_setup();
     for (int n = 0; n < CONNS; n++) conn_enabled[n] = 1'b0;
@@ -1833,6 +1857,17 @@ module sas_link_tb;
       reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'(((n % 4) << 8) | ((3 - n % 4) << 4)), "CONN_CFG");
     end
     wait_conn_status(CONNS - 1, 32'h333, 32'h302, 500);
+
+    // transfers back to back
+    ahb_pair(1'b0, REG_ID, 32'h0, 1'b0, REG_REPLAY_TIMEOUT, 32'h0, data, data_second);
+    if (data !== {16'h5A53, 8'(LANES), 8'h01} || data_second[11:0] !== 12'h5A6)
+      bench_error($sformatf("reads back to back returned 0x%08h and 0x%08h", data, data_second));
+    ahb_pair(1'b1, REG_IRQ_ENABLE, 32'h3C, 1'b1, REG_CONN_CFG + 12'h3C, 32'h310, data, data_second);
+    ahb_pair(1'b0, REG_CONN_CFG + 12'h3C, 32'h0, 1'b0, REG_IRQ_ENABLE, 32'h0, data, data_second);
+    if (data[9:0] !== 10'h310 || data_second[7:0] !== 8'h3C)
+      bench_error($sformatf("writes back to back read back as 0x%08h and 0x%08h", data, data_second));
+    ahb_pair(1'b0, REG_LINK_STATUS, 32'h0, 1'b1, REG_IRQ_ENABLE, 32'h5A, data, data_second);
+    reg_expect(REG_IRQ_ENABLE, 32'hFF, 32'h5A, "IRQ_ENABLE written behind a core-side read");
 
     // non-word sizes get ERROR and have no effect
     for (int size = 0; size < 4; size++) begin
