@@ -80,8 +80,8 @@ if {$level eq "sas_lane"} {
 }
 
 # MACROS AND KEEP-OUTS
-# No cell may stand within the halo of a macro.
-set halo 0.54
+# No cell may stand within the halo of a macro; a cell may abut the halo.
+set halo [expr {0.54 - 0.001}]
 foreach macro $macros {
   lassign [box [$macro getBBox]] x0 y0 x1 y1
   if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {

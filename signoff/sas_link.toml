@@ -41,3 +41,23 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers have no scan twin, so shift mode leaves them as in functional mode"
+
+# PORT BUDGETS
+# The specification's budgets stand in the limits. Scan ports take the transport's share in functional mode, and every
+# port gets 4 ns of the shift period.
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

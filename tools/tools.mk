@@ -27,9 +27,9 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_lane/config.mk WORK_HOME=$(LANE_BUILD) \
-  -o $(abspath $(LANE_RESULTS)/1_2_yosys.v) -o $(abspath $(LANE_RESULTS)/1_2_yosys.sdc)
+  -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(TOP_BUILD) \
-  -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # SYNTHESIS
 $(LANE_BUILD)/synth/synth.v: tools/synth.tcl $(LANE_RTL) $(CONSTRAINTS)
@@ -63,12 +63,12 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/synth.v $(LANE_BUILD)/views/sas_l
 	cp $< $@
 	cp constraints/sas_link.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(LANE_BUILD)/placed.def: $(LANE_RESULTS)/1_2_yosys.v flow/sas_lane/config.mk $(wildcard flow/common/*.tcl flow/sas_lane/*.tcl)
+$(LANE_BUILD)/placed.def: $(LANE_RESULTS)/1_2_yosys.v flow/sas_lane/config.mk $(filter-out %/views.tcl,$(wildcard flow/common/*.tcl flow/sas_lane/*.tcl))
 	rm -f $(LANE_RESULTS)/1_synth.odb
 	$(LANE_FLOW) place
 	ODB_FILE=$(LANE_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(wildcard flow/common/*.tcl flow/sas_link/*.tcl)
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(filter-out %/views.tcl,$(wildcard flow/common/*.tcl flow/sas_link/*.tcl))
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl

@@ -23,6 +23,9 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
+# The outline of the first placement, at 56% utilization, around which the block is built
+export DIE_AREA = 0 0 100.980 83.970
+export CORE_AREA = 1.080 1.080 99.900 82.890
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sas_lane/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sas_lane/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sas_lane/macros.tcl

@@ -197,6 +197,7 @@ module tb_link_tx;
   bit          far_answer;
   int          far_init_timer;
   int          far_status_timer;
+  bit          first_after_reset;
   logic [31:0] far_frame [2][$];        // dwords of the frame being collected
   bit          far_in_frame [2];
   int          delivered;
@@ -518,8 +519,9 @@ module tb_link_tx;
 
       // EGRESS
       eg_valid <= 1'b0;
-      if ($urandom % 6 != 0) begin
+      if ($urandom % 6 != 0 || first_after_reset) begin
         int first_try;
+        first_after_reset = 1'b0;
         first_try = $urandom % 2;
         for (int k = 0; k < 2; k++) begin
           int s;
@@ -627,6 +629,27 @@ module tb_link_tx;
     wait_cycles(50);
     @(negedge clk);
     cfg_link_reset = 1'b0;
+    wait_ready(3000);
+    wait_cycles(5000);
+
+    // Core reset of this end alone in mid-traffic. The transport drops its
+    // credits and open frames, and offers a new frame in the first cycle
+    // after the reset.
+    @(negedge clk);
+    rst_n = 1'b0;
+    epoch++;
+    for (int s = 0; s < 2; s++) begin
+      beat_data[s].delete();
+      beat_flags[s].delete();
+      beat_number[s] = 0;
+      credits[s] = 16;
+    end
+    packet_fill = 0;
+    messages.delete();
+    wait_cycles(5);
+    first_after_reset = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     wait_ready(3000);
     wait_cycles(5000);
 

@@ -1,0 +1,83 @@
+Runs
+====
+
+Figures are at the SS corner in functional mode, with placement parasitics and
+ideal clocks, unless a note says otherwise. Timing through the SRAMs rests on
+their typical view with a 10% derate, so every slack here is an estimate. Hold
+is not timed before the clock tree, and nothing has been routed yet, so
+overflow and DRC columns stay empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 10 10 8 14 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement-1
+     - lane
+     - placement
+     - +13.6 (flow)
+     -
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,479 die
+   * - placement-1
+     - top
+     - placement
+     - -116.9
+     - 72 ends
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die
+   * - placement-2
+     - lane
+     - placement
+     - -65.9
+     - -529.9
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,479 die
+   * - placement-2
+     - top
+     - placement
+     - -12.1
+     - -12.1
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die
+   * - placement-3
+     - lane
+     - placement
+     - -67.6
+     - -114.1
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,479 die, 3,557 cells
+   * - placement-3
+     - top
+     - placement
+     - -47.5
+     - -263.8
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die, 7,260 cells
+
+The records:
+
+- ``placement-1.rst``: first placement of both levels, and the budgets it
+  changed.
+- ``placement-2.rst``: placement with the revised budgets and a synthesis
+  margin, and the paths left for the RTL.
