@@ -95,7 +95,7 @@ module tb_lane;
   longint cycle = 0;
 
   task automatic fail(input string message);
-    $display("ERROR at cycle %0d: %s", cycle, message);
+    if (errors < 20) $display("ERROR at cycle %0d: %s", cycle, message);
     errors++;
   endtask
 
@@ -141,6 +141,8 @@ module tb_lane;
   int          frames_to_send [0:1];
   logic [31:0] sent_frames [0:1][$];     // dwords of every frame, in order, with a length marker
   int          frames_sent [0:1];
+  int          frames_started [0:1];
+  longint      frame_start [0:1][$];     // cycle of each frame's first egress beat
   bit          sending [0:1];
   logic [31:0] frame [0:1][0:262];
   int          frame_length [0:1];
@@ -154,9 +156,11 @@ module tb_lane;
     length = $urandom_range(263, 7);
     sum = 32'hFFFFFFFF;
     for (int i = 0; i < length - 1; i++) begin
-      frame[slot][i] = $urandom();
+      frame[slot][i] = i == 0 ? frames_started[slot] : $urandom();
       sum = crc_step(sum, frame[slot][i]);
     end
+    frame_start[slot].push_back(cycle);
+    frames_started[slot]++;
     frame[slot][length - 1] = ~sum;
     frame_length[slot] = length;
     frame_beat[slot] = 0;
@@ -221,6 +225,24 @@ module tb_lane;
     for (int s = 0; s < 2; s++) in_ready[s] = $urandom_range(99, 0) < ready_percent;
   end
 
+  // Frames whose first beat left before a link reset ended may be lost or cut
+  longint reset_end = -1;
+  int     frames_lost = 0;
+  int     frames_cut = 0;
+
+  function automatic bit may_lose(input bit slot);
+    return frame_start[slot].size() > 0 && frame_start[slot][0] <= reset_end;
+  endfunction
+
+  task automatic drop_frame(input bit slot);
+    int length;
+    if (!may_lose(slot)) fail($sformatf("slot %0d lost a frame", slot));
+    length = sent_frames[slot].pop_front();
+    repeat (length) void'(sent_frames[slot].pop_front());
+    void'(frame_start[slot].pop_front());
+    frames_lost++;
+  endtask
+
   task automatic check_dword(input bit slot, input logic [31:0] value);
     logic [31:0] expected;
     if (frame_left[slot] == 0) begin
@@ -240,6 +262,7 @@ module tb_lane;
       if (!ready_seen[slot]) fail($sformatf("beat of slot %0d without in_ready in the cycle before", slot));
       if (in_sof) begin
         if (frame_open[slot]) fail($sformatf("slot %0d sof inside a frame", slot));
+        while (sent_frames[slot].size() > 1 && sent_frames[slot][1] != in_data[31:0]) drop_frame(slot);
         if (sent_frames[slot].size() == 0) begin
           fail($sformatf("slot %0d frame that was never sent", slot));
         end else begin
@@ -247,7 +270,13 @@ module tb_lane;
           frame_open[slot] = 1'b1;
         end
       end
-      if (!frame_open[slot]) begin
+      if (frame_open[slot] && in_eof && in_err && in_half && in_data == 64'd0 && frame_left[slot] > 0 && may_lose(slot)) begin
+        repeat (frame_left[slot]) void'(sent_frames[slot].pop_front());
+        frame_start[slot].pop_front();
+        frame_left[slot] = 0;
+        frame_open[slot] = 1'b0;
+        frames_cut++;
+      end else if (!frame_open[slot]) begin
         fail($sformatf("slot %0d beat outside a frame", slot));
       end else begin
         check_dword(slot, in_data[31:0]);
@@ -258,6 +287,7 @@ module tb_lane;
           if (in_err) fail($sformatf("slot %0d frame marked bad", slot));
           frame_open[slot] = 1'b0;
           frames_received[slot]++;
+          void'(frame_start[slot].pop_front());
         end
       end
     end
@@ -358,10 +388,32 @@ module tb_lane;
     if (naks + replays == 0) fail("no NAK or replay after lost blocks");
     if (frame_errors != 0) fail($sformatf("%0d bad frames delivered", frame_errors));
 
+    // Link reset in mid-traffic: frames under way may be lost or cut, later
+    // ones arrive whole, and every credit comes home
+    frames_to_send[0] = 30;
+    frames_to_send[1] = 30;
+    start_cycle = cycle;
+    while (frames_received[0] + frames_received[1] < 210) wait_cycles(1);
+    while (!frame_open[0] && !frame_open[1]) wait_cycles(1);
+    cfg_link_reset = 1'b1;
+    reset_end = cycle + 1000000;
+    wait_cycles(40);
+    cfg_link_reset = 1'b0;
+    reset_end = cycle + 8;
+    wait_cycles(8);
+    for (int i = 0; i < 20000 && !st_ready; i++) wait_cycles(1);
+    if (!st_ready) fail("link not ready after the link reset");
+    while (sending[0] || sending[1] || frames_to_send[0] + frames_to_send[1] > 0) wait_cycles(1);
+    wait_cycles(6000);
+    $display("link reset: %0d frames lost and %0d cut among those under way", frames_lost, frames_cut);
+    if (frames_cut == 0) fail("no frame was cut by the link reset");
+
     for (int s = 0; s < 2; s++) begin
-      if (frames_received[s] != frames_sent[s]) fail($sformatf("slot %0d: %0d frames received of %0d", s, frames_received[s], frames_sent[s]));
-      if (sent_frames[s].size() != 0) fail($sformatf("slot %0d: frames left undelivered", s));
+      while (sent_frames[s].size() > 0) drop_frame(s);
       if (credits[s] != 16) fail($sformatf("slot %0d: %0d credits home of 16", s, credits[s]));
+    end
+    if (frames_received[0] + frames_received[1] + frames_lost + frames_cut != frames_sent[0] + frames_sent[1]) begin
+      fail("frames received, lost and cut do not add up to those sent");
     end
     $display("line errors: %0d codewords corrected, %0d uncorrectable, %0d packet CRC errors, %0d NAKs, %0d replays",
              corrected, codewords_bad, pkt_crc_errors, naks, replays);
