@@ -439,7 +439,9 @@ dwords past ``count`` are zero. The first block is a control block and the
 other four are data blocks.
 
 A STATUS or INIT packet is two dwords, the header and its CRC. Sent alone, it
-fills a control block with two fill dwords after it.
+fills a control block with two fill dwords after it. A receiver takes a STATUS
+or INIT from the spare dwords of a DATA packet as if it had come alone, and
+ignores any other header there.
 
 The packet CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value
 ``0xFFFFFFFF`` and final inversion, over the dwords before it (header and 16
