@@ -51,15 +51,16 @@ module tx_pkt (
   reg [2:0] word;                         // next word to read
   reg [1:0] room;                         // block entries neither filled nor reserved
 
-  // A DATA grant picked as the link flushes is dropped, so that no packet of
-  // the old state starts after the flush.
+  // A flush purges the packet in progress and every queued block, and drops
+  // a grant picked as it comes, so that nothing of the old state follows it
+  // on the line. A DATA packet cut short ends at the next control block.
   wire start_data = grant_valid & ~grant_ctrl & ~link_flush;
-  wire start_ctrl = grant_valid & grant_ctrl;
+  wire start_ctrl = grant_valid & grant_ctrl & ~link_flush;
   wire has_room   = room != 2'd0;
 
   // An odd word finishes a block whose entry was reserved with the even word.
-  wire word_issue = start_data | (busy & ~tail & (word[0] | has_room));
-  wire tail_issue = busy & tail & has_room;
+  wire word_issue = start_data | (busy & ~tail & (word[0] | has_room) & ~link_flush);
+  wire tail_issue = busy & tail & has_room & ~link_flush;
   wire ctrl_issue = start_ctrl & (init_due | status_due);
   wire tail_status = tail_issue & status_due & ~init_due;
   wire reserve    = start_data | (busy & ~tail & ~word[0] & has_room) | tail_issue | ctrl_issue;
@@ -87,6 +88,11 @@ module tx_pkt (
       word      <= 3'd0;
       room      <= DEPTH;
       pkt_ready <= 1'b0;
+    end else if (link_flush) begin
+      busy      <= 1'b0;
+      tail      <= 1'b0;
+      room      <= DEPTH;
+      pkt_ready <= 1'b1;
     end else begin
       busy      <= busy_next;
       room      <= room_next;
@@ -100,18 +106,6 @@ module tx_pkt (
       end else if (tail_issue) begin
         tail <= 1'b0;
       end
-    end
-  end
-
-  // A DATA packet caught by a flush is sent with a wrong CRC, so that the far
-  // end drops it. Words read after the flush may already hold new frames.
-  reg poison;
-
-  always @(posedge core_clk) begin
-    if (!rst_n) begin
-      poison <= 1'b0;
-    end else begin
-      poison <= (poison | (link_flush & busy)) & ~tail_issue;
     end
   end
 
@@ -136,7 +130,6 @@ module tx_pkt (
   reg [2:0]  s2_index;
   reg [1:0]  s2_mask;
   reg [31:0] s2_header;
-  reg        s2_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -162,7 +155,6 @@ module tx_pkt (
   // Payload dwords past the count go out as zero.
   always @(posedge issue_clk) begin
     s2_index  <= word_now;
-    s2_poison <= poison | link_flush;
     s2_mask  <= {{word_now, 1'b1} <= count_now, {word_now, 1'b0} <= count_now};
     if (start_data) begin
       s2_header <= data_header;
@@ -190,7 +182,6 @@ module tx_pkt (
   reg [31:0] s3_header_crc;
   reg [31:0] s3_low;
   reg [31:0] s3_high;
-  reg        s3_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -198,9 +189,9 @@ module tx_pkt (
       s3_tail <= 1'b0;
       s3_ctrl <= 1'b0;
     end else begin
-      s3_word <= s2_word;
-      s3_tail <= s2_tail;
-      s3_ctrl <= s2_ctrl;
+      s3_word <= s2_word & ~link_flush;
+      s3_tail <= s2_tail & ~link_flush;
+      s3_ctrl <= s2_ctrl & ~link_flush;
     end
   end
 
@@ -215,7 +206,6 @@ module tx_pkt (
 
   always @(posedge read_clk) begin
     s3_index      <= s2_index;
-    s3_poison     <= s2_poison;
     s3_header     <= s2_header;
     s3_header_crc <= header_crc;
     s3_low        <= s2_mask[0] ? txbuf_rd_data[31:0] : 32'd0;
@@ -267,7 +257,6 @@ module tx_pkt (
   reg [31:0]  s4_header;
   reg [31:0]  s4_header_crc;
   reg [31:0]  s4_data_term;
-  reg         s4_poison;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -276,16 +265,15 @@ module tx_pkt (
       s4_ctrl      <= 1'b0;
       s4_push_word <= 1'b0;
     end else begin
-      s4_word      <= s3_word;
-      s4_tail      <= s3_tail;
-      s4_ctrl      <= s3_ctrl;
-      s4_push_word <= s3_word & odd;
+      s4_word      <= s3_word & ~link_flush;
+      s4_tail      <= s3_tail & ~link_flush;
+      s4_ctrl      <= s3_ctrl & ~link_flush;
+      s4_push_word <= s3_word & odd & ~link_flush;
     end
   end
 
   always @(posedge build_clk) begin
     s4_first      <= first;
-    s4_poison     <= s3_poison;
     s4_block0     <= s3_index == 3'd1;
     s4_block      <= {s3_low, s3_tail ? {64'd0, carry} : part};
     s4_header     <= s3_header;
@@ -326,20 +314,24 @@ module tx_pkt (
     if (s4_ctrl) begin
       push_data = {64'd0, ~s4_header_crc, s4_header};
     end else if (s4_tail) begin
-      push_data = {status_crc, s4_header, ~crc ^ {31'd0, s4_poison}, s4_block[31:0]};
+      push_data = {status_crc, s4_header, ~crc, s4_block[31:0]};
     end else begin
       push_data = s4_block;
     end
   end
 
   // BLOCK FIFO
-  reg [386:0] entries;                    // three of {ctrl, data}
+  wire [386:0] entries;                   // three of {ctrl, data}
   reg [1:0]   wr_ptr;
   reg [1:0]   rd_ptr;
   reg [1:0]   fill;
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
+      wr_ptr <= 2'd0;
+      rd_ptr <= 2'd0;
+      fill   <= 2'd0;
+    end else if (link_flush) begin
       wr_ptr <= 2'd0;
       rd_ptr <= 2'd0;
       fill   <= 2'd0;
@@ -358,7 +350,8 @@ module tx_pkt (
 
   generate
     for (e = 0; e < 3; e = e + 1) begin : gen_entry
-      wire entry_clk;
+      wire        entry_clk;
+      reg [128:0] entry;
 
       clock_gate u_entry_gate (
         .clk         (core_clk),
@@ -368,12 +361,14 @@ module tx_pkt (
       );
 
       always @(posedge entry_clk) begin
-        entries[129*e +: 129] <= {push_ctrl, push_data};
+        entry <= {push_ctrl, push_data};
       end
+
+      assign entries[129*e +: 129] = entry;
     end
   endgenerate
 
-  assign txb_valid = fill != 2'd0;
+  assign txb_valid = (fill != 2'd0) & ~link_flush;
   assign {txb_ctrl, txb_data} = entries[129*rd_ptr +: 129];
 
 endmodule

@@ -205,7 +205,7 @@ module tb_link_tx;
   int          drop_percent;
   int          bad_packets;
   int          naks;
-  int          poisoned;
+  int          truncated;
   int          replays;
   int          flushed_at;
 
@@ -294,13 +294,9 @@ module tb_link_tx;
     seq = dw[0][28:24];
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < 17; i++) crc = crc_step(crc, dw[i]);
-    // Only a packet caught by this end's flush goes out with a bad CRC.
     if (dw[17] != ~crc || dw[0][7:0] != 8'd0) begin
-      if (cycle - flushed_at > 300) begin
-        $error("DATA packet with a bad CRC or header %h", dw[0]);
-        errors++;
-      end
-      poisoned++;
+      $error("DATA packet with a bad CRC or header %h", dw[0]);
+      errors++;
       return;
     end
     if (far_ready == 0) return;
@@ -389,10 +385,16 @@ module tb_link_tx;
   task automatic line_block(logic [127:0] data, logic ctrl);
     logic [31:0] d [4];
     for (int i = 0; i < 4; i++) d[i] = data[32*i +: 32];
+    // Only this end's flush cuts a DATA packet short, and the control block
+    // after it ends the packet.
     if (ctrl) begin
       if (packet_fill != 0) begin
-        $error("control block inside a DATA packet");
-        errors++;
+        if (cycle - flushed_at > 20) begin
+          $error("control block inside a DATA packet");
+          errors++;
+        end
+        packet_fill = 0;
+        truncated++;
       end
       if (d[0][31:30] == 2'b01) begin
         packet_bad = ($urandom % 100) < drop_percent;
@@ -439,6 +441,10 @@ module tb_link_tx;
       cycle++;
       if (cycle > 150000) $fatal(1, "tb_link_tx FAILED: no end after %0d cycles", cycle);
       if (link_flush) flushed_at = cycle;
+      if (link_flush && txb_valid) begin
+        $error("a block offered during a flush");
+        errors++;
+      end
       if (st_replay) replays++;
 
       for (int s = 0; s < 2; s++) begin
@@ -455,8 +461,18 @@ module tb_link_tx;
           line_block(txb_data, txb_ctrl);
           busy_blocks++;
         end else begin
+          // An idle block is a control block, so it too ends a packet cut
+          // short by a flush. Anywhere else it would split a packet.
           idle_blocks++;
           if (waiting_age > 12 && link_ready) idle_waiting++;
+          if (packet_fill != 0) begin
+            if (cycle - flushed_at > 20) begin
+              $error("idle block inside a DATA packet");
+              errors++;
+            end
+            packet_fill = 0;
+            truncated++;
+          end
         end
       end
       if (line_mode == 1) begin
@@ -672,8 +688,8 @@ module tb_link_tx;
              delivered, naks, bad_packets, idle_waiting);
       errors++;
     end
-    $display("tb_link_tx: %0d frames made, %0d delivered, %0d lost to a flush, %0d dropped packets, %0d poisoned, %0d NAKs, %0d replays, %0d errors",
-             frames_made, delivered, lost, bad_packets, poisoned, naks, replays, errors);
+    $display("tb_link_tx: %0d frames made, %0d delivered, %0d lost to a flush, %0d dropped packets, %0d cut short, %0d NAKs, %0d replays, %0d errors",
+             frames_made, delivered, lost, bad_packets, truncated, naks, replays, errors);
     if (errors != 0) $fatal(1, "tb_link_tx FAILED");
     $display("tb_link_tx PASSED");
     $finish;

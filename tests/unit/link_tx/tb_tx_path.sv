@@ -163,7 +163,6 @@ module tb_tx_path;
     logic [4:0]   ack;
     logic [4:0]   credit;
     logic         has_status;
-    logic         poisoned;
     logic [31:0]  status;
     packet_t      packet;
   } grant_t;
@@ -230,7 +229,7 @@ module tb_tx_path;
   int  blocks;
   int  waiting_age;
   int  replays;
-  int  poisoned_packets;
+  int  purged;
 
   function automatic int in_flight_oldest(int slot);
     int oldest;
@@ -287,23 +286,14 @@ module tb_tx_path;
     end
     crc = 32'hFFFF_FFFF;
     for (int i = 0; i < 17; i++) crc = crc_step(crc, rx_dwords[i]);
-    // A packet caught by a flush may carry new frames' words and must go out
-    // with a wrong CRC.
-    if (g.poisoned) begin
-      if (rx_dwords[17] == ~crc) begin
-        $error("slot %0d seq %0d: packet caught by a flush has a good CRC", g.slot, g.seq);
-        errors++;
-      end
-      poisoned_packets++;
-    end
-    for (int i = 0; i < 16 && !g.poisoned; i++) begin
+    for (int i = 0; i < 16; i++) begin
       if (rx_dwords[1 + i] != g.packet.payload[32*i +: 32]) begin
         $error("slot %0d seq %0d: dword %0d is %h, expected %h", g.slot, g.seq, i,
                rx_dwords[1 + i], g.packet.payload[32*i +: 32]);
         errors++;
       end
     end
-    if (rx_dwords[17] != ~crc && !g.poisoned) begin
+    if (rx_dwords[17] != ~crc) begin
       $error("slot %0d seq %0d: CRC %h, expected %h", g.slot, g.seq, rx_dwords[17], ~crc);
       errors++;
     end
@@ -356,7 +346,7 @@ module tb_tx_path;
       // Line side: a block every 9.4 cycles, or random gaps of two or more.
       if (txb_ready) begin
         if (txb_valid) check_block(txb_data, txb_ctrl);
-        else if (line_mode != 2 && waiting_age > 12) begin
+        else if (line_mode != 2 && waiting_age > 12 && !link_flush) begin
           $error("idle block at cycle %0d while a packet waits", cycle);
           idle_blocks++;
         end
@@ -543,11 +533,19 @@ module tb_tx_path;
   task automatic flush_link(int length, bit mid_packet);
     hold_sof = 1'b1;
     if (mid_packet) begin
-      // Flush while a DATA packet is being read
+      // Flush while a DATA packet is being read: it and every queued block
+      // are purged, and the line carries nothing more of them.
       wait (u_tx_pkt.busy && u_tx_pkt.word == 3'd3);
       sched_on = 1'b0;
       @(negedge clk);
-      granted[$].poisoned = 1'b1;
+      if (granted.size() == 0 || granted[$].ctrl) begin
+        $error("no DATA packet in progress at the flush");
+        errors++;
+      end
+      granted.delete();
+      rx_dwords.delete();
+      rx_block = 0;
+      purged++;
     end else begin
       drain_grants();
       wait_cycles(3);
@@ -645,7 +643,7 @@ module tb_tx_path;
       end
     end
     if (data_packets < 500 || status_carried < 20 || ctrl_packets < 10 || replays < 5
-        || poisoned_packets != 1) begin
+        || purged != 1) begin
       $error("too little covered: %0d DATA, %0d STATUS in spares, %0d control, %0d replays",
              data_packets, status_carried, ctrl_packets, replays);
       errors++;
