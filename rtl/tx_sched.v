@@ -56,12 +56,10 @@ module tx_sched (
   assign ack_ptr = ack;
 
   // PICK
-  // Three-way round robin over registered one-hot requests. The pick and the
-  // send pointer update close in one cycle, and a grant masks the next cycle's
-  // pick so that the requests are always formed from updated pointers.
-  // A slot is held back while an ack of it is checked and its rewind done,
-  // so that no packet behind ack is granted, and from a NAK's arrival, so
-  // that the NAK wins over a new packet in the same cycle.
+  // Three-way round robin over registered requests. A grant masks the next
+  // cycle's pick, so the requests are always formed from updated pointers.
+  // A slot is held back from a NAK's arrival, and while an ack of it is
+  // checked and its rewind done, so that no packet behind ack is granted.
   wire enable = pkt_ready & ~grant_valid & ~link_flush;
   wire [1:0] nak_in = far_ack_valid & far_nak;
   wire [1:0] ask = req & ~(nak_in | cap_valid | rewind);
