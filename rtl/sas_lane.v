@@ -64,6 +64,7 @@ module sas_lane (
   wire        far_init_ready;
   wire        far_init_fresh;
   wire        far_data_ok;
+  wire        send_ready;
   wire [9:0]  near_expected;
   wire [1:0]  near_nak_req;
   wire        near_status_req;
@@ -79,6 +80,7 @@ module sas_lane (
     .far_init_ready  (far_init_ready),
     .far_init_fresh  (far_init_fresh),
     .far_data_ok     (far_data_ok),
+    .far_ack_valid   (far_ack_valid),
     .near_expected   (near_expected),
     .near_credit     (near_credit),
     .near_nak_req    (near_nak_req),
@@ -90,6 +92,7 @@ module sas_lane (
     .ctrl_header     (ctrl_header),
     .ready_entry     (ready_entry),
     .link_ready      (link_ready),
+    .send_ready      (send_ready),
     .link_flush      (link_flush),
     .st_ready        (st_ready),
     .st_nak          (st_nak)
@@ -128,6 +131,7 @@ module sas_lane (
   lane_eg u_lane_eg (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .eg_data        (eg_data),
     .eg_slot        (eg_slot),
     .eg_sof         (eg_sof),
@@ -149,6 +153,7 @@ module sas_lane (
   replay_buf u_replay_buf (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fill_en        (fill_en),
     .fill_slot      (fill_slot),
     .fill_addr      (fill_addr),
@@ -181,6 +186,7 @@ module sas_lane (
     .grant_slot         (grant_slot),
     .grant_seq          (grant_seq),
     .link_ready         (link_ready),
+    .send_ready         (send_ready),
     .link_flush         (link_flush),
     .ready_entry        (ready_entry),
     .init_due           (init_due),
@@ -199,6 +205,7 @@ module sas_lane (
   tx_pkt u_tx_pkt (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .grant_valid   (grant_valid),
     .grant_ctrl    (grant_ctrl),
     .grant_slot    (grant_slot),
