@@ -22,11 +22,11 @@ check-top: $(TOP_BUILD)/placed.def
 
 # PICTURES
 runs/sas_lane.placed.png: $(LANE_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(SRAM_LEF)" openroad -exit -no_init scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(SRAM_LEF)" openroad -exit -no_init scripts/layout_image.tcl
 	convert $@ -colors 16 $@
 
 runs/sas_link.placed.png: $(TOP_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
-	convert $@ -colors 16 $@
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
+	convert $@ -resize 800x -colors 16 $@
 
 images: runs/sas_lane.placed.png runs/sas_link.placed.png

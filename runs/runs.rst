@@ -74,6 +74,24 @@ overflow and DRC columns stay empty.
      - 0.10 (placer)
      - not routed
      - 104,894 die, 7,260 cells
+   * - placement-4
+     - lane
+     - placement
+     - -57.8
+     - -451.7
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,479 die, 3,540 cells
+   * - placement-4
+     - top
+     - placement
+     - -13.2
+     - -45.6
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die, 7,281 cells
 
 The records:
 
@@ -81,3 +99,5 @@ The records:
   changed.
 - ``placement-2.rst``: placement with the revised budgets and a synthesis
   margin, and the paths left for the RTL.
+- ``placement-3.rst``: the top's placement density, and where both levels
+  stand.

@@ -5,7 +5,7 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 
 # Cells, macros and pins only, since wires and rails would hide the placement
-save_image -width 640 \
+save_image -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \

@@ -31,6 +31,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export OR_SEED = 1

@@ -23,10 +23,10 @@ for bench in $benches; do
       "$out/obj_$bench/V$bench" | tee "$out/$bench.verilator.log"
       grep -q "$bench PASSED" "$out/$bench.verilator.log"
       ;;
-    poppy)
-      (cd "$out" && poppy sim --top "$bench" --seed 1 "$here/$bench.sv" $rtl) \
-        | tee "$out/$bench.poppy.log"
-      grep -q "$bench PASSED" "$out/$bench.poppy.log"
+    four_state)
+      (cd "$out" && "$root/tools/sim4" --top "$bench" --seed 1 "$here/$bench.sv" $rtl) \
+        | tee "$out/$bench.four_state.log"
+      grep -q "$bench PASSED" "$out/$bench.four_state.log"
       ;;
     *)
       echo "unknown simulator $simulator" >&2
