@@ -15,11 +15,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# Via stacks from M5 to M8 take a 78 nm cut pitch, since the default V6 array is closer than the deck allows
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 # Wider cut pitch between M8 and M9, or the via arrays break the GDS check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
 # Via stacks from the M8 straps down to each lane's M5 straps, which are its supply pins.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sas_lane
-add_pdn_connect -grid lanes -layers {M5 M8}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
