@@ -92,6 +92,15 @@ overflow and DRC columns stay empty.
      - 0.10 (placer)
      - not routed
      - 104,894 die, 7,281 cells
+   * - placement-5
+     - top
+     - placement
+     - -9.4
+     - -16.3
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die, 7,303 cells
 
 The records:
 
@@ -101,3 +110,7 @@ The records:
   margin, and the paths left for the RTL.
 - ``placement-3.rst``: the top's placement density, and where both levels
   stand.
+
+placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
+stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
+partly covers the end of a lane's strap, at the front lanes' south edge.
