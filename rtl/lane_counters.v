@@ -18,7 +18,18 @@ module lane_counters #(
   localparam KINDS = 6;
 
   // EVENTS IN COUNTER ORDER
-  wire [LANES*KINDS-1:0] event_pulse;
+  // The pulses come from lanes up to a few hundred microns away, so they are registered here
+  // before they reach the counters' carry logic.
+  wire [LANES*KINDS-1:0] event_in;
+  reg  [LANES*KINDS-1:0] event_pulse;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      event_pulse <= {LANES*KINDS{1'b0}};
+    end else begin
+      event_pulse <= event_in;
+    end
+  end
 
   genvar l;
   genvar k;
@@ -26,12 +37,12 @@ module lane_counters #(
 
   generate
     for (l = 0; l < LANES; l = l + 1) begin : g_lane
-      assign event_pulse[KINDS*l+0] = st_cw_corrected[l];
-      assign event_pulse[KINDS*l+1] = st_cw_bad[l];
-      assign event_pulse[KINDS*l+2] = st_pkt_crc[l];
-      assign event_pulse[KINDS*l+3] = st_nak[l];
-      assign event_pulse[KINDS*l+4] = st_replay[l];
-      assign event_pulse[KINDS*l+5] = st_frame_err[l];
+      assign event_in[KINDS*l+0] = st_cw_corrected[l];
+      assign event_in[KINDS*l+1] = st_cw_bad[l];
+      assign event_in[KINDS*l+2] = st_pkt_crc[l];
+      assign event_in[KINDS*l+3] = st_nak[l];
+      assign event_in[KINDS*l+4] = st_replay[l];
+      assign event_in[KINDS*l+5] = st_frame_err[l];
     end
   endgenerate
 

@@ -51,6 +51,7 @@ module tx_sched (
   reg [1:0]  rewind;                      // move send to ack
 
   reg [23:0] timer;                       // 12 bits a slot
+  reg [11:0] timeout;                     // configuration, registered at the lane edge
   reg [1:0]  replay_pending;
 
   assign ack_ptr = ack;
@@ -134,7 +135,7 @@ module tx_sched (
       // An ack that moves in the same cycle wins over the expiry.
       outstanding[s] = ack[5*s +: 5] != new_ptr[5*s +: 5];
       fire[s] = link_ready & outstanding[s] & ~moving[s]
-              & (timer[12*s +: 12] >= cfg_replay_timeout);
+              & (timer[12*s +: 12] >= timeout);
       replay[s] = fire[s] | (in_window[s] & cap_nak[s]);
       record_next[s] = (in_window[s] & (cap_nak[s] | ahead[s])) | fire[s] | ready_entry;
 
@@ -148,6 +149,13 @@ module tx_sched (
       fresh_next[s]         = new_ptr[5*s +: 5] != write_ptr[5*s +: 5];
       credit_ok_next[s]     = margin[5*s +: 5] != 5'd0;
     end
+  end
+
+  // CONFIGURATION
+  // The timeout comes from one register in the top for every lane, so it is taken into a flop
+  // here before it meets the timer compare.
+  always @(posedge core_clk) begin
+    timeout <= cfg_replay_timeout;
   end
 
   // PER-SLOT REGISTERS
