@@ -30,3 +30,5 @@ runs/sas_link.placed.png: $(TOP_BUILD)/placed.def
 	convert $@ -resize 800x -colors 16 $@
 
 images: runs/sas_lane.placed.png runs/sas_link.placed.png
+
+include $(wildcard mk/*.mk)
