@@ -279,6 +279,8 @@ module sas_link_tb;
   int           tx_data_packets [LANES][2];
   int           tx_status_packets [LANES];
   int           tx_init_packets [LANES];
+  int           tx_packets_cut [LANES];
+  longint       tx_cut_block [LANES];      // block that cut a DATA packet short, or -1
   logic [39:0]  rs_gen;
 
   int           arm_kind [LANES];
@@ -511,7 +513,9 @@ module sas_link_tb;
         if (tx_packet_left[l] == 0) data_packet_done(l, block);
         return;
       end
-      bench_error($sformatf("lane %0d cut a DATA packet short with a control block at block %0d", l, block));
+      // A flush may purge the packet on the line, so a cut packet is checked at the next
+      // packet, which must then be a fresh INIT.
+      tx_cut_block[l] = block;
       tx_packet_left[l] = 0;
     end
     if (!control) begin
@@ -520,6 +524,12 @@ module sas_link_tb;
     end
 
     // control block starts a packet or is idle
+    if (tx_cut_block[l] >= 0 && dwords[0][31:30] != 2'b00) begin
+      if (dwords[0][31:30] == 2'b11 && dwords[0][5]) tx_packets_cut[l]++;
+      else bench_error($sformatf("lane %0d cut a DATA packet short at block %0d, and the next packet 0x%08h is no fresh INIT",
+                                 l, tx_cut_block[l], dwords[0]));
+      tx_cut_block[l] = -1;
+    end
     case (dwords[0][31:30])
       2'b00: begin
         if (busy) bench_error($sformatf("lane %0d sent a control block with fill first and a nonzero payload", l));
@@ -588,6 +598,7 @@ module sas_link_tb;
     tx_fill[l] = 0;
     tx_scrambler[l] = '1;
     tx_packet_left[l] = 0;
+    tx_cut_block[l] = -1;
     tx_epoch[l]++;
     tx_credit_seen[l][0] = '0;
     tx_credit_seen[l][1] = '0;
@@ -1284,8 +1295,9 @@ module sas_link_tb;
     $display("frames checked %0d, cut by a flush %0d, dropped whole %0d", total_checked(), frames_cut, frames_dropped);
     if (verbose) begin
       for (int l = 0; l < LANES; l++)
-        $display("lane %0d sent %0d blocks: DATA %0d and %0d, STATUS %0d, INIT %0d, %0d targets hit", l, tx_blocks[l],
-                 tx_data_packets[l][0], tx_data_packets[l][1], tx_status_packets[l], tx_init_packets[l], arm_fired[l]);
+        $display("lane %0d sent %0d blocks: DATA %0d and %0d, STATUS %0d, INIT %0d, %0d DATA cut by a flush, %0d targets hit",
+                 l, tx_blocks[l], tx_data_packets[l][0], tx_data_packets[l][1], tx_status_packets[l], tx_init_packets[l],
+                 tx_packets_cut[l], arm_fired[l]);
     end
     if (errors == 0 && total_checked() < min_frames)
       bench_error($sformatf("only %0d frames were checked, %0d at least are needed", total_checked(), min_frames));
@@ -2067,6 +2079,7 @@ module sas_link_tb;
       tx_data_packets[l][1] = 0;
       tx_status_packets[l] = 0;
       tx_init_packets[l] = 0;
+      tx_packets_cut[l] = 0;
       line_restart(l);
       for (int b = 0; b < 256; b++) tx_busy[l][b] = 1'b0;
     end
