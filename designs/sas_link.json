@@ -87,7 +87,8 @@
       "+test=arbitration",
       "+test=remap",
       "+test=registers",
-      "+test=wide"
+      "+test=wide",
+      "+test=replay"
     ]
   },
   "spec": "doc/interface.rst",

@@ -321,6 +321,7 @@ module sas_link_tb;
   int           conn_serial [CONNS];
   bit           conn_bad_next [CONNS];
   int           conn_long_pct;
+  int           conn_max_length;
   int           frames_sent [CONNS];
 
   bit           ch_offer [CHANNELS];
@@ -358,8 +359,8 @@ module sas_link_tb;
   // FRAMES
   function automatic int next_length(int n);
     if (conn_lengths[n].size() > 0) return conn_lengths[n].pop_front();
-    if (chance(conn_long_pct)) return 263;
-    return rand_range(7, 263);
+    if (chance(conn_long_pct)) return conn_max_length;
+    return rand_range(7, conn_max_length);
   endfunction
 
   function automatic void start_frame(int n);
@@ -1373,6 +1374,7 @@ module sas_link_tb;
       in_hold_low[c] = 1'b0;
     end
     conn_long_pct = 30;
+    conn_max_length = 263;
     set_routes();
   endfunction
 
@@ -1830,6 +1832,40 @@ module sas_link_tb;
     expect_all_delivered();
   endtask
 
+  // Timer expiries meet ACKs and NAKs meet new packets at every scheduler
+  task automatic run_replay();
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 95;
+      in_ready_pct[c] = 90;
+    end
+    conn_long_pct = 0;
+    conn_max_length = 40;
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    reg_write(REG_REPLAY_TIMEOUT, 32'd64);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(300);
+    read_counters(1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      bad_gap[l] = 400 + 37 * l;
+      bad_left[l] = 6;
+      inject_next[l] = cycle + 50 * l;
+    end
+    core_wait(3500);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      expect_count(l, 1, 6, 6, "uncorrectable");
+      expect_count(l, 4, 6, 100000, "replays");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
+    drain(20000);
+    expect_all_delivered();
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] data_second;
@@ -2116,6 +2152,7 @@ module sas_link_tb;
       "remap":       run_remap();
       "registers":   run_registers();
       "wide":        run_wide();
+      "replay":      run_replay();
       default:       bench_error($sformatf("unknown test %s", test_name));
     endcase
 
