@@ -10,6 +10,7 @@ test: $(BUILD)/tb
 	$(BUILD)/tb
 
 $(BUILD)/tb: files.f $(shell sed 's#^#$(ROOT)/#' files.f)
+	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing -j 4 -Wno-WIDTH -Wno-SELRANGE -Wno-LATCH -GLANES=$(LANES) \
 	  --top-module tb_port_map -f tests/unit/port_map/files.f --Mdir $(BUILD) -o tb
 
