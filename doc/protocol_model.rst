@@ -80,21 +80,35 @@ Results of ``make model``:
      - 1
      - 2
      - 2,481,690
-     - 69 s
+     - 50 s
    * - window
      - modulo 4
      - 2
      - 1
      - 0
      - 4,101,641
-     - 115 s
+     - 93 s
    * - slots
      - modulo 2
      - 1
      - 2
      - 0
      - 2,603,353
-     - 92 s
+     - 84 s
+
+The cases that the plan singled out are covered as follows:
+
+- INIT after a relock: the upsets size loses lock at either end in any
+  state, and the order and credit checks hold through the INIT exchange
+  and the resends that follow.
+- Ends that lock at different times: lock is gained at each end on its own,
+  and the progress check holds from every state, so no order of lock gains
+  leaves the link waiting.
+- Lost credit updates: any STATUS may be lost, including the last one, and
+  the periodic STATUS restores the totals, so progress holds.
+- The flush after a far-end reset: the fresh INIT flushes the far end, and
+  the loss check allows only the packets that the flush discarded to be
+  missing.
 
 An upset is a core reset, a link reset or a loss of block lock at either
 end. Without upsets both ends count every slot from the same origin, so at
@@ -130,7 +144,8 @@ packet slot read in cycle 1 still holds its packet while that packet is
 unacknowledged, the first grant of a slot after a NAK carries the NAK's
 sequence number, and from every state all written packets can still be sent
 and acknowledged. With the two rules below it passes: 266,112 states in
-64 s.
+60 s. The whole of ``make model``, with the Python self-test, took about five
+minutes on four threads.
 
 Decisions
 ---------

@@ -60,7 +60,7 @@ type
     init_seen : boolean;
     at_zero   : boolean;
     answer    : boolean;
-    status_due : boolean;                 -- a total or a NAK changed since the last STATUS
+    status_due : boolean;                -- a total or a NAK changed since the last STATUS
     tx        : array [slot_t] of sender_t;
     rx        : array [slot_t] of receiver_t;
   end;
