@@ -474,7 +474,9 @@ not between the oldest unacknowledged packet and the next new packet is
 ignored. A NAK with ``ack`` value ``a`` acknowledges up to ``a`` and rewinds
 the sender to resend from ``a`` (go-back-N). A NAK and a new packet can meet
 at the scheduler in one cycle: the NAK wins, and the new packet is sent after
-the resent ones.
+the resent ones. The scheduler makes no pick in the cycle after a grant, and
+does not pick a slot in the cycle after an ack, a NAK or a timer expiry moved
+its send pointer.
 
 Credit
 ~~~~~~
@@ -502,24 +504,36 @@ Timers
 Link states
 ~~~~~~~~~~~
 
-A lane's link is ``INIT`` or ``READY``.
+A lane's link is ``INIT`` or ``READY``. Its link state is at zero after a
+reset or a flush, and leaves zero when the lane sends or accepts its first
+DATA packet.
 
 - ``INIT`` is entered after reset, while ``LINK_RESET`` is set, on loss of
   block lock, and on a flush. In ``INIT`` the lane sends INIT packets and no
-  DATA; it discards received DATA and STATUS packets. Its INITs have
-  ``init_seen`` set once it has received an INIT in this stay, and ``fresh``
-  set while its link state is at zero.
-- The lane enters ``READY`` when it receives an INIT with ``init_seen`` set. On
-  entering ``READY`` each sender resends from its oldest unacknowledged packet.
+  DATA, and discards received DATA and STATUS packets. Its INITs have
+  ``fresh`` set while its state is at zero.
+- In ``INIT``, ``init_seen`` is set by a received INIT whose ``fresh`` flag
+  equals the lane's own zero state, and cleared by one whose flag does not.
+  The lane enters ``READY`` on such a matching INIT that has ``init_seen``
+  set, and then resends from its oldest unacknowledged packet.
+- A ``READY`` lane sends its INITs with ``init_seen`` set. It sends DATA only
+  after it has heard that the far end is ready: an INIT with ``ready`` set, a
+  STATUS or a DATA. Every INIT that it receives sets or clears this by its
+  ``ready`` flag.
 - A lane in any state that receives an INIT with ``ready`` clear answers with
   an INIT at the next packet boundary. An INIT with ``ready`` set is not
   answered, so two ready lanes do not exchange INITs without end.
-- A lane that receives an INIT with ``fresh`` set while its own link state is
-  not at zero flushes (below) and enters ``INIT``.
+- A received INIT is handled in this order: flush, totals, handshake. A lane
+  that is not at zero flushes on an INIT with ``fresh`` set if it is in
+  ``INIT``, or if it is ``READY`` and the INIT has ``init_seen`` clear. A
+  ``READY`` lane takes the ack and credit totals of an INIT only when neither
+  the INIT nor the lane is at zero.
 
 A relock therefore keeps sequence numbers and credit totals: the unacknowledged
 packets are resent and the receiver discards those that it already has. Only a
-reset or a flush restarts them at zero.
+reset or a flush restarts them at zero. These rules rest on one timing
+assumption, which the design meets: block lock (64 blocks, about 600 core
+cycles) takes longer than a round trip on the line.
 
 Link reset and flush
 ~~~~~~~~~~~~~~~~~~~~
@@ -532,8 +546,8 @@ open at the ingress port is ended with an ``err`` beat; sequence numbers,
 acknowledgements and credit totals restart at zero.
 
 A lane flushes when ``LINK_RESET[l]`` is set, which holds it in flush until it
-is cleared, and when it receives an INIT with ``fresh`` set while its own state
-is not at zero. A core reset clears everything without returning credits, since
+is cleared and also drops its block lock, so that nothing sent before the link
+reset is received after it, and when an INIT makes it flush as above. A core reset clears everything without returning credits, since
 the transport drops its credits in reset.
 
 Clocks, resets and reset behaviour

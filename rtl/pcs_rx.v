@@ -3,6 +3,7 @@ module pcs_rx (
   input  wire         core_clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire         lock_restart,    // link reset: drop lock and search again
   input  wire [39:0]  sd_rx_data,
   input  wire         sd_rx_strobe,
   output reg  [127:0] rxb_data,
@@ -13,6 +14,19 @@ module pcs_rx (
   output reg          st_cw_corrected,
   output reg          st_cw_bad
 );
+
+  // RESTART
+  // A link reset drops block lock, so that nothing sent before it is received after it.
+  reg restart_hold;
+
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      restart_hold <= 1'b0;
+    else
+      restart_hold <= lock_restart;
+  end
+
+  wire rx_rst_n = rst_n & ~restart_hold;
 
   // LANE EDGE
   reg [39:0] rx_word;
@@ -31,7 +45,7 @@ module pcs_rx (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n)
+    if (!rx_rst_n)
       rx_word_valid <= 1'b0;
     else
       rx_word_valid <= sd_rx_strobe;
@@ -46,7 +60,7 @@ module pcs_rx (
 
   pcs_rx_gearbox u_gearbox (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rx_rst_n),
     .scan_en     (scan_en),
     .word        (rx_word),
     .word_valid  (rx_word_valid),
@@ -57,7 +71,7 @@ module pcs_rx (
 
   pcs_rx_lock u_lock (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rx_rst_n),
     .scan_en     (scan_en),
     .block_valid (block_valid),
     .header      (block[1:0]),
@@ -89,7 +103,7 @@ module pcs_rx (
   endfunction
 
   always @(posedge core_clk) begin
-    if (!rst_n)
+    if (!rx_rst_n)
       store_load <= 6'd0;
     else
       store_load <= accept ? 6'd1 << write_pointer[2:0] : 6'd0;
@@ -117,7 +131,7 @@ module pcs_rx (
   endgenerate
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost)
+    if (!rx_rst_n || lock_lost)
       write_pointer <= 4'd0;
     else if (accept)
       write_pointer <= advance(write_pointer);
@@ -133,7 +147,7 @@ module pcs_rx (
   // accepted blocks give a block event.
   rs_block_syn u_block_syn (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rx_rst_n),
     .scan_en     (scan_en),
     .start       (block_valid),
     .block       (block),
@@ -143,7 +157,7 @@ module pcs_rx (
   );
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost)
+    if (!rx_rst_n || lock_lost)
       syndrome_live <= 3'd0;
     else
       syndrome_live <= {syndrome_live[1:0], accept};
@@ -187,7 +201,7 @@ module pcs_rx (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost) begin
+    if (!rx_rst_n || lock_lost) begin
       phase_fixed <= 1'b0;
       expect_second <= 1'b0;
       zero_seen <= 1'b0;
@@ -207,7 +221,7 @@ module pcs_rx (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost)
+    if (!rx_rst_n || lock_lost)
       tag_pointer <= 4'd0;
     else if (block_event)
       tag_pointer <= advance(tag_pointer);
@@ -231,7 +245,7 @@ module pcs_rx (
 
   rs_dec u_rs_dec (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (rx_rst_n),
     .scan_en          (scan_en),
     .clear            (lock_lost),
     .start            (decode_start),
@@ -246,7 +260,7 @@ module pcs_rx (
   );
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rx_rst_n) begin
       st_cw_corrected <= 1'b0;
       st_cw_bad <= 1'b0;
     end else begin
@@ -283,7 +297,7 @@ module pcs_rx (
   endgenerate
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost)
+    if (!rx_rst_n || lock_lost)
       result_write <= 2'd0;
     else if (result_valid)
       result_write <= result_write + 2'd1;
@@ -365,7 +379,7 @@ module pcs_rx (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!rx_rst_n) begin
       rxb_valid <= 1'b0;
       rxb_ctrl <= 1'b0;
       rxb_bad <= 1'b0;
@@ -383,7 +397,7 @@ module pcs_rx (
   end
 
   always @(posedge core_clk) begin
-    if (!rst_n || lock_lost) begin
+    if (!rx_rst_n || lock_lost) begin
       read_pointer <= 4'd0;
       result_read <= 2'd0;
     end else if (emit) begin

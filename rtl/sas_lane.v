@@ -264,6 +264,7 @@ module sas_lane (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .lock_restart    (cfg_link_reset),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),

@@ -24,6 +24,7 @@ module tb_pcs_lock;
     .core_clk        (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .lock_restart    (1'b0),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),

@@ -51,6 +51,7 @@ module tb_pcs_loop;
     .core_clk        (clk),
     .rst_n           (rx_rst_n),
     .scan_en         (scan_en),
+    .lock_restart    (1'b0),
     .sd_rx_data      (sd_rx_data),
     .sd_rx_strobe    (sd_rx_strobe),
     .rxb_data        (rxb_data),
