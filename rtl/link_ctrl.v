@@ -45,6 +45,7 @@ module link_ctrl (
   reg        duplicate;                   // a duplicate arrived since the last STATUS
   reg [19:0] sent_totals;                 // totals of the last STATUS
   reg [1:0]  nak_events;
+  reg        link_reset;                  // LINK_RESET, registered at the lane edge
 
   assign st_ready = link_ready;
 
@@ -53,20 +54,30 @@ module link_ctrl (
   wire sent_status = ctrl_sent & ~init_due;
   wire [1:0] sent_naks = sent_status ? {ctrl_header[8], ctrl_header[9]} : 2'b00;
 
+  // LINK RESET
+  // One configuration register in the top drives every lane's link reset, so it is taken into a
+  // flop here before it reaches the link state.
+  always @(posedge core_clk) begin
+    if (!rst_n)
+      link_reset <= 1'b0;
+    else
+      link_reset <= cfg_link_reset;
+  end
+
   // FLUSH AND LINK STATE
   // A fresh INIT flushes this end when it is not at zero, except in READY
   // where one with init_seen set is a late copy from the start of this state.
   wire fresh_flush = far_init & far_init_fresh & ~at_zero & (~link_ready | ~far_init_seen);
-  wire flush_now   = cfg_link_reset | fresh_flush;
+  wire flush_now   = link_reset | fresh_flush;
   wire zero_now    = flush_now | (at_zero & ~data_sent & ~far_data_ok);
   wire leave       = flush_now | ~rx_lock;
 
   // An INIT is heard in INIT, or as it flushes this end, and only when its
   // fresh flag matches this end's own. Another INIT clears init_seen.
   wire heard       = far_init & (~link_ready | fresh_flush) & (far_init_fresh == zero_now);
-  wire enter_ready = heard & far_init_seen & rx_lock & ~cfg_link_reset;
+  wire enter_ready = heard & far_init_seen & rx_lock & ~link_reset;
   wire ready_next  = (link_ready & ~leave) | enter_ready;
-  wire seen_next   = ~ready_next & ~cfg_link_reset & rx_lock
+  wire seen_next   = ~ready_next & ~link_reset & rx_lock
                    & (heard | (init_seen & ~(far_init & ~link_ready)));
 
   // DATA waits until the far end is known to be READY too: from the ready
