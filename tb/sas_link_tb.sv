@@ -1965,7 +1965,7 @@ module sas_link_tb;
     if (ahb_irq !== 1'b0) bench_error("ahb_irq high with IRQ_STATUS clear");
     reg_write(REG_LINK_RESET, 32'h0C);
     core_wait(300);
-    reg_expect(REG_LINK_STATUS, 32'h000C_000C, 32'h0000_0000, "LINK_STATUS with lanes 2 and 3 in link reset");
+    reg_expect(REG_LINK_STATUS, 32'h00FF_00FF, 32'h00F3_00F3, "LINK_STATUS with lanes 2 and 3 in link reset");
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0C, "IRQ_STATUS after link reset of lanes 2 and 3");
     if (ahb_irq !== 1'b1) bench_error("ahb_irq low with lane 3 pending and enabled");
     reg_write(REG_IRQ_STATUS, 32'h04);
