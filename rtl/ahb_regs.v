@@ -131,15 +131,22 @@ module ahb_regs #(
     end
   end
 
+  integer entry;
+
   always @(posedge fab_clk) begin
     if (!rst_n) begin
       reg_conn_enable  <= {N{1'b0}};
       reg_conn_channel <= {2*N{1'b0}};
       reg_conn_width   <= {2*N{1'b0}};
     end else if (write && is_conn_cfg) begin
-      reg_conn_enable[conn]        <= ahb_hwdata[0];
-      reg_conn_channel[2*conn +: 2] <= ahb_hwdata[5:4];
-      reg_conn_width[2*conn +: 2]   <= ahb_hwdata[9:8];
+      // Constant part-selects in a loop, since some readers mishandle a variable one under a reset branch
+      for (entry = 0; entry < N; entry = entry + 1) begin
+        if (conn == entry) begin
+          reg_conn_enable[entry]          <= ahb_hwdata[0];
+          reg_conn_channel[2*entry +: 2]  <= ahb_hwdata[5:4];
+          reg_conn_width[2*entry +: 2]    <= ahb_hwdata[9:8];
+        end
+      end
     end
   end
 

@@ -37,7 +37,7 @@ module pcs_rx_gearbox (
   always @(posedge core_clk) begin
     if (!rst_n) begin
       offset <= 6'd0;
-      skip_word <= 1'b0;
+      skip_word <= 1'b1;                  // the previous word is unknown until one arrives
     end else begin
       if (slip && offset == 6'd39) begin
         offset <= 6'd0;

@@ -150,6 +150,8 @@ module pm_eg_channel #(
     end
   endgenerate
 
+  integer entry;
+
   // A beat without sof and without an open frame is dropped and changes nothing
   always @(posedge core_clk) begin
     if (!rst_n) begin
@@ -158,10 +160,15 @@ module pm_eg_channel #(
       beat_index <= 48'd0;
       frame_lane <= 48'd0;
     end else if (take && (head_sof || is_open)) begin
-      frame_open[number]           <= !head_eof;
-      delivering[number]           <= deliver;
-      beat_index[3*number +: 3]    <= index + 3'd1;
-      frame_lane[3*number +: 3]    <= target_index;
+      // Constant part-selects in a loop, since some readers mishandle a variable one under a reset branch
+      for (entry = 0; entry < 16; entry = entry + 1) begin
+        if (number == entry) begin
+          frame_open[entry]          <= !head_eof;
+          delivering[entry]          <= deliver;
+          beat_index[3*entry +: 3]   <= index + 3'd1;
+          frame_lane[3*entry +: 3]   <= target_index;
+        end
+      end
     end
   end
 
