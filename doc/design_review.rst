@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again from a second reading of both. Each row
 gives a case that failed on the plan, its severity, what we changed, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
-(``test=NAME``) in the top-level testbench.
+(``test=NAME``) in the top-level testbench. The two-lane bench drives two lane
+partitions against each other, with their resets, link resets and line faults
+apart.
 
 First review
 ------------
@@ -25,19 +27,19 @@ First review
      - high
      - A round-robin arbiter for each lane, and ``tp_eg{c}_ready`` as real
        back-pressure from a two-entry input buffer.
-     - ``test=two_channels``
+     - ``test=arbitration``
    * - R2
      - A 263-dword frame crosses a 64-bit channel with a pad dword, and the far
        end checks the frame CRC over the pad.
      - high
      - ``half`` on the last beat, kept in each packet's count.
-     - ``test=frame_lengths`` (every length from 7 to 263)
+     - ``test=lengths`` (every length from 7 to 263)
    * - R3
      - Back-to-back strobes make a registered transmit port send a word twice.
      - high
      - The strobe asks for a word, the lane loads it at the end of the strobe
        cycle, and the SerDes takes it one cycle later.
-     - ``test=strobe_bursts``
+     - ``test=arbitration`` (bursts of 5 to 80 back-to-back strobes)
    * - R4
      - A strobe in every cycle overruns the decoder, and a frame-data goal of
        19.2 Gb/s cannot be met by the packet format.
@@ -52,7 +54,7 @@ First review
      - high
      - Packets start on block boundaries, a data packet fills five blocks, and
        the sync header marks packet starts.
-     - ``test=line_errors``
+     - ``test=errors``
    * - R6
      - After a reset at one end, sequence numbers and credits no longer agree,
        and a NAK names a slot that holds stale data.
@@ -72,7 +74,7 @@ First review
      - high
      - A replay timer for each connection, and running ACK and credit totals in
        every header and in a periodic STATUS.
-     - ``test=line_errors``; message model
+     - ``test=errors``; message model
    * - R9
      - Four SRAMs turned to face north do not fit a lane, and their M4 rails
        run parallel to the lane's M5 straps.
@@ -111,7 +113,7 @@ Second review
      - INIT keeps sequence numbers and credit totals after a relock and resends
        from the oldest unacknowledged packet; only an INIT with ``fresh`` set
        (after a reset or link reset) makes the other end flush.
-     - ``test=line_errors`` (lock lost at one end); message model
+     - ``test=errors`` (lock lost at one end); two-lane bench case 1; message model
    * - S2
      - The ends gain block lock at different times. The first end has sent and
        received an INIT and starts traffic; the second has missed every INIT
@@ -120,7 +122,7 @@ Second review
      - INIT carries ``init_seen`` and ``ready``. An INIT with ``ready`` clear is
        always answered, and a lane is ready only after an INIT with
        ``init_seen`` set.
-     - ``test=line_errors``, ``test=link_reset``; message model
+     - ``test=errors``, ``test=link_reset``; two-lane bench case 2; message model
    * - S3
      - An error burst destroys the last credit updates while nothing is
        outstanding; the periodic control packet has stopped and the sender
@@ -128,7 +130,7 @@ Second review
      - high
      - A STATUS with both slots' totals goes out at least every 256 cycles while
        the link is ready, whether or not anything is outstanding.
-     - ``test=line_errors`` (credit-bearing STATUS lost); message model
+     - ``test=errors`` (credit-bearing STATUS lost); two-lane bench case 3; message model
    * - S4
      - After a core reset the transport sends before the connection table has
        crossed; after a fab reset or a disable it still holds credits and
@@ -150,4 +152,4 @@ Second review
      - medium
      - Egress lane choice at ``sof``, pooled credits, whole-frame ingress for a
        group, and order kept only within a member lane are specified and built.
-     - ``test=wide_port``
+     - ``test=wide``
