@@ -118,6 +118,21 @@ layer only across its north edge, so every signal port is on that edge.
   M1 to M7 over them. Power is an M8 and M9 mesh over the whole block, with via
   stacks to the lanes' M5 straps.
 
+Sizes
+-----
+
+The first synthesis gave 18,425 cells for a lane and 35,970 for the top's own
+logic, against the planned 34,000 and 28,000. Eight lanes and the top then come
+to 183,370 cells, and eight is the number of lanes within the accepted 5 to 8
+that comes nearest 300,000, so ``LANES`` is 8. The sizing record in ``runs/``
+gives the arithmetic.
+
+- A lane at 56% starting utilization, with its four SRAMs (1,124 um2), is
+  100.98 x 83.97 um. Its SRAMs stand in two pairs, each facing a 15 um channel,
+  along its south edge.
+- The block is 456.5 x 229.8 um (2.0:1): two rows of four lanes with 12 um
+  channels, under a north strip of about 40 um for the top's logic.
+
 Power and IR drop
 -----------------
 
