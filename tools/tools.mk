@@ -73,11 +73,43 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(fi
 	$(TOP_FLOW) place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
-# The lane's abstract and timing views, for the top, from its placed database. Each corner's view is written in a session
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage starts from the database that the one before it saved, so that a changed stage is run again from there.
+$(LANE_RESULTS)/4_cts.odb: $(LANE_BUILD)/placed.def
+	$(LANE_FLOW) cts
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_FLOW) grt
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
+	$(LANE_FLOW) route
+
+$(LANE_BUILD)/final.def: $(LANE_RESULTS)/5_route.odb
+	$(LANE_FLOW) finish
+	cp $(LANE_RESULTS)/6_final.def $@
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final.v
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.def
+	$(TOP_FLOW) cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) route
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+
+# The lane's abstract and timing views, for the top, from its routed database. Each corner's view is written in a session
 # of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
-$(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/placed.def flow/common/views.tcl
+$(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/final.def flow/common/views.tcl
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner VIEW_SOURCE=3_place \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner VIEW_SOURCE=6_final \
 	    VIEW_DIR=$(abspath $(@D)) || exit 1; \
 	done
