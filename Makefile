@@ -2,12 +2,23 @@
 
 include tools/tools.mk
 
-.PHONY: synth-lane place-lane synth-top place-top
+.PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
+.PHONY: synth-top place-top cts-top grt-top route-top gds-top
 
 synth-lane: $(LANE_BUILD)/synth/synth.v
 place-lane: $(LANE_BUILD)/placed.def
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+route-lane: $(LANE_RESULTS)/5_route.odb
+gds-lane: $(LANE_BUILD)/final.def $(LANE_BUILD)/scan_chains.txt
+views-lane: $(LANE_BUILD)/views/sas_lane.lef
+
 synth-top: $(TOP_BUILD)/synth/synth.v
 place-top: $(TOP_BUILD)/placed.def
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/scan_chains.txt
 
 # FLOORPLAN AND SCAN CHECKS
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -19,6 +30,14 @@ check-lane: $(LANE_BUILD)/placed.def
 
 check-top: $(TOP_BUILD)/placed.def
 	LEVEL=sas_link DEF=$< LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/check_floorplan.tcl
+
+# SCAN CHAINS
+# Each chain's flops in order, with the inversions before each, for the scan shift simulation
+$(LANE_BUILD)/scan_chains.txt: $(LANE_BUILD)/final.def flow/common/scan_chains.tcl flow/common/scan_trace.tcl
+	DEF=$< CHAINS=$@ LEFS="$(CELL_LEFS) $(SRAM_LEF)" openroad -exit -no_init flow/common/scan_chains.tcl
+
+$(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/final.def flow/common/scan_chains.tcl flow/common/scan_trace.tcl
+	DEF=$< CHAINS=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init flow/common/scan_chains.tcl
 
 # PICTURES
 runs/sas_lane.placed.png: $(LANE_BUILD)/placed.def

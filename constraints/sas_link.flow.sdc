@@ -7,3 +7,7 @@ source constraints/sas_link.func.sdc
 set_multicycle_path -setup 14 -from [get_ports scan_en]
 # Hold stays on the edge that launches, as for a one-cycle path
 set_multicycle_path -hold 13 -from [get_ports scan_en]
+
+# The bound on paths from core_clk to fab_clk would otherwise take scan_en to the fab_clk flops' scan enables too, and
+# outrank the multicycle. Those paths get the same 14 core periods.
+set_max_delay 9926 -from [get_ports scan_en] -to [get_clocks fab_clk]

@@ -196,8 +196,8 @@ foreach net [$block getNets] {
 }
 
 # SCAN
-# Every flop is a scan flop but those with an asynchronous clear, and every scan enable is reached from scan_en through
-# buffers or an even number of inverters.
+# Every flop is a scan flop but those with an asynchronous clear and the synchronizers' stages, and every scan enable is
+# reached from scan_en through buffers or an even number of inverters.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -229,6 +229,7 @@ proc reaches_scan_en {net} {
 
 set scan 0
 set plain {}
+set synchronizers 0
 set enables {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
@@ -244,7 +245,11 @@ foreach inst $cells {
       fail "scan flop [$inst getName] has no scan input"
     }
   } elseif {[string match DFF* $name] && ![string match DFFASR* $name]} {
-    lappend plain [$inst getName]
+    if {[string match {*u_sync_*.stage[12]*} [$inst getName]]} {
+      incr synchronizers
+    } else {
+      lappend plain [$inst getName]
+    }
   }
 }
 dict for {name net} $enables {
@@ -255,7 +260,34 @@ dict for {name net} $enables {
 if {[llength $plain]} {
   fail "[llength $plain] flops are not scan flops, such as [lindex $plain 0]"
 }
-puts "scan: $scan scan flops on [dict size $enables] scan enable nets"
+puts "scan: $scan scan flops on [dict size $enables] scan enable nets, $synchronizers synchronizer flops off the chains"
+
+# CHAINS
+# Each chain runs from scan_in to scan_out of its index in one clock domain, and every scan flop is on exactly one chain.
+source flow/common/scan_trace.tcl
+set chained 0
+foreach {index steps} [scan_trace] {
+  set last [lindex $steps end]
+  if {[lindex $last 0] ne "port" || [lindex $last 1] ne "scan_out\[$index\]"} {
+    fail "scan chain $index does not reach scan_out\[$index\]"
+  }
+  set clocks {}
+  set flops 0
+  foreach step $steps {
+    if {[lindex $step 0] eq "flop"} {
+      dict set clocks [clock_source [[[$block findInst [lindex $step 1]] findITerm CLK] getNet]] 1
+      incr flops
+    }
+  }
+  if {[dict size $clocks] > 1} {
+    fail "scan chain $index mixes the clocks [dict keys $clocks]"
+  }
+  incr chained $flops
+  puts "scan chain $index: $flops flops on [join [dict keys $clocks] {, }], [expr {[lindex $last 2] % 2 ? {inverting} : {not inverting}}]"
+}
+if {$chained != $scan} {
+  fail "the chains hold $chained of $scan scan flops"
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures"

@@ -32,11 +32,22 @@ set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 set core_width [ord::dbu_to_microns [$core dx]]
 
-# Sites are 0.054 um wide and M4 tracks 0.048 um apart, which the SRAM pins follow.
+# Sites are 0.054 um wide and M4 tracks 0.048 um apart, which the SRAM pins follow in y. In x, the pins' edge must
+# stand 0.018 um past an M5 track (tracks at 0.012 + 0.048 k), or the router finds no clean via onto the 24 nm pins.
+# At 0.002 um past a track the first pair's pins were left with spacing faults on M4 and V4. Each pair moves east by up
+# to 47 nm until its pins line up so.
+proc pins_aligned {x width} {
+  set edge [expr {round(($x + $width) * 1000)}]
+  expr {($edge - 30) % 48 == 0}
+}
+
 set x [expr {$core_x + round(($core_width - 2 * $pair_width) / 2 / 0.054) * 0.054}]
 set y [expr {ceil($core_y / 0.048) * 0.048}]
 dict for {unit names} $pairs {
   lassign $names west east
+  while {![pins_aligned $x $sram_width]} {
+    set x [expr {round($x * 1000 + 1) / 1000.0}]
+  }
   place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
   place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0 -exact
   puts [format "SRAM pair %s at x %.3f: %s MY, %s R0" $unit $x $west $east]

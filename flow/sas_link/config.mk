@@ -32,5 +32,20 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sas_link/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The trunk is built by hand in PRE_CTS_TCL, and the tree builder adds the leaves under each lane column. Setup and hold
+# are repaired in POST_CTS_TCL, once the port budgets follow the tree.
+# SLVT buffers take the lane's tree from about 300 to 210 ps of insertion at the slow corner, which the top's registers
+# must match.
+export CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export PRE_CTS_TCL = $(FLOW_DIR)/sas_link/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export LAYOUT_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 6

@@ -1,0 +1,163 @@
+# SCAN CHAINS
+# Chains are stitched by place once global placement has spread the cells. The level's hook sets ::scan_chains, a list of
+# {chain clock part}: chain is the index of its scan_in and scan_out ports, clock the port that clocks every flop of it,
+# and part west, east or all of that clock's flops, split at their median x. Each chain leaves its scan_in pin, runs out
+# along the upper half of columns 2 um wide and back along the lower half, so that it ends near where it started.
+set block [ord::get_db_block]
+set column_width 2.0
+
+source $::env(FLOW_DIR)/common/scan_trace.tcl
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Out along the upper half of each column and back along the lower half, from the column next to x0 outwards
+proc loop_order {flops x0 width} {
+  set columns {}
+  foreach entry $flops {
+    lassign $entry inst x y
+    dict lappend columns [expr {int(abs($x - $x0) / $width)}] $entry
+  }
+  set outward {}
+  set inward {}
+  set visit 0
+  foreach column [lsort -integer [dict keys $columns]] {
+    set members [lsort -real -decreasing -index 2 [dict get $columns $column]]
+    set half [expr {([llength $members] + 1) / 2}]
+    set upper [lrange $members 0 [expr {$half - 1}]]
+    if {$visit % 2} {
+      set upper [lreverse $upper]
+    }
+    lappend outward {*}$upper
+    lappend inward [lrange $members $half end]
+    incr visit
+  }
+  set order $outward
+  set visit 0
+  foreach lower [lreverse $inward] {
+    if {$visit % 2} {
+      set lower [lreverse $lower]
+    }
+    lappend order {*}$lower
+    incr visit
+  }
+  return $order
+}
+
+proc median_x {flops} {
+  set xs [lsort -real [lmap entry $flops {lindex $entry 1}]]
+  lindex $xs [expr {[llength $xs] / 2}]
+}
+
+proc split_at {flops x} {
+  set west {}
+  set east {}
+  foreach entry $flops {
+    if {[lindex $entry 1] < $x} {
+      lappend west $entry
+    } else {
+      lappend east $entry
+    }
+  }
+  list $west $east
+}
+
+proc pin_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Buffer between a scan port and its chain, next to the pin
+proc port_buffer {name from_net to_net bterm} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $to_net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# FLOPS BY CLOCK
+set by_clock {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "Scan flop [$inst getName] has no clock port behind it"
+  }
+  dict lappend by_clock $clock [list $inst {*}[centre $inst]]
+}
+
+# STITCHING
+set listed 0
+foreach chain $::scan_chains {
+  lassign $chain index clock part
+  set flops [dict get $by_clock $clock]
+  set middle [median_x $flops]
+  switch $part {
+    west {
+      set order [loop_order [lindex [split_at $flops $middle] 0] $middle $column_width]
+    }
+    east {
+      set order [loop_order [lindex [split_at $flops $middle] 1] $middle $column_width]
+    }
+    all {
+      set pin_x [pin_x [$block findBTerm "scan_in\[$index\]"]]
+      lassign [split_at $flops $pin_x] west east
+      set order [concat [loop_order $west $pin_x $column_width] [loop_order $east $pin_x $column_width]]
+    }
+  }
+
+  # Head: scan_in through a port buffer
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $port_net
+  }
+  set previous [odb::dbNet_create $block "scan_head_$index"]
+  port_buffer "scan_in_buffer_$index" $port_net $previous $scan_in
+
+  foreach entry $order {
+    set si [[lindex $entry 0] findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[[lindex $entry 0] findITerm QN] getNet]
+  }
+
+  # Tail: the tie cell that held scan_out low gives way to a port buffer
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
+  if {$tied ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$tied getBTerms]] == 0} {
+      foreach iterm [$tied getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$tied getITerms]] == 0} {
+        odb::dbNet_destroy $tied
+      }
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  $scan_out connect $out_net
+  port_buffer "scan_out_buffer_$index" $previous $out_net $scan_out
+
+  puts [format "Scan chain %d on %s (%s): %d flops" $index $clock $part [llength $order]]
+  incr listed [llength $order]
+}
+
+set total [tcl::mathop::+ {*}[lmap {clock flops} $by_clock {llength $flops}]]
+if {$listed != $total} {
+  error "Scan chains hold $listed of $total scan flops"
+}

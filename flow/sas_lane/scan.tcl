@@ -1,0 +1,3 @@
+# Two chains, the lane's flops west and east of their median x, on the lane's own scan ports
+set ::scan_chains {{0 core_clk west} {1 core_clk east}}
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
