@@ -100,7 +100,7 @@ proc scan_trace {} {
         incr inversions
       } else {
         set pin [[$object getMTerm] getName]
-        lappend steps [list block "[$inst getName] $pin" $inversions]
+        lappend steps [list block [list [$inst getName] $pin] $inversions]
         set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
         set inversions 0
       }

@@ -24,7 +24,8 @@ export GDS_ALLOW_EMPTY = sas_lane
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sas_link/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sas_link/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sas_link/macros.tcl
-export MACRO_PLACE_HALO = 0.54 0.54
+# Rows and the top's M5 straps stop 2 um from a lane's north and south edges, to leave the router room at its pins.
+export MACRO_PLACE_HALO = 0.54 2.0
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/sas_link/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -49,3 +50,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 6
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sas_link/final.tcl

@@ -21,6 +21,8 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # LANE GRID
-# Via stacks from the M8 straps down to each lane's M5 straps, which are its supply pins.
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sas_lane
+# Via stacks from the M8 straps down to each lane's M5 straps, which are its supply pins. The top's own M5 straps stop
+# 2 um short of a lane's north and south edges, as the rows do, since a lane's pins stand on every other M5 track of
+# its north edge and a strap that ends beside them left the router no way in.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells sas_lane -halo $::env(MACRO_PLACE_HALO)
 add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch 0.078
