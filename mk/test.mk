@@ -2,7 +2,7 @@
 # Each unit bench runs in Verilator and in the four-state simulator.
 .PHONY: unit unit-pcs unit-link-tx unit-link-rx unit-lane unit-port-map unit-regs
 
-unit: unit-pcs unit-link-tx unit-link-rx unit-lane unit-port-map unit-regs
+unit: unit-pcs unit-link-tx unit-link-rx unit-lane unit-link-pair unit-port-map unit-regs
 
 unit-pcs:
 	tests/unit/pcs/run.sh

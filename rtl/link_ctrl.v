@@ -29,6 +29,7 @@ module link_ctrl (
   output reg         link_ready,
   output reg         send_ready,
   output reg         link_flush,
+  output wire        link_at_zero,
   output wire        st_ready,
   output reg         st_nak
 );
@@ -48,6 +49,7 @@ module link_ctrl (
   reg        link_reset;                  // LINK_RESET, registered at the lane edge
 
   assign st_ready = link_ready;
+  assign link_at_zero = at_zero;
 
   // WHAT THE HEADER OF THIS CYCLE CARRIED
   wire sent_init   = ctrl_sent & init_due;

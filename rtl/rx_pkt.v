@@ -10,6 +10,7 @@ module rx_pkt (
   input  wire         rxb_valid,
 
   input  wire         link_ready,
+  input  wire         link_at_zero,
   input  wire         link_flush,
 
   output reg  [1:0]   far_ack_valid,
@@ -323,7 +324,10 @@ module rx_pkt (
   wire ctrl_good = ctrl_end && crc_ok && !link_flush;
   wire status_good = ctrl_good && link_ready && ctrl_header[31:30] == TYPE_STATUS;
   wire init_good = ctrl_good && ctrl_header[31:30] == TYPE_INIT;
-  wire totals_good = ctrl_good && link_ready;
+  // An INIT's totals count only when neither end is at zero, since a late copy of a fresh INIT
+  // would otherwise move the credit total backwards.
+  wire init_totals = ctrl_header[31:30] == TYPE_INIT && !ctrl_header[5] && !link_at_zero;
+  wire totals_good = ctrl_good && link_ready && (ctrl_header[31:30] == TYPE_STATUS || init_totals);
 
   // TO THE TRANSMIT SIDE
   assign far_credit_valid = far_ack_valid;

@@ -65,6 +65,7 @@ module sas_lane (
   wire        far_init_fresh;
   wire        far_data_ok;
   wire        send_ready;
+  wire        link_at_zero;
   wire [9:0]  near_expected;
   wire [1:0]  near_nak_req;
   wire        near_status_req;
@@ -94,6 +95,7 @@ module sas_lane (
     .link_ready      (link_ready),
     .send_ready      (send_ready),
     .link_flush      (link_flush),
+    .link_at_zero    (link_at_zero),
     .st_ready        (st_ready),
     .st_nak          (st_nak)
   );
@@ -285,6 +287,7 @@ module sas_lane (
     .rxb_bad          (rxb_bad),
     .rxb_valid        (rxb_valid),
     .link_ready       (link_ready),
+    .link_at_zero     (link_at_zero),
     .link_flush       (link_flush),
     .far_ack_valid    (far_ack_valid),
     .far_ack          (far_ack),

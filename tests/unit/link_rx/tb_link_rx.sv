@@ -60,6 +60,7 @@ module tb_link_rx;
     .rxb_bad          (rxb_bad),
     .rxb_valid        (rxb_valid),
     .link_ready       (link_ready),
+    .link_at_zero     (1'b0),
     .link_flush       (link_flush),
     .far_ack_valid    (far_ack_valid),
     .far_ack          (far_ack),
@@ -172,7 +173,8 @@ module tb_link_rx;
       return;
     end
     if (header[31:30] == 2'b11) expect_init.push_back(header[7:5]);
-    if (link_ready) begin
+    // An INIT with fresh set gives no totals; the lane's own zero state is held clear here
+    if (link_ready && !(header[31:30] == 2'b11 && header[5])) begin
       expect_far.push_back({2'b11, (header[31:30] == 2'b10) ? {header[8], header[9]} : 2'b00,
                             header[14:10], header[24:20], header[19:15], header[29:25]});
     end
