@@ -12,6 +12,8 @@ module sas_link_tb;
   localparam int RESET_GRACE = 4;          // core cycles for a pin reset to reach the ports
   localparam int SERDES_START = 16;        // core cycles from reset release to the first strobe
   localparam int FATE_NEVER = 2;           // taken and discarded by the block
+  localparam int STATUS_GAP = 256 + 64;    // STATUS interval with the line's own delay variation
+  localparam int CREDIT_SLACK = 8;         // slots freed while a header crosses the line or a beat the top
 
   // strobe patterns
   localparam int PATTERN_PAIRS = 0;        // 24G: 75 strobes in 188 cycles, in back-to-back pairs
@@ -186,6 +188,7 @@ module sas_link_tb;
   int           min_frames;
   bit           run_done;
   bit           verbose;
+  bit           init_in_link_reset;
 
   // PSEUDO-RANDOM NUMBERS
   logic [63:0]  rng;
@@ -265,6 +268,9 @@ module sas_link_tb;
   bit           tx_live [LANES];
   wire_word_t   wire_queue [LANES][$];     // by source lane
   logic [39:0]  flip_ring [LANES][1024];   // bit flips for words not yet captured
+  int           rx_shift [LANES];          // bits between the far end's word boundary and the receiver's
+  logic [239:0] rx_window [LANES];         // last six words delivered, the newest on top
+  logic [LANES-1:0] lane_held;             // LINK_RESET as written
 
   logic [299:0] tx_codeword [LANES];
   int           tx_fill [LANES];
@@ -280,6 +286,10 @@ module sas_link_tb;
   int           tx_status_packets [LANES];
   int           tx_init_packets [LANES];
   int           tx_packets_cut [LANES];
+  longint       tx_status_last [LANES];    // cycle of the last STATUS of a READY lane, or -1
+  longint       status_gap_max;
+  longint       init_watch_from [LANES];   // INITs counted from this cycle, or -1
+  int           init_watch_count [LANES];
   longint       tx_cut_block [LANES];      // block that cut a DATA packet short, or -1
   logic [39:0]  rs_gen;
 
@@ -338,6 +348,10 @@ module sas_link_tb;
   int           rx_pos [CONNS];
   int           rx_channel [CONNS];        // ingress channel of an arriving connection number
   int           frames_checked [CONNS];
+  bit           credit_check;              // header credit totals follow the slots freed at ingress
+  int           slots_freed [CONNS];       // by arriving connection, so by receiving lane and slot
+  int           credit_lag_min;
+  int           credit_lag_max;
   int           frames_cut;
   int           frames_dropped;
   int           in_ready_pct [CHANNELS];
@@ -421,11 +435,29 @@ module sas_link_tb;
     if (!found) bench_error($sformatf("bench: lane %0d word %0d already delivered before its injection", l, word_index));
   endfunction
 
+  // A credit total in a header of lane l against the slots that its receive buffer gave the transport
+  function automatic void credit_total_seen(int l, int s, logic [4:0] total);
+    logic [4:0] difference;
+    int lag;
+    if (!credit_check) return;
+    difference = total - 5'(slots_freed[2 * l + s]);
+    lag = int'($signed(difference));
+    if (lag < credit_lag_min) credit_lag_min = lag;
+    if (lag > credit_lag_max) credit_lag_max = lag;
+    if (lag < -CREDIT_SLACK || lag > CREDIT_SLACK)
+      bench_error($sformatf("lane %0d sent credit total %0d for slot %0d, but %0d slots were freed (modulo 32)",
+                            l, total, s, slots_freed[2 * l + s] % 32));
+  endfunction
+
   function automatic void status_seen(int l, logic [31:0] header, longint block);
     logic [4:0] credit [2];
     credit[0] = header[24:20];
     credit[1] = header[14:10];
     tx_status_packets[l]++;
+    credit_total_seen(l, 0, credit[0]);
+    credit_total_seen(l, 1, credit[1]);
+    if (tx_status_last[l] >= 0 && cycle - tx_status_last[l] > status_gap_max) status_gap_max = cycle - tx_status_last[l];
+    tx_status_last[l] = lane_held[l] ? -1 : cycle;
     if (arm_kind[l] == ARM_NAK && (header[9] || header[8])) begin
       kill_codeword(l, block);
       arm_kind[l] = ARM_NONE;
@@ -475,6 +507,7 @@ module sas_link_tb;
   function automatic void data_header_seen(int l, logic [31:0] header, longint block);
     tx_data_packets[l][header[29]]++;
     tx_credit_seen[l][header[29]] = header[18:14];
+    credit_total_seen(l, int'(header[29]), header[18:14]);
     if (arm_kind[l] == ARM_LAST_DATA && header[29] == 1'(arm_slot[l]) && header[12]) begin
       kill_codeword(l, block);
       arm_kind[l] = ARM_NONE;
@@ -550,6 +583,10 @@ module sas_link_tb;
           bench_error($sformatf("lane %0d sent a control header 0x%08h with reserved bits set", l, dwords[0]));
         if (dwords[0][31:30] == 2'b11) begin
           tx_init_packets[l]++;
+          tx_status_last[l] = -1;
+          if (init_watch_from[l] >= 0 && cycle >= init_watch_from[l]) init_watch_count[l]++;
+          credit_total_seen(l, 0, dwords[0][24:20]);
+          credit_total_seen(l, 1, dwords[0][14:10]);
           if (dwords[0][9:8] != 2'b00)
             bench_error($sformatf("lane %0d sent an INIT 0x%08h with a NAK bit", l, dwords[0]));
         end else begin
@@ -603,12 +640,15 @@ module sas_link_tb;
     tx_epoch[l]++;
     tx_credit_seen[l][0] = '0;
     tx_credit_seen[l][1] = '0;
+    tx_status_last[l] = -1;
     for (int i = 0; i < 1024; i++) flip_ring[l][i] = '0;
   endfunction
 
   // Injects into a codeword that lies wholly ahead of the captured stream
   function automatic void inject(int l, int symbols, bit uncorrectable);
     longint base;
+    int first;
+    int second;
     base = ((tx_words[l] * 40) / 300 + 2) * 300;
     if (uncorrectable) begin
       for (int s = 0; s < 6; s++) begin
@@ -616,14 +656,23 @@ module sas_link_tb;
         flip_bit(l, base + 23 + 40 * s);
       end
     end else begin
-      flip_bit(l, base + 40);
-      flip_bit(l, base + 43);
-      flip_bit(l, base + 47);
-      if (symbols > 1) begin
-        flip_bit(l, base + 150 + 91);
-        flip_bit(l, base + 150 + 92);
-      end
+      first = rand_range(0, 29);
+      second = (first + rand_range(1, 29)) % 30;
+      if (symbols == 0) symbols = rand_range(1, 2);
+      flip_symbol(l, base, first);
+      if (symbols > 1) flip_symbol(l, base, second);
     end
+  endfunction
+
+  // Adds a random nonzero error to symbol k of the codeword at stream bit base: message symbols
+  // 0 to 25, then parity symbols 0 to 3
+  function automatic void flip_symbol(int l, longint base, int k);
+    longint position;
+    logic [9:0] error;
+    if (k < 26) position = (k < 13) ? base + 10 * k : base + 150 + 10 * (k - 13);
+    else position = (k < 28) ? base + 130 + 10 * (k - 26) : base + 150 + 130 + 10 * (k - 28);
+    error = 10'(rand_range(1, 1023));
+    for (int i = 0; i < 10; i++) if (error[i]) flip_bit(l, position + i);
   endfunction
 
   // Makes the sync headers of count blocks invalid, from the second block ahead
@@ -683,7 +732,8 @@ module sas_link_tb;
       s = lane_src[m];
       if (wire_queue[s].size() > 0 && wire_queue[s][0].due <= 64'(cycle)) begin
         entry = wire_queue[s].pop_front();
-        sd_rx_data[40*m +: 40] <= entry.word;
+        rx_window[m] = {entry.word, rx_window[m][239:40]};
+        sd_rx_data[40*m +: 40] <= rx_window[m][200 - rx_shift[m] +: 40];
         sd_rx_strobe[m] <= 1'b1;
         if (meas_on && entry.epoch == tx_epoch[s]) begin
           meas_rx_words[m]++;
@@ -943,6 +993,7 @@ module sas_link_tb;
       end
     end
     rx_pos[n] += dwords;
+    if (rx_pos[n] % 16 == 0 || in_eof[c]) slots_freed[n]++;
     if (meas_on) meas_frame_dwords[n / 2] += dwords;
     if (in_eof[c]) begin
       if (in_err[c] !== frame.bad_crc)
@@ -984,6 +1035,7 @@ module sas_link_tb;
         for (int l = 0; l < LANES; l++) begin
           tx_take[l] = 1'b0;
           tx_live[l] = 1'b0;
+          tx_status_last[l] = -1;
         end
         for (int c = 0; c < CHANNELS; c++) begin
           ch_offer[c] = 1'b0;
@@ -1022,6 +1074,12 @@ module sas_link_tb;
       egress_step();
       ingress_step();
       if (meas_on) meas_cycles++;
+      for (int l = 0; l < LANES; l++) begin
+        if (tx_status_last[l] >= 0 && cycle - tx_status_last[l] > STATUS_GAP) begin
+          bench_error($sformatf("lane %0d sent no STATUS for %0d cycles while READY", l, STATUS_GAP));
+          tx_status_last[l] = -1;
+        end
+      end
       if (outputs_checked && !in_core_reset && fab_rst_n === 1'b1) begin
         if ($isunknown({eg_ready, eg_credit, in_valid, ahb_hreadyout, ahb_hresp, ahb_irq}))
           bench_error("a control output is unknown after reset");
@@ -1108,6 +1166,12 @@ module sas_link_tb;
     bit error;
     ahb_access(1'b1, address, 3'd2, data, rdata, error);
     if (error) bench_error($sformatf("AHB write of 0x%03h got ERROR", address));
+
+    // a lane in link reset is not READY, so its STATUS interval no longer holds
+    if (address[11:2] == REG_LINK_RESET[11:2] && fab_rst_n === 1'b1) begin
+      lane_held = data[LANES-1:0];
+      for (int l = 0; l < LANES; l++) if (lane_held[l]) tx_status_last[l] = -1;
+    end
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] data);
@@ -1295,6 +1359,9 @@ module sas_link_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("frames checked %0d, cut by a flush %0d, dropped whole %0d", total_checked(), frames_cut, frames_dropped);
     if (verbose) begin
+      $display("credit totals from %0d to %0d against slots freed, longest STATUS interval %0d cycles",
+               credit_lag_min, credit_lag_max, status_gap_max);
+      for (int l = 0; l < LANES; l++) $display("lane %0d receives %0d bits off the word boundary", l, rx_shift[l]);
       for (int l = 0; l < LANES; l++)
         $display("lane %0d sent %0d blocks: DATA %0d and %0d, STATUS %0d, INIT %0d, %0d DATA cut by a flush, %0d targets hit",
                  l, tx_blocks[l], tx_data_packets[l][0], tx_data_packets[l][1], tx_status_packets[l], tx_init_packets[l],
@@ -1404,6 +1471,7 @@ module sas_link_tb;
     loopback_setup();
     conn_long_pct = 75;
     min_frames = 80;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
     traffic(1'b1);
@@ -1566,30 +1634,53 @@ module sas_link_tb;
     min_frames = 100;
     power_on_reset();
     write_table();
-    reg_write(REG_IRQ_ENABLE, 32'h03);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
     traffic(1'b1);
     wait_links('1, 30000);
     core_wait(1500);
 
-    for (int lane = 0; lane < 2; lane++) begin
-      // lanes 0 and 1 lose what is in flight
-      set_fates(0, 3, FATE_MAY);
-      release_due(0, 3);
-      reg_write(REG_LINK_RESET, 32'(1 << lane));
-      note($sformatf("lane %0d held in link reset", lane));
+    // lanes 0 and 1 one at a time, then lanes 2 to 7 together
+    for (int step = 0; step < 3; step++) begin
+      logic [LANES-1:0] held;
+      int first;
+      int last;
+      longint window;
+      held = (step == 0) ? 8'h01 : (step == 1) ? 8'h02 : 8'hFC;
+      first = (step < 2) ? 0 : 4;
+      last = (step < 2) ? 3 : CONNS - 1;
+      set_fates(first, last, FATE_MAY);
+      release_due(first, last);
+      reg_write(REG_LINK_RESET, 32'(held));
+      note($sformatf("lanes 0x%02h held in link reset", held));
+
+      // A held lane is in INIT and receives nothing, so it should send INITs on its own interval
+      if (init_in_link_reset) begin
+        for (int l = 0; l < LANES; l++) begin
+          init_watch_from[l] = held[l] ? cycle + 100 : -1;
+          init_watch_count[l] = 0;
+        end
+      end
       core_wait(400);
-      reg_expect(REG_LINK_STATUS, 32'(1 << (16 + lane)), 32'h0, "lane held in link reset is not ready");
+      reg_expect(REG_LINK_STATUS, 32'(held) << 16, 32'h0, "lane held in link reset is not ready");
+      for (int l = 0; l < LANES; l++) begin
+        if (!held[l] || init_watch_from[l] < 0) continue;
+        window = cycle - init_watch_from[l];
+        if (init_watch_count[l] < window / 64 - 1 || init_watch_count[l] > window / 64 + 1)
+          bench_error($sformatf("lane %0d sent %0d INITs in %0d cycles of link reset, not one every 64 cycles",
+                                l, init_watch_count[l], window));
+        init_watch_from[l] = -1;
+      end
       reg_write(REG_LINK_RESET, 32'h0);
-      note($sformatf("lane %0d released from link reset", lane));
-      wait_links(8'h03, 20000);
+      note($sformatf("lanes 0x%02h released from link reset", held));
+      wait_links(held | ((step < 2) ? 8'h03 : 8'h00), 20000);
       core_wait(200);
-      set_fates(0, 3, FATE_MUST);
-      core_wait(1500);
+      set_fates(first, last, FATE_MUST);
+      core_wait(1000);
     end
 
-    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h03, "IRQ_STATUS after link resets of lanes 0 and 1");
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'hFF, "IRQ_STATUS after link resets of every lane");
     if (ahb_irq !== 1'b1) bench_error("ahb_irq low with IRQ_STATUS and IRQ_ENABLE set");
-    reg_write(REG_IRQ_STATUS, 32'h03);
+    reg_write(REG_IRQ_STATUS, 32'hFF);
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h00, "IRQ_STATUS after clearing");
     @(posedge fab_clk);
     if (ahb_irq !== 1'b0) bench_error("ahb_irq high after IRQ_STATUS was cleared");
@@ -1610,6 +1701,7 @@ module sas_link_tb;
       in_ready_pct[c] = 90;
     end
     min_frames = 100;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
     traffic(1'b1);
@@ -1642,6 +1734,15 @@ module sas_link_tb;
       if (data[2] !== 1'b1) bench_error("lane 2 lost block lock, but only lane 3's receive side was broken");
     end
     if (!lock_lost) bench_error("lane 3 kept block lock through 20 invalid sync headers");
+
+    // Lane 3 needs at least 64 blocks to lock again and hears nothing until then, so it sends an
+    // INIT every 64 cycles and no more
+    init_watch_from[3] = cycle + 20;
+    init_watch_count[3] = 0;
+    core_wait(470);
+    if (init_watch_count[3] < 6 || init_watch_count[3] > 8)
+      bench_error($sformatf("lane 3 sent %0d INITs in 450 cycles without block lock, not one every 64 cycles", init_watch_count[3]));
+    init_watch_from[3] = -1;
 
     // the last packet of a burst lost on lane 4
     while (conn_open[8] || conn_open[9]) @(negedge core_clk);
@@ -1709,8 +1810,13 @@ module sas_link_tb;
       conn_lengths[lengths.size() % CONNS].push_back(lengths[pick]);
       lengths.delete(pick);
     end
-    for (int n = 0; n < CONNS; n++) conn_frames_left[n] = conn_lengths[n].size();
+    for (int n = 0; n < CONNS; n++) begin
+      conn_frames_left[n] = conn_lengths[n].size();
+      conn_channel[n] = (n / 2 + 1 + 2 * (n % 2)) % CHANNELS;
+    end
+    set_routes();
     min_frames = 257;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
     wait_links('1, 30000);
@@ -1750,6 +1856,7 @@ module sas_link_tb;
     for (int n = 0; n < CONNS; n++) conn_channel[n] = 2 * ((n / 2) % 2) + n % 2;
     set_routes();
     min_frames = 100;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
 
@@ -1761,7 +1868,22 @@ module sas_link_tb;
       bench_error("two channels at full rate into one lane saw no back-pressure");
     traffic(1'b1);
     wait_links('1, 30000);
+
+    // correctable codewords of one and two random symbol errors on every lane
+    read_counters(1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      fixable_symbols[l] = 0;
+      fixable_gap[l] = 150 + 11 * l;
+      fixable_left[l] = 13 + l;
+      inject_next[l] = cycle + 20 * l;
+    end
     core_wait(5000);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      expect_count(lane_dst[l], 0, 13 + l, 13 + l, "corrected");
+      expect_count(lane_dst[l], 1, 0, 0, "uncorrectable");
+      expect_count(lane_dst[l], 2, 0, 0, "packet CRC errors");
+    end
     drain(30000);
     expect_all_delivered();
   endtask
@@ -1776,6 +1898,7 @@ module sas_link_tb;
     end
     conn_long_pct = 50;
     min_frames = 100;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
     traffic(1'b1);
@@ -1842,6 +1965,7 @@ module sas_link_tb;
     conn_long_pct = 0;
     conn_max_length = 40;
     min_frames = 100;
+    credit_check = 1'b1;
     power_on_reset();
     write_table();
     reg_write(REG_REPLAY_TIMEOUT, 32'd64);
@@ -1852,14 +1976,14 @@ module sas_link_tb;
     read_counters(1'b0);
     for (int l = 0; l < LANES; l++) begin
       bad_gap[l] = 400 + 37 * l;
-      bad_left[l] = 6;
+      bad_left[l] = 5;
       inject_next[l] = cycle + 50 * l;
     end
     core_wait(3500);
     read_counters(1'b1);
     for (int l = 0; l < LANES; l++) begin
-      expect_count(l, 1, 6, 6, "uncorrectable");
-      expect_count(l, 4, 6, 100000, "replays");
+      expect_count(l, 1, 5, 5, "uncorrectable");
+      expect_count(l, 4, 5, 100000, "replays");
     end
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
     drain(20000);
@@ -1875,6 +1999,9 @@ module sas_link_tb;
     set_routes();
     min_frames = 16;
     power_on_reset();
+
+    // no lane can have 64 valid sync headers this soon after reset
+    reg_expect(REG_LINK_STATUS, 32'hFFFFFFFF, 32'h0, "LINK_STATUS just after reset");
 
     // defaults
     reg_expect(REG_ID, 32'hFFFFFFFF, {16'h5A53, 8'(LANES), 8'h01}, "ID");
@@ -1901,10 +2028,21 @@ module sas_link_tb;
     reg_write(REG_IRQ_ENABLE, 32'h5A);
     reg_expect(REG_IRQ_ENABLE, 32'hFF, 32'h5A, "IRQ_ENABLE");
     for (int n = 0; n < CONNS; n++) begin
-      reg_write(REG_CONN_CFG + 12'(4 * n), 32'hFFFFFC00 | 32'(((n % 4) << 8) | ((3 - n % 4) << 4)));
-      reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'(((n % 4) << 8) | ((3 - n % 4) << 4)), "CONN_CFG");
+      reg_write(REG_CONN_CFG + 12'(4 * n), 32'hFFFFFC00 | 32'((((n + n / 8) % 4) << 8) | ((3 - n % 4) << 4)));
+      reg_expect(REG_CONN_CFG + 12'(4 * n), 32'h331, 32'((((n + n / 8) % 4) << 8) | ((3 - n % 4) << 4)), "CONN_CFG");
     end
-    wait_conn_status(CONNS - 1, 32'h333, 32'h302, 500);
+    wait_conn_status(CONNS - 1, 32'h333, 32'h002, 500);
+    for (int n = 0; n < CONNS; n++)
+      reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h333, 32'((((n + n / 8) % 4) << 8) | ((3 - n % 4) << 4)) | 32'h2,
+                 "CONN_STATUS of a disabled connection after a new width and channel");
+
+    // a new width alone is applied too
+    for (int n = 0; n < CONNS; n++)
+      reg_write(REG_CONN_CFG + 12'(4 * n), 32'((((n + n / 8 + 1) % 4) << 8) | ((3 - n % 4) << 4)));
+    wait_conn_status(CONNS - 1, 32'h333, 32'h102, 500);
+    for (int n = 0; n < CONNS; n++)
+      reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h333, 32'((((n + n / 8 + 1) % 4) << 8) | ((3 - n % 4) << 4)) | 32'h2,
+                 "CONN_STATUS of a disabled connection after a new width alone");
 
     // transfers back to back
     ahb_pair(1'b0, REG_ID, 32'h0, 1'b0, REG_REPLAY_TIMEOUT, 32'h0, data, data_second);
@@ -1956,6 +2094,8 @@ module sas_link_tb;
     reg_write(REG_REPLAY_TIMEOUT, 32'h3FF);
     for (int n = 0; n < CONNS; n++) conn_enabled[n] = 1'b1;
     loopback_setup();
+    for (int n = 0; n < CONNS; n++) conn_channel[n] = (n / 2 + 2 - 2 * (n % 2)) % CHANNELS;
+    set_routes();
     write_table();
     wait_links('1, 30000);
     reg_expect(REG_LINK_STATUS, 32'((1 << LANES) - 1) | (32'((1 << LANES) - 1) << 16),
@@ -1990,6 +2130,32 @@ module sas_link_tb;
     read_counters(1'b1);
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 6; k++) expect_count(l, k, 0, 0, "clean line");
+    end
+
+    // a beat held at an ingress port keeps its own connection busy and no other
+    begin
+      int held [CHANNELS] = '{12, 6, 0, 15};
+      longint start;
+      bit waiting;
+      for (int c = 0; c < CHANNELS; c++) begin
+        in_hold_low[c] = 1'b1;
+        conn_frames_left[held[c]] = 1;
+        conn_sending[held[c]] = 1'b1;
+      end
+      start = cycle;
+      do begin
+        core_wait(16);
+        waiting = 1'b0;
+        for (int c = 0; c < CHANNELS; c++) if (in_valid[c] !== 1'b1 || in_conn[c] !== 4'(held[c])) waiting = 1'b1;
+      end while (waiting && cycle - start < 4000);
+      if (waiting) bench_error("the held frames never reached the ingress ports");
+      for (int n = 0; n < CONNS; n++) begin
+        bit busy;
+        busy = (n == held[0] || n == held[1] || n == held[2] || n == held[3]);
+        reg_expect(REG_CONN_STATUS + 12'(4 * n), 32'h2, busy ? 32'h0 : 32'h2, "CONN_STATUS idle with beats held at the ingress ports");
+      end
+      for (int c = 0; c < CHANNELS; c++) in_hold_low[c] = 1'b0;
+      drain(20000);
     end
     expect_all_delivered();
   endtask
@@ -2060,6 +2226,7 @@ module sas_link_tb;
     run_done = 1'b0;
     watchdog_cycles = 150000;
     verbose = $test$plusargs("verbose");
+    init_in_link_reset = $test$plusargs("init_in_link_reset");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng = {32'h9E3779B9, seed} ^ 64'h2545F4914F6CDD1D;
@@ -2098,6 +2265,11 @@ module sas_link_tb;
     reset_low_cycles = 0;
     frames_cut = 0;
     frames_dropped = 0;
+    credit_check = 1'b0;
+    lane_held = '0;
+    credit_lag_min = 0;
+    credit_lag_max = 0;
+    status_gap_max = 0;
     for (int l = 0; l < LANES; l++) begin
       tx_take[l] = 1'b0;
       tx_live[l] = 1'b0;
@@ -2116,6 +2288,10 @@ module sas_link_tb;
       tx_status_packets[l] = 0;
       tx_init_packets[l] = 0;
       tx_packets_cut[l] = 0;
+      init_watch_from[l] = -1;
+      init_watch_count[l] = 0;
+      rx_shift[l] = rand_range(1, 149);
+      rx_window[l] = '0;
       line_restart(l);
       for (int b = 0; b < 256; b++) tx_busy[l][b] = 1'b0;
     end
@@ -2128,6 +2304,7 @@ module sas_link_tb;
       conn_credit[n] = 0;
       frames_sent[n] = 0;
       frames_checked[n] = 0;
+      slots_freed[n] = 0;
       rx_open[n] = 1'b0;
       rx_pos[n] = 0;
     end
