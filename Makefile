@@ -48,6 +48,14 @@ runs/sas_link.placed.png: $(TOP_BUILD)/placed.def
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
 	convert $@ -resize 800x -colors 16 $@
 
-images: runs/sas_lane.placed.png runs/sas_link.placed.png
+runs/sas_lane.routed.png: $(LANE_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=640 SHOW_CLOCK=1 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(SRAM_LEF)" openroad -exit -no_init scripts/layout_image.tcl
+	convert $@ -colors 16 $@
+
+runs/sas_link.routed.png: $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 SHOW_CLOCK=1 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
+	convert $@ -resize 800x -colors 16 $@
+
+images: runs/sas_lane.placed.png runs/sas_link.placed.png runs/sas_lane.routed.png runs/sas_link.routed.png
 
 include $(wildcard mk/*.mk)

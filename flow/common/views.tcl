@@ -10,7 +10,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 6_* $::env(VIEW_SOURCE)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_[lindex $::env(CORNERS) 0].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

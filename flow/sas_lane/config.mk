@@ -43,13 +43,12 @@ export OR_SEED = 1
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
-# Skew is bounded, since the tree builder would otherwise spend it on timing, and the sign-off keeps port registers within
-# 30 ps of the mean arrival. Setup and hold are repaired in POST_CTS_TCL, once the port budgets follow the tree.
+# Setup and hold are repaired in POST_CTS_TCL, once the port budgets follow the tree.
 # SLVT buffers take the lane's tree from about 300 to 210 ps of insertion at the slow corner, which the top's registers
 # must match.
 export CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_DIR)/sas_lane/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} $(CLOCK_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/sas_lane/cts_post.tcl
 export LAYOUT_SDC = $(SDC_FILE)

@@ -18,7 +18,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sas_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sas_lane_fast.lib
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/sas_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sas_lane_slow.lib
-export GDS_ALLOW_EMPTY = sas_lane
+# The lanes' layout comes from their own GDS, whose SRAMs have none.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/sas_lane/final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sas_link/outline.tcl
@@ -45,7 +47,7 @@ export SKIP_REPORT_METRICS = 1
 # must match.
 export CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export PRE_CTS_TCL = $(FLOW_DIR)/sas_link/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CLOCK_BUFFERS)} $(CLOCK_SKEW_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)

@@ -10,8 +10,9 @@ set db [ord::get_db]
 set ::trunk_cell [$db findMaster BUFx12f_ASAP7_75t_SL]
 set columns [expr {[lane_count] / 2}]
 
+# Each buffer is named after the net that it drives, with _buffer added, since a netlist may not give both one name
 proc trunk_buffer {name x y input} {
-  set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_cell $name]
+  set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_cell ${name}_buffer]
   set output [odb::dbNet_create [ord::get_db_block] $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
