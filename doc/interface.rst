@@ -508,10 +508,12 @@ A lane's link is ``INIT`` or ``READY``. Its link state is at zero after a
 reset or a flush, and leaves zero when the lane sends or accepts its first
 DATA packet.
 
-- ``INIT`` is entered after reset, while ``LINK_RESET`` is set, on loss of
-  block lock, and on a flush. In ``INIT`` the lane sends INIT packets and no
-  DATA, and discards received DATA and STATUS packets. Its INITs have
+- ``INIT`` is entered after reset, on loss of block lock, on a flush, and
+  when ``LINK_RESET`` is cleared. In ``INIT`` the lane sends INIT packets and
+  no DATA, and discards received DATA and STATUS packets. Its INITs have
   ``fresh`` set while its state is at zero.
+- While ``LINK_RESET`` is set the lane is held in flush. It sends idle blocks
+  and no packet, and receives nothing, since its block lock is dropped.
 - In ``INIT``, ``init_seen`` is set by a received INIT whose ``fresh`` flag
   equals the lane's own zero state, and cleared by one whose flag does not.
   The lane enters ``READY`` on such a matching INIT that has ``init_seen``
