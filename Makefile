@@ -1,6 +1,7 @@
 # Galangal-SAS build targets
 
 include tools/tools.mk
+include tools/equiv.mk
 
 .PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
 .PHONY: synth-top place-top cts-top grt-top route-top gds-top
