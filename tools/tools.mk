@@ -27,11 +27,12 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYOUT) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The lane's sign-off keeps port registers within
-# 30 ps of the mean arrival; the top's tree gets 40 ps. The top's global route repairs at high effort.
+# 30 ps of the mean arrival; the top's tree gets 40 ps. The top's global route repairs at high effort, and its timing is
+# repaired again on extracted parasitics after detailed routing.
 LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_lane/config.mk WORK_HOME=$(LANE_BUILD) CLOCK_SKEW_ARGS="-max_skew 25" \
   -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(TOP_BUILD) CLOCK_SKEW_ARGS="-max_skew 40" \
-  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hooks/route_effort.tcl) \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hooks/route_effort.tcl) POST_DETAIL_ROUTE_TCL=$(abspath tools/hooks/routed_repair.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # SYNTHESIS
