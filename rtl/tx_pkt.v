@@ -369,6 +369,7 @@ module tx_pkt (
   endgenerate
 
   assign txb_valid = (fill != 2'd0) & ~link_flush;
-  assign {txb_ctrl, txb_data} = entries[129*rd_ptr +: 129];
+  // The read pointer never reaches 3; entry 2 stands there too, so that no read falls past the queue.
+  assign {txb_ctrl, txb_data} = rd_ptr[1] ? entries[258 +: 129] : rd_ptr[0] ? entries[129 +: 129] : entries[0 +: 129];
 
 endmodule
