@@ -18,7 +18,7 @@ EQUIV_LIB_LIST = $(subst $(empty) $(empty),$(comma) ,$(strip $(foreach lib,$(EQU
 equiv: equiv-lane equiv-top
 
 # REFERENCES
-# The reference holds x where the RTL leaves a value open, such as a read past the end of a table in tx_pkt, so the jobs
+# The reference holds x where the RTL leaves a value open, so the jobs
 # take golden_x: dont_care.
 # The scan outputs are tied off in the RTL and chained in the layout, so they leave both sides.
 $(EQUIV_BUILD)/sas_lane/in/ref.v: $(LANE_RTL)
