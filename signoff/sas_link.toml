@@ -42,6 +42,34 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizers have no scan twin, so shift mode leaves them as in functional mode"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.core_ack", "u_cfg_cross.fab_req", "u_stat_cross.core_ack", "u_stat_cross.fab_req", "u_stat_cross.g_event[*].event_ack", "u_stat_cross.g_event[*].event_req"]
+reason = "request and acknowledge levels of the configuration, status and event handshakes, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_tree.copy[10]"]
+reason = "the status crossing's copy of the core reset is read on fab_clk as the core-up flag, through u_stat_cross.u_sync_core_up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cross.hold"]
+to = ["u_cfg_cross.cfg_conn_channel", "u_cfg_cross.cfg_conn_enable", "u_cfg_cross.cfg_conn_width", "u_cfg_cross.cfg_link_reset", "u_cfg_cross.cfg_replay_timeout"]
+reason = "the configuration is held on fab_clk from request to acknowledge and loaded on core_clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_cross.index_hold"]
+to = ["u_stat_cross.index"]
+reason = "the status index is held on fab_clk from request to acknowledge and loaded on core_clk when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stat_cross.sample"]
+to = ["u_stat_cross.read_data"]
+reason = "the status sample is held on core_clk from acknowledge to the next request and loaded on fab_clk when the synchronized acknowledge arrives"
+
 # PORT BUDGETS
 # The specification's budgets stand in the limits. Scan ports take the transport's share in functional mode, and every
 # port gets 4 ns of the shift period.
