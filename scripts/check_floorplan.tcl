@@ -273,17 +273,24 @@ foreach {index steps} [scan_trace] {
   }
   set clocks {}
   set flops 0
+  set blocks {}
   foreach step $steps {
     if {[lindex $step 0] eq "flop"} {
       dict set clocks [clock_source [[[$block findInst [lindex $step 1]] findITerm CLK] getNet]] 1
       incr flops
+    } elseif {[lindex $step 0] eq "block"} {
+      lappend blocks [lindex $step 1 0]
     }
   }
   if {[dict size $clocks] > 1} {
     fail "scan chain $index mixes the clocks [dict keys $clocks]"
   }
   incr chained $flops
-  puts "scan chain $index: $flops flops on [join [dict keys $clocks] {, }], [expr {[lindex $last 2] % 2 ? {inverting} : {not inverting}}]"
+  if {[llength $blocks]} {
+    puts "scan chain $index: through [join $blocks {, }], $flops flops of this level"
+  } else {
+    puts "scan chain $index: $flops flops on [join [dict keys $clocks] {, }], [expr {[lindex $last 2] % 2 ? {inverting} : {not inverting}}]"
+  }
 }
 if {$chained != $scan} {
   fail "the chains hold $chained of $scan scan flops"
