@@ -97,10 +97,10 @@ $(LANE_BUILD)/final.def: $(LANE_RESULTS)/5_route.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.def
 	$(TOP_FLOW) cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb tools/hooks/route_effort.tcl
 	$(TOP_FLOW) grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/hooks/routed_repair.tcl
 	$(TOP_FLOW) route
 
 $(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb
