@@ -14,6 +14,7 @@ module sas_link_tb;
   localparam int FATE_NEVER = 2;           // taken and discarded by the block
   localparam int STATUS_GAP = 256 + 64;    // STATUS interval with the line's own delay variation
   localparam int CREDIT_SLACK = 8;         // slots freed while a header crosses the line or a beat the top
+  localparam int INIT_OVERLAP = 148;       // a far end's packet sent this long before an INIT may still arrive after it
 
   // strobe patterns
   localparam int PATTERN_PAIRS = 0;        // 24G: 75 strobes in 188 cycles, in back-to-back pairs
@@ -289,6 +290,8 @@ module sas_link_tb;
   longint       tx_status_last [LANES];    // cycle of the last STATUS of a READY lane, or -1
   longint       status_gap_max;
   longint       init_watch_from [LANES];   // INITs counted from this cycle, or -1
+  longint       ready_sent [LANES][$];     // recent STATUS, DATA or ready INIT, by sending lane
+  longint       far_ready_since [LANES];   // first sign of a READY far end since this lane left READY, or -1
   int           init_watch_count [LANES];
   longint       tx_cut_block [LANES];      // block that cut a DATA packet short, or -1
   logic [39:0]  rs_gen;
@@ -449,11 +452,32 @@ module sas_link_tb;
                             l, total, s, slots_freed[2 * l + s] % 32));
   endfunction
 
+  // Lane l sent a packet that shows it READY, which its far ends can hear after the line's delay
+  function automatic void ready_seen(int l);
+    while (ready_sent[l].size() > 0 && ready_sent[l][0] < cycle - 400) void'(ready_sent[l].pop_front());
+    ready_sent[l].push_back(cycle);
+    for (int m = 0; m < LANES; m++) if (lane_src[m] == l && far_ready_since[m] < 0) far_ready_since[m] = cycle;
+  endfunction
+
+  // Lane l sent an INIT with ready clear, so it has left READY and must hear from its far end again
+  function automatic void unready_seen(int l);
+    int f;
+    f = lane_src[l];
+    far_ready_since[l] = -1;
+    for (int i = 0; i < ready_sent[f].size(); i++) begin
+      if (ready_sent[f][i] >= cycle - INIT_OVERLAP) begin
+        far_ready_since[l] = ready_sent[f][i];
+        break;
+      end
+    end
+  endfunction
+
   function automatic void status_seen(int l, logic [31:0] header, longint block);
     logic [4:0] credit [2];
     credit[0] = header[24:20];
     credit[1] = header[14:10];
     tx_status_packets[l]++;
+    ready_seen(l);
     credit_total_seen(l, 0, credit[0]);
     credit_total_seen(l, 1, credit[1]);
     if (tx_status_last[l] >= 0 && cycle - tx_status_last[l] > status_gap_max) status_gap_max = cycle - tx_status_last[l];
@@ -508,6 +532,9 @@ module sas_link_tb;
     tx_data_packets[l][header[29]]++;
     tx_credit_seen[l][header[29]] = header[18:14];
     credit_total_seen(l, int'(header[29]), header[18:14]);
+    if (far_ready_since[l] < 0 || cycle < far_ready_since[l] + WIRE_DELAY)
+      bench_error($sformatf("lane %0d sent DATA before it could have heard that its far end is READY", l));
+    ready_seen(l);
     if (arm_kind[l] == ARM_LAST_DATA && header[29] == 1'(arm_slot[l]) && header[12]) begin
       kill_codeword(l, block);
       arm_kind[l] = ARM_NONE;
@@ -585,6 +612,8 @@ module sas_link_tb;
           tx_init_packets[l]++;
           tx_status_last[l] = -1;
           if (init_watch_from[l] >= 0 && cycle >= init_watch_from[l]) init_watch_count[l]++;
+          if (dwords[0][6]) ready_seen(l);
+          else unready_seen(l);
           credit_total_seen(l, 0, dwords[0][24:20]);
           credit_total_seen(l, 1, dwords[0][14:10]);
           if (dwords[0][9:8] != 2'b00)
@@ -641,6 +670,8 @@ module sas_link_tb;
     tx_credit_seen[l][0] = '0;
     tx_credit_seen[l][1] = '0;
     tx_status_last[l] = -1;
+    far_ready_since[l] = -1;
+    ready_sent[l].delete();
     for (int i = 0; i < 1024; i++) flip_ring[l][i] = '0;
   endfunction
 
