@@ -4,3 +4,5 @@ source $::env(FLOW_DIR)/sas_link/geometry.tcl
 set lanes [lane_count]
 set ::scan_chains [list [list [expr {2 * $lanes}] core_clk all] [list [expr {2 * $lanes + 1}] fab_clk all]]
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+source $::env(FLOW_DIR)/common/port_buffers.tcl
