@@ -4,8 +4,9 @@ Runs
 Figures are at the SS corner in functional mode, with placement parasitics and
 ideal clocks, unless a note says otherwise. Timing through the SRAMs rests on
 their typical view with a 10% derate, so every slack here is an estimate. Hold
-is not timed before the clock tree, and nothing has been routed yet, so
-overflow and DRC columns stay empty.
+is not timed before the clock tree. Routed runs give the sign-off's worst
+setup slack over the corners and its worst hold slack (FF), and the router's
+count of faults. The top is timed by the lanes' views, not flat.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,51 @@ overflow and DRC columns stay empty.
      - 0.10 (placer)
      - not routed
      - 104,894 die, 7,303 cells
+   * - placement-6
+     - lane
+     - placement, chains
+     - -4.7
+     - -17.0
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 8,479 die, 18,425 cells
+   * - placement-6
+     - top
+     - placement, chains
+     - -7.0
+     - -25.1
+     - not timed
+     - 0.10 (placer)
+     - not routed
+     - 104,894 die, 35,970 cells
+   * - routing-1
+     - lane
+     - GDS, RVT tree
+     - +23.6 (sign-off)
+     - 0
+     - +6.0
+     - none beyond the tracks
+     - 0
+     - 8,479 die
+   * - routing-2
+     - top
+     - GDS
+     - +7.6 (sign-off)
+     - 0
+     - +6.2
+     - none beyond the tracks
+     - 0
+     - 104,894 die
+   * - routing-3
+     - lane
+     - GDS, M5 straps at 2.7 um
+     - +23.7 (sign-off)
+     - 0
+     - +6.5
+     - none beyond the tracks
+     - 0
+     - 8,479 die, 21,100 cells, 59.9%
 
 The records:
 
@@ -110,6 +156,12 @@ The records:
   margin, and the paths left for the RTL.
 - ``placement-3.rst``: the top's placement density, and where both levels
   stand.
+- ``placement-6.rst``: both levels from the RTL that registers the replay
+  timeout and the event pulses, before and after the scan chains.
+- ``routing-1.rst``: the lane's clock tree and routing, the SRAM pins on the
+  M5 tracks and the SRAM clocks.
+- ``routing-2.rst``: the top's clock trunk, the scan enable's bound and the
+  strap ends at the lanes' pins.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
