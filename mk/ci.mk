@@ -1,21 +1,51 @@
 # CONTINUOUS INTEGRATION
-# What CI runs: the unit benches, the sign-off command's function checks at both levels, the flow at full size as far
-# as it goes, and the early sign-off, floorplan and legality checks of each placed level.
+# What CI runs, in two streams side by side: the benches and the sign-off command's function checks, and the flow at
+# full size through detailed routing with the checks of each level's layout and netlists. Each stream calls make again
+# at every step, so that a step sees the files that the one before it wrote. A miss of one of the project's own checks
+# passes only while signoff/pending lists it.
 SIGNOFF_JOBS ?= 4
 
-.PHONY: test lock bench-link bench-lane legal-lane legal-top early-lane early-top
+.PHONY: test verify implement lock bench-link bench-lane mutants-link mutants-lane legal-lane legal-top early-lane \
+  early-top routed-lane routed-top
 
-test: lock unit bench-link bench-lane check-lane check-top legal-lane legal-top early-lane early-top
+test:
+	$(MAKE) -j 2 verify implement
+
+verify:
+	$(MAKE) lock
+	$(MAKE) unit
+	$(MAKE) bench-link bench-lane
+	$(MAKE) mutants-link mutants-lane
+
+implement:
+	$(MAKE) place-lane check-lane legal-lane early-lane
+	$(MAKE) gds-lane views-lane
+	$(MAKE) place-top check-top legal-top early-top
+	$(MAKE) gds-top
+	$(MAKE) routed-lane routed-top
+	$(MAKE) equiv-lane equiv-top
+	scripts/open_item scan_lane $(MAKE) scan-lane
+	scripts/open_item scan_top $(MAKE) scan-top
+	scripts/open_item xcheck_lane $(MAKE) xcheck-lane
+	scripts/open_item xcheck_top $(MAKE) xcheck-top
 
 lock:
 	signoff lock
 
+# FUNCTION
 bench-link:
 	signoff run signoff/sas_link.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_link
 
 bench-lane:
 	signoff run signoff/sas_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_lane
 
+mutants-link:
+	signoff run signoff/sas_link.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_link
+
+mutants-lane:
+	signoff run signoff/sas_lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_lane
+
+# PLACED LEVELS
 legal-lane: $(LANE_BUILD)/placed.def
 	LEFS="$(CELL_LEFS) $(SRAM_LEF)" DEF=$< openroad -exit -no_init scripts/check_legal.tcl
 
@@ -27,3 +57,11 @@ early-lane: $(LANE_BUILD)/placed.def
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/sas_link.toml --early $< -j $(SIGNOFF_JOBS) --out build/ci/early_top
+
+# ROUTED LEVELS
+# The router's faults and negative slack fail here unless signoff/pending lists them.
+routed-lane:
+	signoff run signoff/sas_lane.toml --only routing,slack -j $(SIGNOFF_JOBS) --out build/ci/routed_lane
+
+routed-top:
+	signoff run signoff/sas_link.toml --only routing,slack -j $(SIGNOFF_JOBS) --out build/ci/routed_top
