@@ -146,3 +146,25 @@ arrive at 147 to 177 ps and the top's registers at 340 to 430 ps (early and
 late, SS, extracted), so with the lane view's 165 to 240 ps the registers of
 both levels span about 120 ps with derates and about 60 ps without. That rests
 on the lane's view, not on flat timing of both levels, which has not been run.
+
+The top of routing-4 (high effort at global route, repair after detailed
+routing, port buffers kept) was run through every check but drc, bench,
+coverage, mutants, gatesim and rtl:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 364 s
+    PASS  slack        42 of 42 items passed, 365 s
+    PASS  clocks       16 of 16 items passed, 1024 s
+    FAIL  ir           0 of 2 items passed, 760 s
+            fail drop/VDD: 5.1073 % (at most 1.5), 35.8 mV at g_lane[2].u_lane (283.452, 147.562)
+            fail drop/VSS: 4.902 % (at most 1.5), 34.3 mV at g_lane[7].u_lane (394.284, 53.32)
+    figures: power_mw=390.23 setup_slack_ns=0.006046 hold_slack_ns=0.007525
+
+Routing, LVS, equivalence, crossings, grid, macros, power, sdc, constrained
+and exceptions passed; structure failed on 23 AHB inputs that the registers
+never read. The drop lies inside the lanes. A lane's M5 straps meet the top's
+M8 straps only every 20 um, so a lane's current runs along 0.12 um M5 for up
+to 10 um, where the lane's own run fed every strap over its length. The top
+was also fed over all its M9 pins, not at the 40 um points of the plan.
+Denser M8 straps over the lanes, or wider lane straps, come next.

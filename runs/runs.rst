@@ -147,6 +147,15 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 8,479 die, 21,100 cells, 59.9%
+   * - routing-4
+     - top
+     - GDS, repaired after routing
+     - +6.0 (sign-off)
+     - 0
+     - +7.5
+     - none beyond the tracks
+     - 0
+     - 104,894 die, 35,962 cells
 
 The records:
 
