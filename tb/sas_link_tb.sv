@@ -189,7 +189,6 @@ module sas_link_tb;
   int           min_frames;
   bit           run_done;
   bit           verbose;
-  bit           init_in_link_reset;
 
   // PSEUDO-RANDOM NUMBERS
   logic [63:0]  rng;
@@ -888,8 +887,9 @@ module sas_link_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int n = 0; n < CONNS; n++) begin
         if (eg_credit[c][n] === 1'b1) begin
+          // The transport drops credits while the core is in reset, before the reset has reached every port too
           if (reset_checks) bench_error($sformatf("credit pulse for connection %0d on channel %0d in core reset", n, c));
-          else credit_returned(c, n);
+          else if (!in_core_reset) credit_returned(c, n);
         end
       end
     end
@@ -1684,20 +1684,18 @@ module sas_link_tb;
       reg_write(REG_LINK_RESET, 32'(held));
       note($sformatf("lanes 0x%02h held in link reset", held));
 
-      // A held lane is in INIT and receives nothing, so it should send INITs on its own interval
-      if (init_in_link_reset) begin
-        for (int l = 0; l < LANES; l++) begin
-          init_watch_from[l] = held[l] ? cycle + 100 : -1;
-          init_watch_count[l] = 0;
-        end
+      // A held lane is in flush: idle blocks only, and its INITs start once it is released
+      for (int l = 0; l < LANES; l++) begin
+        init_watch_from[l] = held[l] ? cycle + 100 : -1;
+        init_watch_count[l] = 0;
       end
       core_wait(400);
       reg_expect(REG_LINK_STATUS, 32'(held) << 16, 32'h0, "lane held in link reset is not ready");
       for (int l = 0; l < LANES; l++) begin
         if (!held[l] || init_watch_from[l] < 0) continue;
         window = cycle - init_watch_from[l];
-        if (init_watch_count[l] < window / 64 - 1 || init_watch_count[l] > window / 64 + 1)
-          bench_error($sformatf("lane %0d sent %0d INITs in %0d cycles of link reset, not one every 64 cycles",
+        if (init_watch_count[l] != 0)
+          bench_error($sformatf("lane %0d sent %0d INITs in %0d cycles of link reset, where it must send none",
                                 l, init_watch_count[l], window));
         init_watch_from[l] = -1;
       end
@@ -2257,7 +2255,6 @@ module sas_link_tb;
     run_done = 1'b0;
     watchdog_cycles = 150000;
     verbose = $test$plusargs("verbose");
-    init_in_link_reset = $test$plusargs("init_in_link_reset");
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng = {32'h9E3779B9, seed} ^ 64'h2545F4914F6CDD1D;
