@@ -3,7 +3,7 @@
 # full size through detailed routing with the checks of each level's layout and netlists. Each stream calls make again
 # at every step, so that a step sees the files that the one before it wrote. A miss of one of the project's own checks
 # passes only while signoff/pending lists it.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 .PHONY: test verify implement lock bench-link bench-lane mutants-link mutants-lane legal-lane legal-top early-lane \
   early-top routed-lane routed-top
