@@ -23,6 +23,8 @@ implement:
 	$(MAKE) place-top check-top legal-top early-top
 	$(MAKE) gds-top
 	$(MAKE) routed-lane routed-top
+	python3 scripts/slvt_share.py $(LANE_BUILD)/final.v
+	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
 	$(MAKE) equiv-lane equiv-top
 	scripts/open_item scan_lane $(MAKE) scan-lane
 	scripts/open_item scan_top $(MAKE) scan-top
