@@ -8,8 +8,15 @@ SIGNOFF_JOBS ?= 6
 .PHONY: test verify implement lock bench-link bench-lane mutants-link mutants-lane legal-lane legal-top early-lane \
   early-top routed-lane routed-top
 
+# The flow's own make must not inherit a job server, so the two streams run as separate make calls.
 test:
-	$(MAKE) -j 2 verify implement
+	@mkdir -p build/ci
+	$(MAKE) verify > build/ci/verify.log 2>&1 & verify=$$!; \
+	$(MAKE) implement; implement=$$?; \
+	wait $$verify; verified=$$?; \
+	cat build/ci/verify.log; \
+	echo "verification stream exit $$verified, implementation stream exit $$implement"; \
+	test $$verified -eq 0 && test $$implement -eq 0
 
 verify:
 	$(MAKE) lock
