@@ -161,3 +161,6 @@ set total [tcl::mathop::+ {*}[lmap {clock flops} $by_clock {llength $flops}]]
 if {$listed != $total} {
   error "Scan chains hold $listed of $total scan flops"
 }
+
+# The port buffers came after the grid, so their rails are joined here
+global_connect
