@@ -364,6 +364,7 @@ module sas_link_tb;
 
   // reset tracking
   bit           in_core_reset;
+  bit           core_was_up;             // a core reset has ended since power-up
   bit           reset_checks;
   int           reset_low_cycles;
   bit           outputs_checked;
@@ -1040,7 +1041,8 @@ module sas_link_tb;
       flags = {in_conn[c], in_sof[c], in_eof[c], in_half[c], in_err[c], in_valid[c]};
       if (in_core_reset) begin
         if (reset_checks && in_valid[c] !== 1'b0) bench_error($sformatf("ingress channel %0d valid in core reset", c));
-        if (!reset_checks && in_valid[c] === 1'b1 && in_ready[c] === 1'b1) ingress_beat(c);
+        // Beats taken before the reset reaches the port are real, except at power-up
+        if (!reset_checks && core_was_up && in_valid[c] === 1'b1 && in_ready[c] === 1'b1) ingress_beat(c);
         in_stalled[c] = 1'b0;
       end else begin
         if (in_stalled[c] && (flags !== held_flags[c] || in_data[c] !== held_data[c]))
@@ -1086,6 +1088,7 @@ module sas_link_tb;
       end
     end else if (in_core_reset) begin
       in_core_reset = 1'b0;
+      core_was_up = 1'b1;
       reset_checks = 1'b0;
       reset_low_cycles = 0;
       serdes_resume = cycle + SERDES_START;
