@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again from a second reading of both. Each row
+The plan was reviewed before design work from the requirements and the plan
+alone, and again from a second reading of both. Each row
 gives a case that failed on the plan, its severity, what we changed, and the
 bench run or flow run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) in the top-level testbench. The two-lane bench drives two lane
