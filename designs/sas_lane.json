@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/line.py",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -92,7 +92,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/line.py",
   "macros": [
     "fakeregfile_128x64",
     "sas_lane"
