@@ -114,8 +114,9 @@ Connections
 
 Each lane carries two connections (slots 0 and 1). Connection ``n`` is slot
 ``n mod 2`` of lane ``n / 2``, so there are ``2L`` connections, numbered 0 to
-``2L-1``. A beat whose connection number is ``2L`` or more is taken and
-dropped.
+``2L-1``. A frame whose connection number is ``2L`` or more is handled as for a
+disabled connection, with its credits returned on the channel that it came
+on.
 
 Each connection has a configuration entry (register ``CONN_CFG``): an enable,
 its transport channel and its wide-port width. Beats of a connection on
@@ -163,7 +164,8 @@ Disabled connections
 
 A frame that starts (``sof``) while its connection is disabled is taken and
 discarded whole, and a credit is returned for each slot that it would have
-taken (at ``sof`` and at every eighth beat, including a frame that ends early).
+taken (at ``sof`` and at every eighth beat, including a frame that ends early),
+on the channel applied to the connection.
 A frame that started while its connection was enabled is delivered whole, even
 if the connection is disabled before its ``eof``.
 
