@@ -43,10 +43,10 @@ lock:
 
 # FUNCTION
 bench-link:
-	signoff run signoff/sas_link.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_link
+	signoff run signoff/sas_link.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_link
 
 bench-lane:
-	signoff run signoff/sas_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/ci/bench_lane
+	signoff run signoff/sas_lane.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/bench_lane
 
 mutants-link:
 	signoff run signoff/sas_link.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_link
