@@ -1,19 +1,24 @@
 # LANE PINS
-# West to east: SerDes under the top's SerDes column, then clock, reset, scan and status in the middle, then the egress
-# and ingress ports towards the port map.
+# The pins follow constraints/sas_lane.pins.csv. Each group is centred on its own share of the width, with at least
+# 2 um between groups: the SerDes under the top's SerDes column, then clock, reset, scan and status in the middle, then
+# egress and ingress towards the port map.
 source $::env(FLOW_DIR)/common/pins.tcl
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-
-set serdes [ports_in_order {sd_tx_data* sd_tx_strobe sd_rx_strobe sd_rx_data*}]
-set control [ports_in_order {cfg_* st_* rst_n core_clk scan_en scan_in* scan_out*}]
-set egress [ports_in_order {eg_data* eg_slot eg_sof eg_eof eg_half eg_valid eg_credit*}]
-set ingress [ports_in_order {in_data* in_slot in_sof in_eof in_err in_half in_valid in_ready*}]
+set centres {serdes 0.2 control 0.5 egress 0.7 ingress 0.87}
+set order [read_pin_order $::env(PROJECT_DIR)/constraints/sas_lane.pins.csv]
 
 set gap 2.0
-set east [place_north_centred $serdes [expr {0.2 * $width}]]
-set east [place_north_centred $control [expr {0.5 * $width}] [expr {$east + $gap}]]
-set east [place_north_centred $egress [expr {0.7 * $width}] [expr {$east + $gap}]]
-set east [place_north_centred $ingress [expr {0.87 * $width}] [expr {$east + $gap}]]
+set east [expr {-$gap}]
+foreach group $order {
+  lassign $group name layer ports
+  if {![dict exists $centres $name]} {
+    error "Lane pin group $name has no place on the edge"
+  }
+  set east [place_north_centred $ports $layer [expr {[dict get $centres $name] * $width}] [expr {$east + $gap}]]
+}
+if {[llength $order] != [dict size $centres]} {
+  error "The lane pin order has [llength $order] groups, not [dict size $centres]"
+}
 if {$east > $width} {
   error "Lane pins run past the east edge to $east um"
 }

@@ -1,43 +1,53 @@
 # BLOCK PINS
-# West to east over each lane column c: SerDes of lane c, SerDes of the lane behind it, then transport channel c,
-# egress before ingress. Clock, resets and scan sit at the middle of the edge, AHB-Lite and fab_clk at the east end.
+# The pins follow constraints/sas_link.pins.csv. A lane column's groups run on without a gap from the column's west
+# edge, the clock, reset and scan group is centred on the middle of the edge, and the AHB-Lite group ends a channel's
+# width short of the east edge.
 source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/sas_link/geometry.tcl
-set columns [expr {[lane_count] / 2}]
 lassign [die_size] width
+set order [read_pin_order $::env(PROJECT_DIR)/constraints/sas_link.pins.csv]
 
-proc serdes_ports {lane} {
-  set names {}
-  for {set bit [expr {40 * $lane}]} {$bit < 40 * $lane + 40} {incr bit} {
-    lappend names "sd_tx_data\[$bit\]"
+proc group_size {order name} {
+  set group [lsearch -exact -index 0 -inline $order $name]
+  if {$group eq ""} {
+    error "The pin order has no group $name"
   }
-  lappend names "sd_tx_strobe\[$lane\]" "sd_rx_strobe\[$lane\]"
-  for {set bit [expr {40 * $lane}]} {$bit < 40 * $lane + 40} {incr bit} {
-    lappend names "sd_rx_data\[$bit\]"
-  }
-  return $names
+  llength [lindex $group 2]
 }
 
-set groups {}
-for {set column 0} {$column < $columns} {incr column} {
-  set ports [concat [serdes_ports $column] [serdes_ports [expr {$column + $columns}]]]
-  lappend ports {*}[ports_in_order [list tp_eg${column}_data* tp_eg${column}_conn* tp_eg${column}_sof tp_eg${column}_eof \
-    tp_eg${column}_half tp_eg${column}_valid tp_eg${column}_ready tp_eg${column}_credit*]]
-  lappend ports {*}[ports_in_order [list tp_in${column}_data* tp_in${column}_conn* tp_in${column}_sof tp_in${column}_eof \
-    tp_in${column}_half tp_in${column}_err tp_in${column}_valid tp_in${column}_ready]]
-  lappend groups [lindex [lane_origin $column] 0] $ports
+# GROUP STARTS
+set starts {}
+for {set column 0} {$column < [lane_count] / 2} {incr column} {
+  group_size $order serdes$column
+  dict set starts serdes$column [lindex [lane_origin $column] 0]
 }
-set middle [ports_in_order {core_clk core_rst_n fab_rst_n scan_en scan_in* scan_out*}]
-lappend groups [expr {$width / 2 - 0.048 * [llength $middle]}] $middle
-set ahb [ports_in_order {ahb_* fab_clk}]
-lappend groups [expr {$width - $::lane_channel - 0.096 * [llength $ahb]}] $ahb
+lassign [pin_slot [lindex $order 0 1]] origin step
+dict set starts control [expr {$width / 2 - $step / 2 * [group_size $order control]}]
+dict set starts ahb [expr {$width - $::lane_channel - $step * [group_size $order ahb]}]
+
+# RUNS
+# A group without a start of its own follows the group before it in the file.
+set runs {}
+foreach group $order {
+  lassign $group name layer ports
+  if {[dict exists $starts $name]} {
+    lappend runs [list $name [dict get $starts $name] $layer $ports]
+  } elseif {![llength $runs]} {
+    error "Pin group $name has no start and no group before it"
+  } elseif {[lindex $runs end 2] ne $layer} {
+    error "Pin group $name is on $layer, the group before it on [lindex $runs end 2]"
+  } else {
+    lset runs end 3 [concat [lindex $runs end 3] $ports]
+  }
+}
 
 set east 0
-foreach {x ports} [lsort -real -stride 2 -index 0 $groups] {
+foreach run $runs {
+  lassign $run name x layer ports
   if {$x < $east} {
-    error "Pin groups overlap at $x um"
+    error [format "Pin group %s starts at %.3f um, before the pins west of it end at %.3f um" $name $x $east]
   }
-  set east [place_north $ports $x]
+  set east [place_north $ports $layer $x]
 }
 if {$east > $width - $::lane_margin} {
   error "Block pins run past the east edge to $east um"
