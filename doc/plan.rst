@@ -118,6 +118,59 @@ layer only across its north edge, so every signal port is on that edge.
   M1 to M7 over them. Power is an M8 and M9 mesh over the whole block, with via
   stacks to the lanes' M5 straps.
 
+Pin order
+~~~~~~~~~
+
+The pin order of each level is written in one file, which the layout scripts
+place the pins from and which goes to chip integration with the hand-off:
+``constraints/sas_link.pins.csv`` for the top's north edge and
+``constraints/sas_lane.pins.csv`` for a lane's north edge, which faces the
+top's channels. Placement stops on a port of the netlist that the file lacks
+and on a name in the file that matches no port. Each row is one pin bit, and
+the rows run west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Column
+     - Content
+   * - ``order``
+     - Position from the west end, counting from 1
+   * - ``port``
+     - Port name with its bit (``sd_tx_data[40]``)
+   * - ``group``
+     - Top: ``serdes0`` to ``serdes7``, ``egress0`` to ``egress3``,
+       ``ingress0`` to ``ingress3``, ``control`` and ``ahb``. Lane:
+       ``serdes``, ``control``, ``egress`` and ``ingress``
+   * - ``side``
+     - Edge of the block (``north`` for every pin)
+   * - ``layer``
+     - Pin layer (``M5``)
+
+Inside a group, buses go in ascending bit order. A SerDes group holds the
+transmit data, the transmit strobe, the receive strobe and then the receive
+data. The top's groups run ``serdes<c>``, ``serdes<c+4>``, ``egress<c>``,
+``ingress<c>`` for each lane column, with ``control`` (``core_clk``, the
+resets and the scan ports) between columns 1 and 2 and ``ahb`` (ending in
+``fab_clk``) at the east end.
+
+The file fixes the order, and the layout scripts fix where each run of
+groups starts:
+
+- At the top, a lane column's four groups run on without a gap from the
+  column's west edge, ``control`` is centred on the middle of the edge, and
+  ``ahb`` ends about 10 um short of the east edge.
+- In a lane, the groups are centred at 0.2, 0.5, 0.7 and 0.87 of the width,
+  at least 2 um apart.
+
+Both files are written by ``scripts/write_pin_order.tcl``
+(``make pin-order-files``) and are changed there, never by hand.
+``make pin-order-top`` and ``make pin-order-lane`` check a level's routed DEF
+against its file. They fail when a pin is missing or not in the file, stands
+on another edge or layer, is out of order west to east, is off its layer's
+tracks, or stands on the track next to another pin of its layer.
+
 Sizes
 -----
 
