@@ -29,6 +29,7 @@ implement:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) place-top check-top legal-top early-top
 	$(MAKE) gds-top
+	$(MAKE) pin-order-lane pin-order-top
 	$(MAKE) routed-lane routed-top
 	python3 scripts/slvt_share.py $(LANE_BUILD)/final.v
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
