@@ -29,6 +29,11 @@ module sas_link_tb;
   localparam int ARM_NAK = 2;              // STATUS with a NAK
   localparam int ARM_CREDIT = 3;           // STATUS that changes the armed slot's credit total
 
+  // restart probe: a lane leaves zero with packets that never arrive, then loses block lock
+  localparam int PROBE_OFF = 0;
+  localparam int PROBE_ARMED = 1;          // lose every DATA packet, and at the first break the far end's headers
+  localparam int PROBE_BROKEN = 2;         // lose every DATA packet until the lane leaves READY
+
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_LINK_RESET = 12'h004;
@@ -293,9 +298,18 @@ module sas_link_tb;
   longint       far_ready_since [LANES];   // first sign of a READY far end since this lane left READY, or -1
   int           init_watch_count [LANES];
   longint       tx_cut_block [LANES];      // block that cut a DATA packet short, or -1
+
+  // sequence numbers on the line, by sending lane and slot
+  int           seq_next [LANES][2];       // next new sequence number
+  int           seq_sent [LANES][2];       // new packets since the last fresh start, up to 16
+  int           seq_last [LANES][2];       // last sequence number sent, or -1
+  bit           rewind_watch [LANES];      // every return to an older packet needs a cause
+  bit           rewind_free [LANES][2];    // a NAK or a stay out of READY lets the next packet go back
+  int           rewinds_seen [LANES];
   logic [39:0]  rs_gen;
 
   int           arm_kind [LANES];
+  int           restart_probe [LANES];
   int           arm_slot [LANES];
   int           arm_fired [LANES];
   int           fixable_left [LANES];      // correctable codewords still to inject
@@ -476,6 +490,8 @@ module sas_link_tb;
     logic [4:0] credit [2];
     credit[0] = header[24:20];
     credit[1] = header[14:10];
+    if (header[9]) rewind_free[lane_src[l]][0] = 1'b1;
+    if (header[8]) rewind_free[lane_src[l]][1] = 1'b1;
     tx_status_packets[l]++;
     ready_seen(l);
     credit_total_seen(l, 0, credit[0]);
@@ -528,7 +544,39 @@ module sas_link_tb;
     end
   endfunction
 
+  // New packets count up from 0 after a fresh start, and a resend goes back at most to the
+  // oldest of the last 16.
+  function automatic void sequence_seen(int l, int s, int seq);
+    int behind;
+    behind = (seq_next[l][s] - seq) & 31;
+    if (behind == 0) begin
+      seq_next[l][s] = (seq_next[l][s] + 1) & 31;
+      if (seq_sent[l][s] < 16) seq_sent[l][s]++;
+    end else if (behind > seq_sent[l][s]) begin
+      bench_error($sformatf("lane %0d sent seq %0d on slot %0d, neither the next new one (%0d) nor one of the %0d sent before it",
+                            l, seq, s, seq_next[l][s], seq_sent[l][s]));
+    end
+    if (seq_last[l][s] >= 0 && ((seq_last[l][s] + 1 - seq) & 31) != 0 && ((seq_last[l][s] + 1 - seq) & 31) <= 16) begin
+      rewinds_seen[l]++;
+      if (rewind_watch[l] && !rewind_free[l][s])
+        bench_error($sformatf("lane %0d went back from seq %0d to %0d on slot %0d with no NAK and no stay out of READY",
+                              l, seq_last[l][s], seq, s));
+    end
+    rewind_free[l][s] = 1'b0;
+    seq_last[l][s] = seq;
+  endfunction
+
+  function automatic void sequence_restart(int l);
+    for (int s = 0; s < 2; s++) begin
+      seq_next[l][s] = 0;
+      seq_sent[l][s] = 0;
+      seq_last[l][s] = -1;
+      rewind_free[l][s] = 1'b0;
+    end
+  endfunction
+
   function automatic void data_header_seen(int l, logic [31:0] header, longint block);
+    sequence_seen(l, int'(header[29]), int'(header[28:24]));
     tx_data_packets[l][header[29]]++;
     tx_credit_seen[l][header[29]] = header[18:14];
     credit_total_seen(l, int'(header[29]), header[18:14]);
@@ -538,6 +586,11 @@ module sas_link_tb;
     if (arm_kind[l] == ARM_LAST_DATA && header[29] == 1'(arm_slot[l]) && header[12]) begin
       kill_codeword(l, block);
       arm_kind[l] = ARM_NONE;
+    end
+    if (restart_probe[l] != PROBE_OFF) kill_codeword(l, block);
+    if (restart_probe[l] == PROBE_ARMED) begin
+      break_headers(lane_src[l], 16);
+      restart_probe[l] = PROBE_BROKEN;
     end
   endfunction
 
@@ -611,6 +664,12 @@ module sas_link_tb;
         if (dwords[0][31:30] == 2'b11) begin
           tx_init_packets[l]++;
           tx_status_last[l] = -1;
+          if (dwords[0][5]) sequence_restart(l);
+          if (!dwords[0][6]) begin
+            rewind_free[l][0] = 1'b1;
+            rewind_free[l][1] = 1'b1;
+            if (restart_probe[l] == PROBE_BROKEN) restart_probe[l] = PROBE_OFF;
+          end
           if (init_watch_from[l] >= 0 && cycle >= init_watch_from[l]) init_watch_count[l]++;
           if (dwords[0][6]) ready_seen(l);
           else unready_seen(l);
@@ -666,6 +725,7 @@ module sas_link_tb;
     tx_scrambler[l] = '1;
     tx_packet_left[l] = 0;
     tx_cut_block[l] = -1;
+    sequence_restart(l);
     tx_epoch[l]++;
     tx_credit_seen[l][0] = '0;
     tx_credit_seen[l][1] = '0;
@@ -1395,6 +1455,7 @@ module sas_link_tb;
     if (verbose) begin
       $display("credit totals from %0d to %0d against slots freed, longest STATUS interval %0d cycles",
                credit_lag_min, credit_lag_max, status_gap_max);
+      for (int l = 0; l < LANES; l++) $display("lane %0d went back to older packets %0d times", l, rewinds_seen[l]);
       for (int l = 0; l < LANES; l++) $display("lane %0d receives %0d bits off the word boundary", l, rx_shift[l]);
       for (int l = 0; l < LANES; l++)
         $display("lane %0d sent %0d blocks: DATA %0d and %0d, STATUS %0d, INIT %0d, %0d DATA cut by a flush, %0d targets hit",
@@ -1655,11 +1716,34 @@ module sas_link_tb;
     expect_all_delivered();
   endtask
 
-  task automatic run_link_reset();
+  // Lane l loses block lock while its far end stays READY, and must not go back to older
+  // packets again once it is READY. The far end answers every INIT sent meanwhile, and some
+  // answers arrive after the lane is READY again. Sixteen invalid headers drop the lock without
+  // a slip, so it is found again after 64 blocks.
+  task automatic relock(int l);
     logic [31:0] data;
+    longint start;
+    bit lock_lost;
+    rewind_watch[l] = 1'b1;
+    break_headers(lane_src[l], 16);
+    start = cycle;
+    lock_lost = 1'b0;
+    while (!lock_lost && cycle - start < 3000) begin
+      reg_read(REG_LINK_STATUS, data);
+      if (data[l] === 1'b0) lock_lost = 1'b1;
+    end
+    if (!lock_lost) bench_error($sformatf("lane %0d kept block lock through 16 invalid sync headers", l));
+    wait_links(8'(1 << l) | 8'(1 << lane_src[l]), 20000);
+    core_wait(800);
+    rewind_watch[l] = 1'b0;
+  endtask
+
+  task automatic run_link_reset();
     loopback_setup();
     lane_dst[0] = 1;
     lane_dst[1] = 0;
+    lane_dst[6] = 7;
+    lane_dst[7] = 6;
     set_routes();
     for (int c = 0; c < CHANNELS; c++) begin
       ch_valid_pct[c] = 85;
@@ -1684,6 +1768,13 @@ module sas_link_tb;
       last = (step < 2) ? 3 : CONNS - 1;
       set_fates(first, last, FATE_MAY);
       release_due(first, last);
+
+      // Lane 7's transport is idle through the last step, so that lane 7 stays at zero
+      if (step == 2) begin
+        conn_sending[14] = 1'b0;
+        conn_sending[15] = 1'b0;
+        reg_write(REG_REPLAY_TIMEOUT, 32'hFFF);
+      end
       reg_write(REG_LINK_RESET, 32'(held));
       note($sformatf("lanes 0x%02h held in link reset", held));
 
@@ -1702,9 +1793,30 @@ module sas_link_tb;
                                 l, init_watch_count[l], window));
         init_watch_from[l] = -1;
       end
+      if (step == 2) restart_probe[6] = PROBE_ARMED;
       reg_write(REG_LINK_RESET, 32'h0);
       note($sformatf("lanes 0x%02h released from link reset", held));
+
+      // While lanes 2 to 7 find their block lock again, lanes 1 and 0 lose theirs in turn
+      if (step == 2) begin
+        relock(1);
+        relock(0);
+      end
       wait_links(held | ((step < 2) ? 8'h03 : 8'h00), 20000);
+
+      // Lane 6 leaves zero with packets that lane 7 never gets, then loses block lock away
+      // from zero. Lane 7 stays READY at zero and answers its INITs with fresh ones, so lane 6
+      // flushes and enters READY on one INIT, and its new packets start again from 0.
+      if (step == 2) begin
+        while (restart_probe[6] != PROBE_OFF && cycle < watchdog_cycles) @(negedge core_clk);
+        if (seq_sent[6][0] >= 14 || seq_sent[6][1] >= 14)
+          bench_error($sformatf("bench: lane 6 sent %0d and %0d packets before it lost lock, too many to tell a restart",
+                                seq_sent[6][0], seq_sent[6][1]));
+        wait_links(8'hC0, 20000);
+        conn_sending[14] = 1'b1;
+        conn_sending[15] = 1'b1;
+        reg_write(REG_REPLAY_TIMEOUT, 32'h3FF);
+      end
       core_wait(200);
       set_fates(first, last, FATE_MUST);
       core_wait(1000);
@@ -2306,6 +2418,7 @@ module sas_link_tb;
       tx_live[l] = 1'b0;
       tx_epoch[l] = '0;
       arm_kind[l] = ARM_NONE;
+      restart_probe[l] = PROBE_OFF;
       arm_slot[l] = 0;
       arm_fired[l] = 0;
       fixable_left[l] = 0;
@@ -2321,6 +2434,8 @@ module sas_link_tb;
       tx_packets_cut[l] = 0;
       init_watch_from[l] = -1;
       init_watch_count[l] = 0;
+      rewind_watch[l] = 1'b0;
+      rewinds_seen[l] = 0;
       rx_shift[l] = rand_range(1, 149);
       rx_window[l] = '0;
       line_restart(l);
