@@ -28,6 +28,7 @@ module sas_link_tb;
   localparam int ARM_LAST_DATA = 1;        // DATA packet with eof on the armed slot
   localparam int ARM_NAK = 2;              // STATUS with a NAK
   localparam int ARM_CREDIT = 3;           // STATUS that changes the armed slot's credit total
+  localparam int ARM_MID_DATA = 4;         // the middle codeword of a DATA packet, header and last block kept
 
   // restart probe: a lane leaves zero with packets that never arrive, then loses block lock
   localparam int PROBE_OFF = 0;
@@ -585,6 +586,10 @@ module sas_link_tb;
     ready_seen(l);
     if (arm_kind[l] == ARM_LAST_DATA && header[29] == 1'(arm_slot[l]) && header[12]) begin
       kill_codeword(l, block);
+      arm_kind[l] = ARM_NONE;
+    end
+    if (arm_kind[l] == ARM_MID_DATA) begin
+      kill_codeword(l, block + 2);
       arm_kind[l] = ARM_NONE;
     end
     if (restart_probe[l] != PROBE_OFF) kill_codeword(l, block);
@@ -1515,6 +1520,21 @@ module sas_link_tb;
     $display("FIGURE lane_frame_gbps %0.3f", lowest_frames);
   endtask
 
+  // Waits until every armed target of these lanes was hit
+  task automatic wait_targets_hit(int first, int last, int timeout);
+    longint start;
+    bit armed;
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      armed = 1'b0;
+      for (int l = first; l <= last; l++) if (arm_kind[l] != ARM_NONE) armed = 1'b1;
+    end while (armed && cycle - start < timeout);
+    for (int l = first; l <= last; l++) begin
+      if (arm_kind[l] != ARM_NONE) bench_error($sformatf("the targeted packet on lane %0d was never seen", l));
+    end
+  endtask
+
   // CONFIGURATIONS
   // All lanes looped back, the two slots of a lane on different channels
   function automatic void loopback_setup();
@@ -1935,6 +1955,10 @@ module sas_link_tb;
     expect_count(5, 4, 1, 1000, "replays");
     expect_count(6, 1, 1, 1, "uncorrectable");
     for (int l = 0; l < LANES; l++) expect_count(l, 5, 0, 0, "bad frame CRC");
+    // A lost codeword garbles the start of the next block through the descrambler. Random ones
+    // reach only its bit 1, a reserved header bit, but a targeted one reaches the ack and count
+    // fields, so the next packet may fail its CRC on lanes 4 to 6.
+    for (int l = 0; l < LANES; l++) if (l < 2 || l == 7) expect_count(l, 2, 0, 0, "packet CRC errors");
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS: lane 3 alone left READY");
     drain(30000);
     expect_all_delivered();
@@ -2123,11 +2147,22 @@ module sas_link_tb;
       bad_left[l] = 5;
       inject_next[l] = cycle + 50 * l;
     end
-    core_wait(3500);
+    core_wait(3200);
+
+    // then one codeword inside a DATA packet of every lane, with its header and last block kept
+    for (int l = 0; l < LANES; l++) arm_kind[l] = ARM_MID_DATA;
+    wait_targets_hit(0, LANES - 1, 3000);
+    core_wait(600);
     read_counters(1'b1);
+
+    // A packet that lost a block is discarded for its bad block, and its CRC is never checked.
+    // A lost codeword also garbles the start of the next block through the descrambler, but a
+    // random one only at its bit 1, a reserved header bit, and a targeted one inside a packet
+    // that is discarded anyway.
     for (int l = 0; l < LANES; l++) begin
-      expect_count(l, 1, 5, 5, "uncorrectable");
-      expect_count(l, 4, 5, 100000, "replays");
+      expect_count(l, 1, 6, 6, "uncorrectable");
+      expect_count(l, 2, 0, 0, "packet CRC errors");
+      expect_count(l, 4, 6, 100000, "replays");
     end
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
     drain(20000);
