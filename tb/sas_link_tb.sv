@@ -15,6 +15,7 @@ module sas_link_tb;
   localparam int STATUS_GAP = 256 + 64;    // STATUS interval with the line's own delay variation
   localparam int CREDIT_SLACK = 8;         // slots freed while a header crosses the line or a beat the top
   localparam int INIT_OVERLAP = 148;       // a far end's packet sent this long before an INIT may still arrive after it
+  localparam int STATUS_LATENCY = 100;     // a packet's delivery to the far end's report of it, two DATA packets at 24G
 
   // strobe patterns
   localparam int PATTERN_PAIRS = 0;        // 24G: 75 strobes in 188 cycles, in back-to-back pairs
@@ -299,6 +300,8 @@ module sas_link_tb;
   longint       far_ready_since [LANES];   // first sign of a READY far end since this lane left READY, or -1
   int           init_watch_count [LANES];
   longint       tx_cut_block [LANES];      // block that cut a DATA packet short, or -1
+  longint       tx_packet_start [LANES];   // capture cycle of the DATA header in progress
+  bit           tx_packet_new [LANES];     // the DATA packet in progress is a new one
 
   // sequence numbers on the line, by sending lane and slot
   int           seq_next [LANES][2];       // next new sequence number
@@ -307,6 +310,12 @@ module sas_link_tb;
   bit           rewind_watch [LANES];      // every return to an older packet needs a cause
   bit           rewind_free [LANES][2];    // a NAK or a stay out of READY lets the next packet go back
   int           rewinds_seen [LANES];
+
+  // acknowledgements that a lane owes in a STATUS, by receiving lane and slot
+  bit           status_check;
+  int           owed_value [LANES][2][$];
+  longint       owed_due [LANES][2][$];
+  longint       status_late_max;
   logic [39:0]  rs_gen;
 
   int           arm_kind [LANES];
@@ -489,10 +498,14 @@ module sas_link_tb;
 
   function automatic void status_seen(int l, logic [31:0] header, longint block);
     logic [4:0] credit [2];
+    logic [4:0] ack [2];
     credit[0] = header[24:20];
     credit[1] = header[14:10];
+    ack[0] = header[29:25];
+    ack[1] = header[19:15];
     if (header[9]) rewind_free[lane_src[l]][0] = 1'b1;
     if (header[8]) rewind_free[lane_src[l]][1] = 1'b1;
+    acks_reported(l, ack);
     tx_status_packets[l]++;
     ready_seen(l);
     credit_total_seen(l, 0, credit[0]);
@@ -509,6 +522,27 @@ module sas_link_tb;
     end
     tx_credit_seen[l][0] = credit[0];
     tx_credit_seen[l][1] = credit[1];
+  endfunction
+
+  // A new packet changes the receiving lane's ack total, which its next STATUS must carry
+  function automatic void owe_ack(int r, int s, int value);
+    owed_value[r][s].push_back(value);
+    owed_due[r][s].push_back(cycle + WIRE_DELAY + STATUS_LATENCY);
+  endfunction
+
+  // A DATA packet of lane l started after an owed ack fell due must carry it in its spare dwords
+  function automatic void owed_check(int l);
+    for (int s = 0; s < 2; s++) begin
+      if (owed_value[l][s].size() == 0) continue;
+      if (owed_due[l][s][0] <= tx_packet_start[l]) begin
+        bench_error($sformatf("lane %0d sent a DATA packet at cycle %0d without a STATUS for ack %0d of slot %0d, due since cycle %0d",
+                              l, tx_packet_start[l], owed_value[l][s][0], s, owed_due[l][s][0]));
+        owed_value[l][s].delete();
+        owed_due[l][s].delete();
+      end else if (tx_packet_start[l] - (owed_due[l][s][0] - STATUS_LATENCY) > status_late_max) begin
+        status_late_max = tx_packet_start[l] - (owed_due[l][s][0] - STATUS_LATENCY);
+      end
+    end
   endfunction
 
   function automatic void data_packet_done(int l, longint block);
@@ -530,6 +564,9 @@ module sas_link_tb;
         bench_error($sformatf("lane %0d sent nonzero payload past count, header 0x%08h", l, header));
     end
     spare = words[18];
+    if (spare[31:30] == 2'b10) status_seen(l, spare, block);
+    owed_check(l);
+    if (status_check && tx_packet_new[l]) owe_ack(lane_dst[l], int'(header[29]), (int'(header[28:24]) + 1) & 31);
     if (spare[31:30] == 2'b00) begin
       if (words[18] != 32'h0 || words[19] != 32'h0)
         bench_error($sformatf("lane %0d sent nonzero fill in a DATA packet's spare dwords", l));
@@ -539,7 +576,6 @@ module sas_link_tb;
         bench_error($sformatf("lane %0d sent a STATUS with a wrong CRC in a DATA packet", l));
       if (spare[4:0] != 5'h0)
         bench_error($sformatf("lane %0d sent a STATUS 0x%08h with reserved bits set", l, spare));
-      status_seen(l, spare, block);
     end else begin
       bench_error($sformatf("lane %0d put a packet of type %0d in a DATA packet's spare dwords", l, spare[31:30]));
     end
@@ -550,6 +586,7 @@ module sas_link_tb;
   function automatic void sequence_seen(int l, int s, int seq);
     int behind;
     behind = (seq_next[l][s] - seq) & 31;
+    tx_packet_new[l] = (behind == 0);
     if (behind == 0) begin
       seq_next[l][s] = (seq_next[l][s] + 1) & 31;
       if (seq_sent[l][s] < 16) seq_sent[l][s]++;
@@ -573,10 +610,23 @@ module sas_link_tb;
       seq_sent[l][s] = 0;
       seq_last[l][s] = -1;
       rewind_free[l][s] = 1'b0;
+      owed_value[l][s].delete();
+      owed_due[l][s].delete();
+    end
+  endfunction
+
+  // A STATUS of lane l reports ack totals for the far end's packets
+  function automatic void acks_reported(int l, logic [4:0] ack [2]);
+    for (int s = 0; s < 2; s++) begin
+      while (owed_value[l][s].size() > 0 && ((int'(ack[s]) - owed_value[l][s][0]) & 31) < 16) begin
+        void'(owed_value[l][s].pop_front());
+        void'(owed_due[l][s].pop_front());
+      end
     end
   endfunction
 
   function automatic void data_header_seen(int l, logic [31:0] header, longint block);
+    tx_packet_start[l] = cycle;
     sequence_seen(l, int'(header[29]), int'(header[28:24]));
     tx_data_packets[l][header[29]]++;
     tx_credit_seen[l][header[29]] = header[18:14];
@@ -1460,6 +1510,7 @@ module sas_link_tb;
     if (verbose) begin
       $display("credit totals from %0d to %0d against slots freed, longest STATUS interval %0d cycles",
                credit_lag_min, credit_lag_max, status_gap_max);
+      $display("latest DATA packet without an owed ack %0d cycles after its packet's delivery", status_late_max);
       for (int l = 0; l < LANES; l++) $display("lane %0d went back to older packets %0d times", l, rewinds_seen[l]);
       for (int l = 0; l < LANES; l++) $display("lane %0d receives %0d bits off the word boundary", l, rx_shift[l]);
       for (int l = 0; l < LANES; l++)
@@ -1593,7 +1644,11 @@ module sas_link_tb;
     wait_links('1, 30000);
     core_wait(1500);
     read_counters(1'b0);
+
+    // every ack total that changes in the window goes out in the spare dwords of the next DATA packet
+    status_check = 1'b1;
     measure(20);
+    status_check = 1'b0;
     read_counters(1'b1);
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 6; k++) expect_count(l, k, 0, 0, "clean line");
@@ -2448,6 +2503,8 @@ module sas_link_tb;
     credit_lag_min = 0;
     credit_lag_max = 0;
     status_gap_max = 0;
+    status_check = 1'b0;
+    status_late_max = 0;
     for (int l = 0; l < LANES; l++) begin
       tx_take[l] = 1'b0;
       tx_live[l] = 1'b0;
@@ -2471,6 +2528,8 @@ module sas_link_tb;
       init_watch_count[l] = 0;
       rewind_watch[l] = 1'b0;
       rewinds_seen[l] = 0;
+      tx_packet_start[l] = 0;
+      tx_packet_new[l] = 1'b0;
       rx_shift[l] = rand_range(1, 149);
       rx_window[l] = '0;
       line_restart(l);
