@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/flat.mk
 
 .PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
 .PHONY: synth-top place-top cts-top grt-top route-top gds-top
