@@ -28,7 +28,7 @@ signoff-top:
 	signoff run signoff/sas_link.toml -j $(SIGNOFF_RUN_JOBS) $(record_flag) --out build/signoff/sas_link
 
 signoff-scripts: check-lane check-top legal-lane legal-top pin-order-lane pin-order-top equiv-lane equiv-top scan-lane \
-  scan-top xcheck-lane xcheck-top slvt-lane slvt-top
+  scan-top xcheck-lane xcheck-top slvt-lane slvt-top flat-timing
 
 .PHONY: slvt-lane slvt-top
 
