@@ -723,7 +723,12 @@ module sas_link_tb;
           if (!dwords[0][6]) begin
             rewind_free[l][0] = 1'b1;
             rewind_free[l][1] = 1'b1;
-            if (restart_probe[l] == PROBE_BROKEN) restart_probe[l] = PROBE_OFF;
+            if (restart_probe[l] == PROBE_BROKEN) begin
+              restart_probe[l] = PROBE_OFF;
+              if (seq_sent[l][0] >= 14 || seq_sent[l][1] >= 14)
+                bench_error($sformatf("bench: lane %0d sent %0d and %0d packets before it left READY, too many to tell a restart",
+                                      l, seq_sent[l][0], seq_sent[l][1]));
+            end
           end
           if (init_watch_from[l] >= 0 && cycle >= init_watch_from[l]) init_watch_count[l]++;
           if (dwords[0][6]) ready_seen(l);
@@ -1884,9 +1889,6 @@ module sas_link_tb;
       // flushes and enters READY on one INIT, and its new packets start again from 0.
       if (step == 2) begin
         while (restart_probe[6] != PROBE_OFF && cycle < watchdog_cycles) @(negedge core_clk);
-        if (seq_sent[6][0] >= 14 || seq_sent[6][1] >= 14)
-          bench_error($sformatf("bench: lane 6 sent %0d and %0d packets before it lost lock, too many to tell a restart",
-                                seq_sent[6][0], seq_sent[6][1]));
         wait_links(8'hC0, 20000);
         conn_sending[14] = 1'b1;
         conn_sending[15] = 1'b1;
