@@ -109,6 +109,14 @@ $(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
+# The top's own abstract and timing views, for chip integration, written as the lane's are
+$(TOP_BUILD)/views/sas_link.lef: $(TOP_BUILD)/final.def flow/common/views.tcl
+	@mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/views.tcl) CORNERS=$$corner VIEW_SOURCE=6_final \
+	    VIEW_DIR=$(abspath $(@D)) || exit 1; \
+	done
+
 # The lane's abstract and timing views, for the top, from its routed database. Each corner's view is written in a session
 # of its own, since with several corners loaded every view gets the slow corner's clock-to-output.
 $(LANE_BUILD)/views/sas_lane.lef: $(LANE_BUILD)/final.def flow/common/views.tcl
