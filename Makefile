@@ -5,7 +5,7 @@ include tools/equiv.mk
 include tools/flat.mk
 
 .PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
-.PHONY: synth-top place-top cts-top grt-top route-top gds-top
+.PHONY: synth-top place-top cts-top grt-top route-top gds-top views-top
 
 synth-lane: $(LANE_BUILD)/synth/synth.v
 place-lane: $(LANE_BUILD)/placed.def
@@ -21,6 +21,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb
 route-top: $(TOP_RESULTS)/5_route.odb
 gds-top: $(TOP_BUILD)/final.def $(TOP_BUILD)/scan_chains.txt
+views-top: $(TOP_BUILD)/views/sas_link.lef
 
 # FLOORPLAN AND SCAN CHECKS
 CELL_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
