@@ -23,7 +23,7 @@ proc clock_source {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -60,7 +60,7 @@ proc scan_next {net inversions} {
     set name [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $name]} {
       set step [scan_next [[$inst findITerm Y] getNet] $inversions]
-    } elseif {[string match INV* $name]} {
+    } elseif {[regexp {^(CK)?INV} $name]} {
       set step [scan_next [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
     } else {
       continue
