@@ -45,7 +45,9 @@ Block ports (``sas_link``)
    * - ``scan_in[2L+1:0]``, ``scan_out[2L+1:0]``
      - in, out
      - Scan chains: ``2l`` and ``2l+1`` are lane ``l``'s, ``2L`` is the top's
-       core-clock chain and ``2L+1`` its fabric-clock chain
+       core-clock chain and ``2L+1`` its fabric-clock chain. Each chain ends
+       on a flop that the reset of its domain sets, so every ``scan_out`` is
+       known after reset in functional operation
    * - ``sd_tx_data[40L-1:0]``
      - out
      - Transmit words, lane ``l`` on bits ``[40l+39:40l]``
@@ -670,7 +672,8 @@ Lane partition ports (``sas_lane``)
      - Clock, and synchronous reset from the top's tree
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
-     - Scan; chains are stitched in layout
+     - Scan; chains are stitched in layout, and each ends on a flop that
+       ``rst_n`` sets
    * - ``sd_tx_data[39:0]``, ``sd_tx_strobe``, ``sd_rx_data[39:0]``,
        ``sd_rx_strobe``
      - out, in
