@@ -100,7 +100,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.def
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb tools/hooks/route_effort.tcl
 	$(TOP_FLOW) grt
 
+# The flow does not rerun detailed routing when only its hook has changed, so its result goes first.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/hooks/routed_repair.tcl
+	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_FLOW) route
 
 $(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb
