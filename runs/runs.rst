@@ -156,6 +156,24 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 104,894 die, 35,962 cells
+   * - routing-5
+     - lane
+     - GDS, chains end on reset flops
+     - +21.4 (sign-off)
+     - 0
+     - +7.2
+     - none beyond the tracks
+     - 0
+     - 8,479 die, 21,345 cells
+   * - routing-5
+     - top
+     - GDS, chains end on reset flops
+     - +10.1 (sign-off)
+     - 0
+     - +1.8
+     - none beyond the tracks
+     - 0
+     - 104,894 die
 
 The records:
 
@@ -171,6 +189,8 @@ The records:
   M5 tracks and the SRAM clocks.
 - ``routing-2.rst``: the top's clock trunk, the scan enable's bound and the
   strap ends at the lanes' pins.
+- ``routing-5.rst``: both levels with every scan chain ending on a flop that
+  reset sets, and the top's repair aiming above zero setup slack.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
