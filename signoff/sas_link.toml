@@ -1,4 +1,4 @@
-include = "signoff/sas_link.limits.toml"
+include = ["signoff/sas_link.limits.toml", "signoff/sas_link.feed.toml"]
 design = "designs/sas_link.json"
 
 [[macro]]

@@ -27,6 +27,15 @@ set sram_width [ord::dbu_to_microns [$master getWidth]]
 set halo 0.54
 set channel [expr {14.04 + 2 * $halo}]
 set pair_width [expr {2 * $sram_width + $channel}]
+
+# Pairs stand 12 strap pitches apart, so that the power grid can put a strap of each rail just inside both ends of
+# every channel's rows. A row end that lay 2 um past the last strap, with two clock buffers on it, set the lane's
+# worst drop.
+set strap_pitch 2.7
+set pair_pitch [expr {12 * $strap_pitch}]
+if {$pair_pitch < $pair_width} {
+  error "SRAM pairs of $pair_width um do not fit at a pitch of $pair_pitch um"
+}
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
@@ -45,11 +54,12 @@ set x [expr {$core_x + round(($core_width - 2 * $pair_width) / 2 / 0.054) * 0.05
 set y [expr {ceil($core_y / 0.048) * 0.048}]
 dict for {unit names} $pairs {
   lassign $names west east
+  set pair_x $x
   while {![pins_aligned $x $sram_width]} {
     set x [expr {round($x * 1000 + 1) / 1000.0}]
   }
   place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
   place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0 -exact
   puts [format "SRAM pair %s at x %.3f: %s MY, %s R0" $unit $x $west $east]
-  set x [expr {$x + $pair_width}]
+  set x [expr {$pair_x + $pair_pitch}]
 }
