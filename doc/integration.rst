@@ -1,0 +1,90 @@
+Galangal-SAS integration notes
+==============================
+
+The block ``sas_link`` is delivered as a hardened macro with its eight lane
+partitions (``sas_lane``) merged into its GDS. It sits in a die corner with
+every signal pin on its north edge, and it takes its supplies from the chip's
+bumps on its M9 straps. These notes give what chip integration needs beyond the
+interface specification.
+
+Hand-off files
+--------------
+
+Every file below is rebuilt from a clean checkout by ``make signoff-layouts
+views-top``, and the sign-off reports by ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Files
+   * - GDS
+     - ``build/sas_link/final.gds`` (lanes and kit cells merged),
+       ``build/sas_lane/final.gds``
+   * - Netlists
+     - ``build/sas_link/final.v`` (lanes as instances of ``sas_lane``),
+       ``build/sas_lane/final.v``
+   * - Abstracts
+     - ``build/sas_link/views/sas_link.lef``, ``build/sas_lane/views/sas_lane.lef``
+   * - Timing views
+     - ``build/sas_link/views/sas_link_{slow,typical,fast}.lib`` and the
+       lane's, each corner written in a session of its own
+   * - Parasitics
+     - ``build/sas_lane/views/sas_lane_{slow,typical,fast}.spef``, and the
+       top's own ``build/flat/sas_link_{slow,fast}.spef``
+   * - Constraints
+     - ``constraints/sas_link.func.sdc`` and ``sas_link.shift.sdc``, and the
+       lane's
+   * - Pin order
+     - ``constraints/sas_link.pins.csv``, ``constraints/sas_lane.pins.csv``
+   * - Supply feed points
+     - ``signoff/sas_link.feed.toml``
+   * - Timing and IR reports
+     - ``build/signoff/sas_link/`` and ``build/signoff/sas_lane/``, with
+       ``build/flat/`` for flat timing across the hierarchy
+
+Pins and neighbours
+-------------------
+
+All signal pins are on M5 on the north edge, on every other track, in the
+order of the pin order file: for each lane column ``c`` the SerDes ports of
+lane ``c`` and of lane ``c+4``, then transport channel ``c`` egress and
+ingress. ``core_clk``, the resets and the scan ports are at the middle of the
+edge, and the AHB-Lite port with ``fab_clk`` at the east end. The free track
+beside every pin leaves room for a moved bus.
+
+Every switching port has a buffer inside the block. The timing views assume
+the port budgets of the specification: 250 ps of the core clock period for the
+SerDes ports, 285 ps for the transport channels and 1.25 ns of the fabric
+clock period for AHB-Lite, on both inputs and outputs.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (709 ps) enters at the middle of the north edge and ``fab_clk``
+(2.5 ns) at the east end. The two are asynchronous. Inside the block the core
+clock tree is balanced across the hierarchy to within 120 ps. The insertion
+delay that the chip's tree must balance against is in the timing views.
+``core_rst_n`` and ``fab_rst_n`` are asynchronous to assert and are released
+through synchronizers inside the block. In scan shift (100 MHz) every clock
+runs at 10 ns, ``scan_en`` is high and the scan chains run from ``scan_in``
+to ``scan_out``.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh of 2 um
+straps, VDD and VSS in turn every 3 um. The M9 straps are the block's supply
+pins. The chip must feed each rail from bumps on a 40 um grid, in rows 40 um
+apart that hold VDD and VSS in turn every 20 um, with the first VDD bump at
+(20, 20) um from the block's south-west corner and the first VSS bump at
+(40, 20) um. Both rails then have 66 bumps over the block. Each bump
+reaches the M9 straps of its rail under a pad of 16 um. The sign-off IR
+analysis feeds the mesh at exactly these points, listed in
+``signoff/sas_link.feed.toml``, which ``scripts/feed_points.py`` writes from
+the routed layout (``make feed-points``).
+
+The 2% static drop limit is shared between the levels: 1.5% for the top's
+mesh and 0.5% inside a lane. The lanes take their supply through their M5
+straps, which the top's M8 straps reach with via stacks every 6 um.
