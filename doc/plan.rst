@@ -191,5 +191,18 @@ Power and IR drop
 
 The 2% static drop limit is shared: 1.5% for the top's M8 and M9 mesh and 0.5%
 inside a lane, since the drops add. The top is fed at points on its M9 straps
-on a 40 um grid for each rail, which stand for the chip's bumps. Each SRAM is
-taken at 2.5 mW.
+on a 40 um grid for each rail, which stand for the chip's bumps, as the
+integration notes give them. Each SRAM is taken at 2.5 mW over its
+Liberty power, which the workload puts at about 7.7 mW, so the analysis runs
+each SRAM at about 10 mW and a lane at about 46 mW.
+
+- Cells hang from M1 and M2 rails of 18 nm, which drop about 3 mV a micron
+  under a clock buffer. A lane has M5 straps, its supply pins, every 2.7 um
+  for each rail. The SRAM pairs stand 12 strap pitches apart, and the strap
+  offset puts a VDD and a VSS strap just inside both ends of each channel's
+  rows, so no row ends more than 0.5 um past its last strap.
+- The top's own M5 straps divide the lane pitch into 41, which puts straps
+  just inside the ends of every channel's rows in the same way.
+- The top's mesh has 2 um straps, the widest that the rules allow, on M8 and
+  M9, VDD and VSS in turn every 3 um. A lane's SRAMs draw most of its current
+  through its M5 straps, which reach an M8 strap of their rail every 6 um.
