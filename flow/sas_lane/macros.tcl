@@ -50,6 +50,13 @@ proc pins_aligned {x width} {
   expr {($edge - 30) % 48 == 0}
 }
 
+# An R0 SRAM's pins are on its west edge, which must stand 0.018 um short of a track, as the mirror of the MY one. With
+# the east SRAM placed at whole tracks from the west one, no track lay on its pins, and the router reached a pin
+# inside a supply rail's band from the track east of it, into the rail.
+proc pins_aligned_west {x} {
+  expr {(round($x * 1000) + 6) % 48 == 0}
+}
+
 set x [expr {$core_x + round(($core_width - 2 * $pair_width) / 2 / 0.054) * 0.054}]
 set y [expr {ceil($core_y / 0.048) * 0.048}]
 dict for {unit names} $pairs {
@@ -58,8 +65,23 @@ dict for {unit names} $pairs {
   while {![pins_aligned $x $sram_width]} {
     set x [expr {round($x * 1000 + 1) / 1000.0}]
   }
+  set east_x [expr {$x + $sram_width + $channel}]
+  while {![pins_aligned_west $east_x]} {
+    set east_x [expr {round($east_x * 1000 + 1) / 1000.0}]
+  }
   place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
-  place_macro -macro_name $east -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0 -exact
-  puts [format "SRAM pair %s at x %.3f: %s MY, %s R0" $unit $x $west $east]
+  place_macro -macro_name $east -location [list $east_x $y] -orientation R0 -exact
+  puts [format "SRAM pair %s at x %.3f: %s MY, %s R0 at x %.3f" $unit $x $west $east $east_x]
+
+  # A quarter of the pins lie inside the band of a supply rail, which ends 24 nm inside the SRAM. A via on the pin's
+  # own track left the M4 enclosure too close to the rail, so M5 is barred over the pin column and the router reaches
+  # each pin by an M4 stub from the channel.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set top [expr {$y + [ord::dbu_to_microns [$master getHeight]]}]
+  set pin_edge [expr {$x + $sram_width}]
+  odb::dbObstruction_create $block $m5 [ord::microns_to_dbu [expr {$pin_edge - 0.048}]] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu [expr {$pin_edge + 0.006}]] [ord::microns_to_dbu $top]
+  odb::dbObstruction_create $block $m5 [ord::microns_to_dbu [expr {$east_x - 0.006}]] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu [expr {$east_x + 0.048}]] [ord::microns_to_dbu $top]
   set x [expr {$pair_x + $pair_pitch}]
 }
