@@ -2199,14 +2199,15 @@ module sas_link_tb;
     wait_links('1, 30000);
     core_wait(300);
     read_counters(1'b0);
+
+    // Four codewords at random, then one inside a DATA packet with its header and last block
+    // kept. An odd count also shows a counter bit that flips at every event.
     for (int l = 0; l < LANES; l++) begin
       bad_gap[l] = 400 + 37 * l;
-      bad_left[l] = 5;
+      bad_left[l] = 4;
       inject_next[l] = cycle + 50 * l;
     end
-    core_wait(3200);
-
-    // then one codeword inside a DATA packet of every lane, with its header and last block kept
+    core_wait(2800);
     for (int l = 0; l < LANES; l++) arm_kind[l] = ARM_MID_DATA;
     wait_targets_hit(0, LANES - 1, 3000);
     core_wait(600);
@@ -2217,9 +2218,9 @@ module sas_link_tb;
     // random one only at its bit 1, a reserved header bit, and a targeted one inside a packet
     // that is discarded anyway.
     for (int l = 0; l < LANES; l++) begin
-      expect_count(l, 1, 6, 6, "uncorrectable");
+      expect_count(l, 1, 5, 5, "uncorrectable");
       expect_count(l, 2, 0, 0, "packet CRC errors");
-      expect_count(l, 4, 6, 100000, "replays");
+      expect_count(l, 4, 5, 100000, "replays");
     end
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
     drain(20000);
