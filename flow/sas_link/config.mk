@@ -16,6 +16,7 @@ export CORNERS = slow fast
 export LANE_VIEWS = $(PROJECT_DIR)/build/sas_lane/views
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/sas_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/sas_lane_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(LANE_VIEWS)/sas_lane_typical.lib
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/sas_lane.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/sas_lane_slow.lib
 # The lanes' layout comes from their own GDS, whose SRAMs have none.
