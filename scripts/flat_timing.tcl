@@ -75,9 +75,47 @@ proc read_parasitics {} {
 read_parasitics
 
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the built tree, which here takes in the lanes' registers too.
+# The SDC counts the port budgets from the register nearest the mean clock arrival. In the top's sign-off that mean is
+# over the top's own registers, since the lanes are views, but here it would take in the lanes' 42,000 registers too.
+# So the constraints are read once to find the top's own reference register of each clock, and then again from a copy
+# that names it.
 set ::clock_tree_built 1
 read_or_stop [list read_sdc $::env(SDC)]
+set_propagated_clock [all_clocks]
+
+proc top_reference {clock} {
+  set times {}
+  dict for {pin latency} [lindex [::clock_arrival::sinks $clock] 1] {
+    if {![string match g_lane* [name $pin]]} {
+      lappend times [list $pin $latency]
+    }
+  }
+  if {![llength $times]} {
+    stop "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 1}]] / [llength $times]}]
+  set best [lindex [lsort -real -index 1 [lmap entry $times {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  return [name $best]
+}
+if {[info commands ::clock_arrival::sinks] eq ""} {
+  read_or_stop {source /opt/signoff/sdc.tcl}
+}
+set sdc_text [read [set channel [open $::env(SDC)]]]
+close $channel
+foreach clock {core_clk fab_clk} {
+  set reference [top_reference $clock]
+  puts "port budgets of $clock count from $reference"
+  set call "\[at_mean_arrival $clock\]"
+  if {[string first $call $sdc_text] < 0} {
+    stop "the SDC sets no port budget of $clock through at_mean_arrival"
+  }
+  set sdc_text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$reference}\]\]"] $sdc_text]
+}
+set flat_sdc $reports/flat.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $sdc_text
+close $channel
+read_or_stop [list read_sdc $flat_sdc]
 set_propagated_clock [all_clocks]
 
 # The SRAMs have a typical view only, so they take twice the derate of the cells, as in the lane's constraints
