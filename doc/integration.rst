@@ -31,8 +31,9 @@ views-top``, and the sign-off reports by ``make signoff``.
      - ``build/sas_link/views/sas_link_{slow,typical,fast}.lib`` and the
        lane's, each corner written in a session of its own
    * - Parasitics
-     - ``build/sas_lane/views/sas_lane_{slow,typical,fast}.spef``, and the
-       top's own ``build/flat/sas_link_{slow,fast}.spef``
+     - ``build/sas_link/views/sas_link_{slow,typical,fast}.spef`` for the
+       top's own nets and ``build/sas_lane/views/sas_lane_{slow,typical,fast}.spef``
+       for each lane copy, read under its instance
    * - Constraints
      - ``constraints/sas_link.func.sdc`` and ``sas_link.shift.sdc``, and the
        lane's
