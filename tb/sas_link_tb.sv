@@ -1090,6 +1090,7 @@ module sas_link_tb;
     frame_t frame;
     logic [31:0] expected;
     logic [31:0] got;
+    bit cut;
     n = int'(in_conn[c]);
     if (n >= CONNS) begin
       bench_error($sformatf("ingress channel %0d delivered connection number %0d", c, n));
@@ -1116,13 +1117,16 @@ module sas_link_tb;
     length = int'(frame.length);
     dwords = in_half[c] ? 1 : 2;
 
-    // frame cut short by a flush
+    // Frame cut short by a flush. Its extra beat may fall where the last dword was due, and is
+    // then told from a true last beat by its err or its data.
+    cut = frame.fate == 32'(FATE_MAY) && in_eof[c] && in_err[c] && in_half[c] && in_data[c][31:0] == 32'h0
+          && rx_pos[n] < length && (rx_pos[n] + 1 != length || !frame.bad_crc || frame.crc != 32'h0);
+    if (cut) begin
+      rx_open[n] = 1'b0;
+      frames_cut++;
+      return;
+    end
     if (in_eof[c] && rx_pos[n] + dwords != length) begin
-      if (frame.fate == 32'(FATE_MAY) && in_err[c] && in_half[c] && in_data[c][31:0] == 32'h0 && rx_pos[n] < length) begin
-        rx_open[n] = 1'b0;
-        frames_cut++;
-        return;
-      end
       bench_error($sformatf("connection %0d ended frame 0x%08h after %0d of %0d dwords (err %0b half %0b)",
                             n, frame.tag, rx_pos[n] + dwords, length, in_err[c], in_half[c]));
       rx_open[n] = 1'b0;
