@@ -31,7 +31,7 @@ implement:
 	$(MAKE) gds-top
 	$(MAKE) pin-order-lane pin-order-top
 	$(MAKE) routed-lane routed-top
-	$(MAKE) flat-timing
+	scripts/open_item flat_timing $(MAKE) flat-timing
 	python3 scripts/slvt_share.py $(LANE_BUILD)/final.v
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
 	$(MAKE) equiv-lane equiv-top
