@@ -174,6 +174,24 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 104,894 die
+   * - signoff-1
+     - lane
+     - GDS, whole sign-off
+     - +16.4 (sign-off)
+     - 0
+     - +7.3
+     - none beyond the tracks
+     - 0
+     - 8,479 die, 21,511 cells, 60.2%
+   * - signoff-1
+     - top
+     - GDS, whole sign-off
+     - -0.4 (sign-off)
+     - -0.4
+     - +8.5
+     - none beyond the tracks
+     - 0
+     - 104,894 die
 
 The records:
 
@@ -191,6 +209,11 @@ The records:
   strap ends at the lanes' pins.
 - ``routing-5.rst``: both levels with every scan chain ending on a flop that
   reset sets, and the top's repair aiming above zero setup slack.
+- ``ir-1.rst``: the static drop of both levels, the straps at the channels'
+  row ends, the top's mesh and the bump grid.
+- ``signoff-1.rst``: the whole sign-off runs of both levels and the flat
+  timing, with what stays open.
+- ``mutants.rst``: the mutation runs of both levels and the survivors.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
