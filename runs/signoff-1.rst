@@ -48,7 +48,10 @@ The lane passes every check::
 Top
 ---
 
-The top's run ended with these misses, each listed in ``signoff/pending``::
+The top's run was stopped after 2 hours 10 minutes, with its DRC (94 of 212
+windows) and mutation checks still running, so it wrote no figures to
+``runs/signoff.csv`` and the top's DRC is not judged. Every other check
+finished. All passed but these two, each listed in ``signoff/pending``::
 
     FAIL  slack        41 of 42 items passed, 2774 s
             fail setup/func/SS: -0.000395 ns (at least 0), g_lane[0].u_lane/in_data[15] to
@@ -72,5 +75,8 @@ The top's run ended with these misses, each listed in ``signoff/pending``::
   all 51,991 sinks is 85.5 ps at SS, and the worst skew on a path across a
   lane's edge 88.1 ps.
 
-The lines of the rest of the top's run are in ``build/signoff/sas_link`` of
-the run that made them.
+The checks of the top that passed: lock, size, placement, design, structure,
+equiv, crossings, lvs, power, grid, macros, electrical, parasitics, corners,
+bench, coverage, rtl, routing, exceptions, clocks, constrained, sdc and
+gatesim. The top's mutants pass in CI (``--only mutants``): 30 of 30 and 19
+of 20.
