@@ -72,7 +72,7 @@ $(LANE_BUILD)/placed.def: $(LANE_RESULTS)/1_2_yosys.v flow/sas_lane/config.mk $(
 	$(LANE_FLOW) place
 	ODB_FILE=$(LANE_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
 
-$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(filter-out %/views.tcl,$(wildcard flow/common/*.tcl flow/sas_link/*.tcl))
+$(TOP_BUILD)/placed.def: $(TOP_RESULTS)/1_2_yosys.v flow/sas_link/config.mk $(filter-out %/views.tcl %/eco.tcl,$(wildcard flow/common/*.tcl flow/sas_link/*.tcl))
 	rm -f $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) place
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(LAYOUT) -exit -threads $(THREADS) $(FLOW_HOME)/scripts/write_def.tcl
@@ -105,8 +105,34 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/hooks/routed_repair
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_FLOW) route
 
-$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb
-	$(TOP_FLOW) finish
+# Setup ECO on the routed top (flow/sas_link/eco.tcl): threshold-voltage swaps found by flat timing at the slow corner
+# (scripts/flat_eco.tcl, on laypnr's extraction of the finished layout) and then on the top's own paths, under a hold
+# guard at both corners. The filled database and its final report are written from the routed one each time, and
+# after the swaps the final report and GDS are written again. The top's own
+# margin is wider, since its session read +3.4 ps on the path that sign-off read at -0.4 ps.
+TOP_ECO = $(TOP_BUILD)/eco
+ECO_FLAT_MARGIN ?= 5
+ECO_TOP_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 6
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb flow/sas_link/eco.tcl scripts/vt_swap.tcl scripts/flat_eco.tcl \
+  scripts/flat_load.tcl scripts/extract_spef.tcl $(LANE_BUILD)/final.v $(LANE_BUILD)/views/sas_lane.lef
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@mkdir -p $(TOP_ECO)
+	LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" DEF=$(TOP_RESULTS)/6_final.def PLATFORM_DIR=$(ASAP7) \
+	  RCX_RULES=$(ASAP7)/rcx_patterns.rules SPEF=$(TOP_ECO)/flat_slow.spef $(LAYOUT) -exit -threads $(THREADS) \
+	  scripts/extract_spef.tcl > $(TOP_ECO)/extract.log 2>&1 || (tail $(TOP_ECO)/extract.log; exit 1)
+	CORNER=slow LIBS="$(strip $(call flat_libs,SS))" NETLISTS="$(LANE_BUILD)/final.v $(TOP_RESULTS)/6_final.v" \
+	  LANE_SPEF=$(LANE_BUILD)/views/sas_lane_slow.spef TOP_SPEF=$(TOP_ECO)/flat_slow.spef SDC=constraints/sas_link.func.sdc \
+	  REPORTS=$(TOP_ECO)/flat ECO_MARGIN=$(ECO_FLAT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SWAPS=$(TOP_ECO)/flat_swaps.txt $(LAYOUT) -exit -threads $(THREADS) -log $(TOP_ECO)/flat_eco.log \
+	  scripts/flat_eco.tcl > /dev/null; status=$$?; grep -E "^(flat|vt swap|PASS|FAIL|ERROR)" $(TOP_ECO)/flat_eco.log; \
+	  test $$status -le 1
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/sas_link/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SWAPS=$(abspath $(TOP_ECO)/flat_swaps.txt) ECO_OUT=$(abspath $(TOP_ECO)/swaps.txt) \
+	  ECO_MARGIN=$(ECO_TOP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(TOP_ECO)/eco.log 2>&1 \
+	  || (tail -20 $(TOP_ECO)/eco.log; exit 1)
+	@grep -E "^(before|after|vt swap)" $(TOP_ECO)/eco.log
+	$(TOP_FLOW) do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.def $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
