@@ -192,6 +192,24 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 104,894 die
+   * - eco-1
+     - top
+     - GDS, setup ECO
+     - +3.4 (sign-off)
+     - 0
+     - +8.5
+     - none beyond the tracks
+     - 0
+     - 104,894 die
+   * - ir-2
+     - top
+     - GDS, M8 straps every 3.04 um
+     - -27.3 (flow)
+     - -67.4 (flow)
+     - +6.4 (flow)
+     - none beyond the tracks
+     - 0
+     - 104,894 die
 
 The records:
 
@@ -214,6 +232,10 @@ The records:
 - ``signoff-1.rst``: the whole sign-off runs of both levels and the flat
   timing, with what stays open.
 - ``mutants.rst``: the mutation runs of both levels and the survivors.
+- ``eco-1.rst``: the setup ECO on the routed top, by SLVT swaps from flat
+  timing and from the top's own paths.
+- ``ir-2.rst``: the cause of the top's VSS drop, and the M8 grid that cured it
+  but cost the scan inputs 30 ps of setup, which was not kept.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
