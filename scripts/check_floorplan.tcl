@@ -155,6 +155,41 @@ if {$level eq "sas_lane"} {
       }
     }
   }
+
+  # Sign-off's drop analysis takes a lane's current from its M5 straps along its middle row, so that row must lie
+  # within 1 um of an M8 strap of each rail: the rear lanes' VSS read 1.63% with the nearest VSS strap 1.76 um away.
+  set m8 [dict create VDD {} VSS {}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+          lassign [box $shape] -> low -> high
+          dict lappend m8 [$net getName] [list $low $high]
+        }
+      }
+    }
+  }
+  dict for {lane macro} $lanes {
+    lassign [box [$macro getBBox]] x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2.0}]
+    foreach net {VDD VSS} {
+      set nearest ""
+      foreach strap [dict get $m8 $net] {
+        lassign $strap low high
+        set distance [expr {$middle < $low ? $low - $middle : ($middle > $high ? $middle - $high : 0.0)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq ""} {
+        fail "no $net strap on M8"
+      } elseif {$nearest > 1.0} {
+        fail [format "lane %d's middle row at %.2f um lies %.2f um from the nearest %s strap on M8" \
+          $lane $middle $nearest $net]
+      }
+    }
+  }
 }
 
 # PINS

@@ -81,3 +81,10 @@ foreach iterm $sinks {
 }
 puts [format "Clock trunk: root at x %.1f, columns at %s, %d sinks moved" $pin_x \
   [join [lmap x $column_x {format %.1f $x}] {, }] [llength $sinks]]
+
+# The trunk above the columns is drawn here, so the tree builder must not buffer its nets again. It did so, in a way
+# that followed the placement: with the M8 straps moved by 0.04 um, it put a buffer and a copy of the root buffer on
+# the root net, the top's registers came 47 ps later on average, and the scan inputs to the rear lanes missed setup by
+# 36 ps. The column nets are left to it, since they carry the leaves.
+set_dont_touch [get_nets -quiet [list core_clk clock_root clock_half_*]]
+puts "trunk nets kept: [llength [get_nets -quiet [list core_clk clock_root clock_half_*]]]"
