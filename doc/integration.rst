@@ -75,9 +75,10 @@ to ``scan_out``.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh of 2 um
-straps, VDD and VSS in turn every 3 um. The M9 straps are the block's supply
-pins. The chip must feed each rail from bumps on a 40 um grid, in rows 40 um
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. M9 has
+2 um straps, VDD and VSS in turn every 3 um; M8 has a band of four 0.48 um
+straps for each rail, VDD and VSS bands in turn every 3.04 um. The M9 straps
+are the block's supply pins. The chip must feed each rail from bumps on a 40 um grid, in rows 40 um
 apart that hold VDD and VSS in turn every 20 um, with the first VDD bump at
 (20, 20) um from the block's south-west corner and the first VSS bump at
 (40, 20) um. Both rails then have 66 bumps over the block. Each bump
@@ -88,4 +89,4 @@ the routed layout (``make feed-points``).
 
 The 2% static drop limit is shared between the levels: 1.5% for the top's
 mesh and 0.5% inside a lane. The lanes take their supply through their M5
-straps, which the top's M8 straps reach with via stacks every 6 um.
+straps, which the top's M8 bands reach with via stacks every 6.08 um.

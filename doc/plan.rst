@@ -203,6 +203,14 @@ each SRAM at about 10 mW and a lane at about 46 mW.
   rows, so no row ends more than 0.5 um past its last strap.
 - The top's own M5 straps divide the lane pitch into 41, which puts straps
   just inside the ends of every channel's rows in the same way.
-- The top's mesh has 2 um straps, the widest that the rules allow, on M8 and
-  M9, VDD and VSS in turn every 3 um. A lane's SRAMs draw most of its current
-  through its M5 straps, which reach an M8 strap of their rail every 6 um.
+- The top's M9 has 2 um straps, the widest that the rules allow, VDD and VSS
+  in turn every 3 um. Its M8 has a band of four 0.48 um straps for each rail,
+  0.12 um apart, VDD and VSS bands in turn every 3.04 um. A lane's SRAMs draw
+  most of its current through its M5 straps, which reach an M8 band of their
+  rail every 6.08 um, by via stacks of five rows of cuts under each strap of
+  the band, whose M6 pieces stay under the deck's 0.64 um.
+- The drop analysis draws a lane's current from its M5 straps along the lane's
+  middle row. The M8 bands step by 1/31 of the distance between the two lane
+  rows' middles, so that both middles lie in the gap between a VDD and a VSS
+  band, within about 0.4 um of each. The floorplan check fails a lane whose
+  middle lies over 1 um from an M8 strap of either rail.
