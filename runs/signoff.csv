@@ -17,16 +17,16 @@ sas_lane,wire_length_um,123481
 sas_link,bench_cycles,15522
 sas_link,bench_lane_frame_gbps,14.657
 sas_link,bench_lane_payload_gbps,19.206
-sas_link,cell_area_um2,8696.61
+sas_link,cell_area_um2,8600.71
 sas_link,core_area_um2,103416
 sas_link,die_area_um2,104894
 sas_link,excepted_endpoints,656
 sas_link,exceptions,18
-sas_link,hold_slack_ns,0.008457
+sas_link,hold_slack_ns,0.006154
 sas_link,max_delays_ns,0.709
 sas_link,period_ns,0.709
-sas_link,power_mw,390.782
-sas_link,setup_slack_ns,0.003449
+sas_link,power_mw,390.553
+sas_link,setup_slack_ns,0.009538
 sas_link,synth_cells,35962
 sas_link,timed_endpoints,42226
-sas_link,wire_length_um,711698
+sas_link,wire_length_um,709880
