@@ -210,6 +210,33 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 104,894 die
+   * - signoff-2
+     - top
+     - GDS, whole sign-off
+     - +3.4 (sign-off)
+     - 0
+     - +8.5
+     - none beyond the tracks
+     - 0 (sign-off DRC: 726 markers, 2 rules)
+     - 104,894 die
+   * - ir-3
+     - top
+     - GDS, M8 bands, trunk kept
+     - +9.6 (flow, after the ECO)
+     - 0
+     - +6.3 (flow)
+     - none beyond the tracks
+     - 0
+     - 104,894 die
+   * - signoff-3
+     - top
+     - GDS, whole sign-off, PASS
+     - +9.5 (sign-off)
+     - 0
+     - +6.2
+     - none beyond the tracks
+     - 0
+     - 104,894 die, 8,601 of cells
 
 The records:
 
@@ -236,6 +263,11 @@ The records:
   timing and from the top's own paths.
 - ``ir-2.rst``: the cause of the top's VSS drop, and the M8 grid that cured it
   but cost the scan inputs 30 ps of setup, which was not kept.
+- ``signoff-2.rst``: the top's first whole run that finished, and the DRC
+  of the via stacks over the lanes that it found.
+- ``ir-3.rst``: the M8 bands that mend the VSS drop and that DRC, and the
+  clock trunk kept as drawn.
+- ``signoff-3.rst``: the top's whole run on that grid, SIGNOFF PASS.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
