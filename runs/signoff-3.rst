@@ -50,8 +50,15 @@ coverage, exceptions, clocks, constrained, sdc, routing, gatesim, levels and
 goals.
 
 With the lane's SIGNOFF PASS of signoff-1, both levels are signed off by the
-command. DRC reads a sample of the die's windows. A second draw
-(``--only drc --seed 2``) is recorded below once it has finished.
+command. DRC reads a sample of the die's windows. A second draw on the same
+layout, ``signoff run signoff/sas_link.toml --only drc --seed 2 -j 6``, also
+passed (3 of 3 items, 212 other windows drawn, 78 minutes)::
+
+    PASS  drc          3 of 3 items passed, 4702 s
+            note: the deck ran on 212 of the die's 1058 windows; --seed draws others
+            note: 188915 markers lie in 16 rules that stock blocks break too, and are not judged
+
+So 424 draws of the 1058 windows are clean; the rest have not been run.
 
 The project's own checks on this layout, each run from the Makefile: the
 floorplan and legality checks, pin order, SLVT share (16.9%), flat timing
