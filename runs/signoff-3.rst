@@ -58,7 +58,8 @@ passed (3 of 3 items, 212 other windows drawn, 78 minutes)::
             note: the deck ran on 212 of the die's 1058 windows; --seed draws others
             note: 188915 markers lie in 16 rules that stock blocks break too, and are not judged
 
-So 424 draws of the 1058 windows are clean; the rest have not been run.
+Two draws of 212 windows each, which may overlap, are clean; the other
+windows of the 1058 have not been run.
 
 The project's own checks on this layout, each run from the Makefile: the
 floorplan and legality checks, pin order, SLVT share (16.9%), flat timing
