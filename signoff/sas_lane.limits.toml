@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"             # 100.98 x 83.97 um: the lane at 56% starting utilization with its four SRAMs
+max = 8500

@@ -61,3 +61,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_payload_gbps"  # least lane rate, either way
 min = 19.2
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"             # 456.5 x 229.8 um: two rows of four lanes at 56%, 12 um channels, top strip
+max = 105000
