@@ -1,0 +1,130 @@
+# MOVED PINS AND THEIR PORT CELLS
+# Moves the pins of the groups in ECO_MOVED_GROUPS west by ECO_PIN_SHIFT um, keeping their shapes and order. The ports
+# come from the ECO revision's pin order file, and the pins west to east must then follow that file. Every top port
+# has a buffer at its pin, and these buffers, or a hold buffer that stands in for one, are placed again under the new
+# pins, so that the long wire runs from a buffer and not from the port. The hook ECO_ROUTE_TCL legalizes them and
+# routes what changed. Writes ECO_OUTPUT.
+source $::env(PROJECT_DIR)/eco/load.tcl
+source $::env(PROJECT_DIR)/eco/changes.tcl
+source $::env(ECO_ROUTE_TCL)
+eco_load $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set before [eco_cells]
+eco_route_begin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set shift [expr {round($::env(ECO_PIN_SHIFT) * $dbu)}]
+
+proc read_order {file} {
+  set channel [open $file]
+  set rows {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line] || [string match order,* $line]} continue
+    lappend rows [split $line ,]
+  }
+  close $channel
+  return $rows
+}
+set order [read_order $::env(ECO_PIN_ORDER)]
+
+# SHAPES
+set moved {}
+foreach row $order {
+  lassign $row number port group side layer
+  if {$group ni $::env(ECO_MOVED_GROUPS)} continue
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "$port of $::env(ECO_PIN_ORDER) is no port"
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+    error "$port has other than one pin shape"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  if {[[$box getTechLayer] getName] ne $layer} {
+    error "$port lies on [[$box getTechLayer] getName], not on $layer"
+  }
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 - $shift}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  place_pin -pin_name $port -layer $layer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  lappend moved $bterm
+}
+puts "moved [llength $moved] pins of $::env(ECO_MOVED_GROUPS) west by [expr {double($shift) / $dbu}] um"
+
+# ORDER
+set north {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  lappend north [list [$bterm getName] [expr {[$box xMin] + [$box xMax]}]]
+}
+set found [lmap entry [lsort -integer -index 1 $north] {lindex $entry 0}]
+set wanted [lmap row $order {lindex $row 1}]
+if {$found ne $wanted} {
+  foreach a $found b $wanted {
+    if {$a ne $b} {
+      error "pins west to east differ from $::env(ECO_PIN_ORDER) first at $a, where it has $b"
+    }
+  }
+}
+
+# WIRES
+foreach bterm $moved {
+  set wire [[$bterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# PORT CELLS
+# ECO_PORT_CELLS set to 0 leaves them where they stand, to measure the move of the pins alone.
+# The highest row under the north edge
+set top_row ""
+foreach row [$block getRows] {
+  if {$top_row eq "" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+    set top_row $row
+  }
+}
+set row_y [lindex [$top_row getOrigin] 1]
+set site_width [[$top_row getSite] getWidth]
+
+set ports [lmap bterm $moved {$bterm getName}]
+
+set placed 0
+foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      error "$port reaches the block [$inst getName] without a buffer"
+    }
+    set signals [lmap mterm [$master getMTerms] {
+      expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getName]}
+    }]
+    if {[llength $signals] != 2} {
+      error "$port reaches [$inst getName] ([$master getName]), which is no buffer"
+    }
+    lappend cells $inst
+  }
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    set x [expr {($pin_x - $width / 2) / $site_width * $site_width}]
+    $inst setLocation $x $row_y
+    $inst setOrient [$top_row getOrient]
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+}
+puts "placed $placed port cells under the [llength $ports] moved pins"
+
+
+eco_route_finish
+eco_report "after the move"
+eco_report_changes "move" $before [eco_cells]
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

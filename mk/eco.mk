@@ -1,0 +1,68 @@
+# ECO REVISION
+# The late change as a script on the routed base top: the pins of transport channels 2 and 3 move west, with the revised
+# transport budgets of constraints/sas_link_eco.func.sdc. Each step starts from the database that the one before it
+# saved, in the flow's results folder of the variant eco.
+ECO_BUILD = build/sas_link_eco
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/sas_link/eco
+ECO_MEASURE = $(ECO_BUILD)/measure
+ECO_PIN_ORDER = constraints/sas_link_eco.pins.csv
+ECO_MOVED_GROUPS = egress2 ingress2 egress3 ingress3
+# 1562 pin slots of 0.096 um, so that every moved pin keeps the parity of its slot
+ECO_PIN_SHIFT = 149.952
+ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco \
+  SDC_FILE=$(abspath constraints/sas_link_eco.flow.sdc) PROJECT_DIR=$(CURDIR) \
+  ECO_PIN_ORDER=$(abspath $(ECO_PIN_ORDER)) ECO_MOVED_GROUPS="$(ECO_MOVED_GROUPS)" ECO_PIN_SHIFT=$(ECO_PIN_SHIFT)
+eco_step = $(ECO_FLOW) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3) > $(ECO_BUILD)/$(2).log 2>&1 \
+  || (tail -30 $(ECO_BUILD)/$(2).log; exit 1)
+
+.PHONY: eco-top eco-pins-only
+
+$(ECO_PIN_ORDER): constraints/sas_link.pins.csv eco/write_pin_order.tcl
+	tclsh eco/write_pin_order.tcl
+
+$(ECO_RESULTS)/eco_0_base.odb: $(TOP_BUILD)/final.def
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl)
+
+$(ECO_RESULTS)/eco_1_move.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl eco/changes.tcl \
+  tools/hooks/eco_route.tcl
+	$(call eco_step,eco/move.tcl,eco_1_move,ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_move.odb ECO_PORT_CELLS=1 $(eco_route))
+	@grep -E "^(moved|placed|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
+
+# The pins alone moved and their nets routed again, to measure what the move costs
+$(ECO_RESULTS)/eco_pins_only.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl \
+  eco/changes.tcl tools/hooks/eco_route.tcl
+	$(call eco_step,eco/move.tcl,eco_pins_only,ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_pins_only.odb ECO_PORT_CELLS=0 \
+	  $(eco_route))
+	@grep -E "^(moved|placed|routed|after|move)" $(ECO_BUILD)/eco_pins_only.log
+
+eco-pins-only: $(ECO_MEASURE)/eco_pins_only/ports.txt
+
+# TIMING REPAIR
+ECO_SETUP_MARGIN ?= 12
+ECO_HOLD_MARGIN ?= 6
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_move.odb eco/repair.tcl eco/changes.tcl eco/load.tcl \
+  tools/hooks/eco_repair.tcl
+	$(call eco_step,eco/repair.tcl,eco_2_repair,ECO_INPUT=eco_1_move.odb ECO_OUTPUT=eco_2_repair.odb \
+	  ECO_REPAIR_TCL=$(abspath tools/hooks/eco_repair.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	@grep -E "^(after|repair)" $(ECO_BUILD)/eco_2_repair.log
+
+# MEASURES
+# Any step's database timed flat at the slow corner, with the setup and hold slack of every transport port
+$(ECO_MEASURE)/%/ports.txt: $(ECO_RESULTS)/%.odb eco/export.tcl eco/port_paths.tcl scripts/flat_load.tcl \
+  constraints/sas_link_eco.func.sdc
+	@mkdir -p $(@D)
+	$(call eco_step,eco/export.tcl,export_$*,ECO_INPUT=$*.odb ECO_DEF=$(abspath $(@D))/layout.def \
+	  ECO_NETLIST=$(abspath $(@D))/layout.v)
+	LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" DEF=$(@D)/layout.def PLATFORM_DIR=$(ASAP7) \
+	  RCX_RULES=$(ASAP7)/rcx_patterns.rules SPEF=$(@D)/slow.spef $(LAYOUT) -exit -threads $(THREADS) \
+	  scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || (tail $(@D)/extract.log; exit 1)
+	PROJECT_DIR=$(CURDIR) PORT_REPORT=$@.tmp CORNER=slow LIBS="$(strip $(call flat_libs,SS))" \
+	  NETLISTS="$(LANE_BUILD)/final.v $(@D)/layout.v" LANE_SPEF=$(LANE_BUILD)/views/sas_lane_slow.spef \
+	  TOP_SPEF=$(@D)/slow.spef SDC=constraints/sas_link_eco.func.sdc REPORTS=$(@D) $(LAYOUT) -exit \
+	  -threads $(THREADS) -log $(@D)/ports.log eco/port_paths.tcl > /dev/null
+	@grep -E "^(channel|ERROR)" $(@D)/ports.log
+	mv $@.tmp $@
