@@ -214,3 +214,176 @@ each SRAM at about 10 mW and a lane at about 46 mW.
   rows' middles, so that both middles lie in the gap between a VDD and a VSS
   band, within about 0.4 um of each. The floorplan check fails a lane whose
   middle lies over 1 um from an M8 strap of either rail.
+
+I/O ECO revision
+----------------
+
+The transport neighbour's revised floorplan moves the pins of transport
+channels 2 and 3 about 150 um west along the north edge, in the same order,
+and raises the transport budgets from 285 ps to 370 ps on every ``tp_*`` port,
+both ways. The ECO revision ships beside the base revision. It is a script on
+the routed base top (``make eco-top``, scripts in ``eco/``), which leaves the
+base's RTL, constraints and layout scripts as they are. The clock tree and the
+lanes (their places and views) stay, no cycle of latency is added, and any new
+flop would join an existing clock leaf and scan chain. The ECO revision has
+its own constraints (``constraints/sas_link_eco.func.sdc`` with 370 ps on the
+transport ports, the base's shift constraints) and its own sign-off
+configuration with the same limits.
+
+What the change costs
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed base top, timed flat at the slow corner with 370 ps on every
+transport port (``build/sas_link_eco/measure/eco_0_base``), misses setup on
+158 of its 652 transport ports, by up to 79 ps, with hold at least +38.6 ps.
+Sign-off's slack check on the same layout (``--only slack``) reads -58 ps on
+131 endpoints and -31 ps on 29 outputs. The misses lie on every channel,
+because the port map's logic and the credit registers stand at x 250 to
+340 um, up to 290 um from the pins of channels 0 and 1, and the base closed
+these paths at 285 ps with chains of small repeaters.
+
+With the pins of channels 2 and 3 moved and their nets routed again, and no
+cell touched, every port of those channels misses, by up to 215 ps on inputs
+and 296 ps on outputs: each new 150 um wire hangs on the port itself or on a
+small port buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Channel, direction
+     - Ports
+     - Base at 370 ps, worst
+     - Failing
+     - Pins moved, worst
+     - Failing
+     - Hold, worst
+   * - 0 in
+     - 73
+     - -56.5
+     - 9
+     - -79.5
+     - 9
+     - +38.6
+   * - 0 out
+     - 90
+     - -77.1
+     - 23
+     - -112.4
+     - 27
+     - +140.7
+   * - 1 in
+     - 73
+     - -60.4
+     - 8
+     - -75.7
+     - 9
+     - +53.4
+   * - 1 out
+     - 90
+     - -72.0
+     - 19
+     - -130.4
+     - 20
+     - +116.2
+   * - 2 in
+     - 73
+     - -58.1
+     - 8
+     - -215.2
+     - 73
+     - +60.7
+   * - 2 out
+     - 90
+     - -35.5
+     - 13
+     - -264.1
+     - 90
+     - +95.6
+   * - 3 in
+     - 73
+     - -48.5
+     - 5
+     - -201.5
+     - 73
+     - +65.0
+   * - 3 out
+     - 90
+     - -78.6
+     - 73
+     - -295.6
+     - 90
+     - +93.9
+
+Slack is in ps, flat at SS with 5% OCV and 21 ps of uncertainty; hold is the
+worst at SS on the base. ``tp_in{c}_ready`` is the known risk: it loads the
+ingress data registers' enables through four copies of the valid flag, about
+70 flops, and its input path has about 300 ps after uncertainty and setup.
+
+Moved pins
+~~~~~~~~~~
+
+Each moved group keeps its shapes, layer (M5), slot parity and internal order,
+and shifts west by 153.024 um, which is 1,594 slots of 0.096 um. Both land on
+stretches of the edge that the base leaves free, and no other pin moves.
+Channel 3's last pin then stands 3.7 um west of the control group, whose first
+pin is ``core_clk``, a little more than the 3.2 um that the base leaves east of
+the control group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 24 24 20
+
+   * - Groups
+     - Pins
+     - Base, x in um
+     - ECO revision, x in um
+     - Free stretch, x in um
+   * - ``egress2``, ``ingress2``
+     - 163
+     - 249.036 to 264.588
+     - 96.012 to 111.564
+     - 42.540 to 122.316
+   * - ``egress3``, ``ingress3``
+     - 163
+     - 360.108 to 375.660
+     - 207.084 to 222.636
+     - 153.612 to 226.380
+
+``constraints/sas_link_eco.pins.csv``, written by ``eco/write_pin_order.tcl``
+from the base's file, gives the ECO revision's order west to east: channel 2's
+groups follow ``ingress0`` and channel 3's follow ``ingress1``, and every
+other group keeps its place.
+
+Edits
+~~~~~
+
+- Port cells. Every top port has a buffer at its pin. The 326 buffers of the
+  moved pins, or the hold buffer that stands in for one, are placed again
+  under the new pins, so that each 150 um wire is driven by a buffer that the
+  repair can size and split, and the pin net stays short.
+- Sizing and threshold swaps in place, on every late transport path, first of
+  all on the repeater chains that the base left small.
+- Long late nets are routed again on M6 and M7, and buffered where that pays.
+- Drivers of large fanouts (``tp_in{c}_ready``) may be cloned near their loads.
+- Registers are not moved toward their pins. A port register also feeds the
+  channel logic, and a moved register stays on its clock leaf, so its clock
+  wire would grow and its skew against the tree change.
+- Cells that are not changed are held where they stand. The lanes, the clock
+  tree's cells and the clock nets are never edited.
+
+Repair runs on extracted parasitics with both corners loaded, aims at 12 ps of
+setup slack as the base's repair after routing does, and keeps 6 ps of hold at
+either corner. Flat timing then decides, as for the base.
+
+Cell budget
+~~~~~~~~~~~
+
+The routed base top holds 62,543 cells of its own: 62,500 logic cells (with
+the port buffers, repair buffers, clock-tree cells and scan flops) and 43 tie
+cells. It also holds 8,673 tap cells, 120,095 filler and decap cells and the
+eight lanes, which are not counted. At most 3%, 1,876 cells, may be added or
+moved. We plan 326 moved port cells and no more than 1,000 added repeaters and
+clones, with sizes and swaps in place, which move no cell, beside them.
+Sign-off's frozen figures (cells added and moved, against the routed base
+database) give the count.

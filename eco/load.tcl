@@ -21,6 +21,6 @@ proc eco_extract {spef} {
 
 proc eco_report {label} {
   puts [format "%s: worst setup %.1f ps, tns %.1f ps, worst hold %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [total_negative_slack -max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [total_negative_slack -max] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -7,8 +7,9 @@ ECO_RESULTS = $(ECO_BUILD)/results/asap7/sas_link/eco
 ECO_MEASURE = $(ECO_BUILD)/measure
 ECO_PIN_ORDER = constraints/sas_link_eco.pins.csv
 ECO_MOVED_GROUPS = egress2 ingress2 egress3 ingress3
-# 1562 pin slots of 0.096 um, so that every moved pin keeps the parity of its slot
-ECO_PIN_SHIFT = 149.952
+# 1594 pin slots of 0.096 um, so that every moved pin keeps the parity of its slot and channel 3 ends 3.7 um short of
+# the control group, whose first pin is core_clk
+ECO_PIN_SHIFT = 153.024
 ECO_FLOW = $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco \
   SDC_FILE=$(abspath constraints/sas_link_eco.flow.sdc) PROJECT_DIR=$(CURDIR) \
   ECO_PIN_ORDER=$(abspath $(ECO_PIN_ORDER)) ECO_MOVED_GROUPS="$(ECO_MOVED_GROUPS)" ECO_PIN_SHIFT=$(ECO_PIN_SHIFT)
@@ -27,7 +28,7 @@ $(ECO_RESULTS)/eco_0_base.odb: $(TOP_BUILD)/final.def
 eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl)
 
 $(ECO_RESULTS)/eco_1_move.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl eco/changes.tcl \
-  tools/hooks/eco_route.tcl
+  tools/hooks/eco_route.tcl mk/eco.mk
 	$(call eco_step,eco/move.tcl,eco_1_move,ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_move.odb ECO_PORT_CELLS=1 $(eco_route))
 	@grep -E "^(moved|placed|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
 
@@ -40,15 +41,45 @@ $(ECO_RESULTS)/eco_pins_only.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER)
 
 eco-pins-only: $(ECO_MEASURE)/eco_pins_only/ports.txt
 
-# TIMING REPAIR
+# SIZES AND SWAPS
 ECO_SETUP_MARGIN ?= 12
+$(ECO_RESULTS)/eco_2_size.odb: $(ECO_RESULTS)/eco_1_move.odb eco/size.tcl eco/changes.tcl eco/load.tcl \
+  tools/hooks/eco_size.tcl tools/hooks/eco_route.tcl
+	$(call eco_step,eco/size.tcl,eco_2_size,ECO_INPUT=eco_1_move.odb ECO_OUTPUT=eco_2_size.odb $(eco_route) \
+	  ECO_SIZE_TCL=$(abspath tools/hooks/eco_size.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	@grep -E "^(before|after|freed|routed|sizes)" $(ECO_BUILD)/eco_2_size.log
+
+# THRESHOLD SWAPS FROM FLAT TIMING
+# Flat timing of the sized layout at the slow corner finds the cells to swap, as the base's own ECO stage does, and the
+# top's session applies them under the hold guard at both corners.
 ECO_HOLD_MARGIN ?= 6
-$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_move.odb eco/repair.tcl eco/changes.tcl eco/load.tcl \
-  tools/hooks/eco_repair.tcl
-	$(call eco_step,eco/repair.tcl,eco_2_repair,ECO_INPUT=eco_1_move.odb ECO_OUTPUT=eco_2_repair.odb \
-	  ECO_REPAIR_TCL=$(abspath tools/hooks/eco_repair.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
-	@grep -E "^(after|repair)" $(ECO_BUILD)/eco_2_repair.log
+ECO_FLAT_MARGIN ?= 8
+$(ECO_BUILD)/swaps/flat_swaps.txt: $(ECO_MEASURE)/eco_2_size/ports.txt scripts/flat_eco.tcl scripts/vt_swap.tcl
+	@mkdir -p $(@D)
+	CORNER=slow LIBS="$(strip $(call flat_libs,SS))" NETLISTS="$(LANE_BUILD)/final.v $(ECO_MEASURE)/eco_2_size/layout.v" \
+	  LANE_SPEF=$(LANE_BUILD)/views/sas_lane_slow.spef TOP_SPEF=$(ECO_MEASURE)/eco_2_size/slow.spef \
+	  SDC=constraints/sas_link_eco.func.sdc REPORTS=$(@D) ECO_MARGIN=$(ECO_FLAT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SWAPS=$@.tmp $(LAYOUT) -exit -threads $(THREADS) -log $(@D)/flat_eco.log scripts/flat_eco.tcl > /dev/null; \
+	  status=$$?; grep -E "^(flat|vt swap|PASS|FAIL|ERROR)" $(@D)/flat_eco.log; test $$status -le 1
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/eco_3_swap.odb: $(ECO_RESULTS)/eco_2_size.odb $(ECO_BUILD)/swaps/flat_swaps.txt eco/swaps.tcl \
+  scripts/vt_swap.tcl eco/changes.tcl eco/load.tcl
+	$(call eco_step,eco/swaps.tcl,eco_3_swap,ECO_INPUT=eco_2_size.odb ECO_OUTPUT=eco_3_swap.odb \
+	  ECO_SWAPS=$(abspath $(ECO_BUILD)/swaps/flat_swaps.txt) ECO_SWAPS_OUT=$(abspath $(ECO_BUILD)/swaps/swaps.txt) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	@grep -E "^(before|after|swaps|vt swap)" $(ECO_BUILD)/eco_3_swap.log
+
+# FILL, FINAL REPORT AND GDS
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_swap.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
+	$(call eco_step,eco/fill.tcl,eco_4_fill,ECO_INPUT=eco_3_swap.odb)
+	@grep -E "^fill" $(ECO_BUILD)/eco_4_fill.log
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_5_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_5_final.log; exit 1)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
+	cp $(ECO_RESULTS)/6_final.def $@
+
+eco-top: $(ECO_BUILD)/final.def
 
 # MEASURES
 # Any step's database timed flat at the slow corner, with the setup and hold slack of every transport port
