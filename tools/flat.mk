@@ -3,7 +3,11 @@
 # parasitics under its instance and the top with its own, extracted from its DEF by scripts/extract_spef.tcl. laypnr
 # joins a lane's SPEF to the top's at the lane pins, where OpenSTA's sta leaves 2,024 drivers partly annotated, and it
 # takes half a minute a corner against 15 in sta.
-FLAT_BUILD = build/flat
+# FLAT_TOP_DEF, FLAT_TOP_NETLIST, FLAT_SDC and FLAT_BUILD time another layout of the top, such as the ECO revision's.
+FLAT_BUILD ?= build/flat
+FLAT_TOP_DEF ?= $(TOP_BUILD)/final.def
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_SDC ?= constraints/sas_link.func.sdc
 FLAT_CORNERS = slow fast
 flat_process_slow = SS
 flat_process_fast = FF
@@ -21,7 +25,7 @@ flat-timing:
 	status=0; for corner in $(FLAT_CORNERS); do $(MAKE) --no-print-directory flat-timing-$$corner || status=1; done; \
 	  exit $$status
 
-$(FLAT_BUILD)/sas_link_%.spef: $(TOP_BUILD)/final.def $(LANE_BUILD)/views/sas_lane.lef scripts/extract_spef.tcl
+$(FLAT_BUILD)/sas_link_%.spef: $(FLAT_TOP_DEF) $(LANE_BUILD)/views/sas_lane.lef scripts/extract_spef.tcl
 	@mkdir -p $(@D)
 	LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" DEF=$< PLATFORM_DIR=$(ASAP7) \
 	  RCX_RULES=$(ASAP7)/rcx_patterns.rules SPEF=$@ $(LAYOUT) -exit -threads $(THREADS) scripts/extract_spef.tcl \
@@ -29,7 +33,7 @@ $(FLAT_BUILD)/sas_link_%.spef: $(TOP_BUILD)/final.def $(LANE_BUILD)/views/sas_la
 
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: $(FLAT_BUILD)/sas_link_%.spef
 	@mkdir -p $(FLAT_BUILD)/$*
-	CORNER=$* LIBS="$(strip $(call flat_libs,$(flat_process_$*)))" NETLISTS="$(LANE_BUILD)/final.v $(TOP_BUILD)/final.v" \
-	  LANE_SPEF=$(LANE_BUILD)/views/sas_lane_$*.spef TOP_SPEF=$< SDC=constraints/sas_link.func.sdc \
+	CORNER=$* LIBS="$(strip $(call flat_libs,$(flat_process_$*)))" NETLISTS="$(LANE_BUILD)/final.v $(FLAT_TOP_NETLIST)" \
+	  LANE_SPEF=$(LANE_BUILD)/views/sas_lane_$*.spef TOP_SPEF=$< SDC=$(FLAT_SDC) \
 	  REPORTS=$(FLAT_BUILD)/$* $(LAYOUT) -exit -threads $(THREADS) -log $(FLAT_BUILD)/$*/flat_timing.log \
 	  scripts/flat_timing.tcl
