@@ -12,3 +12,9 @@ proc eco_route_finish {} {
     error "the edits left routing violations"
   }
 }
+
+# Keeps nets to a range of routing layers, which the routers and later repairs follow as far as they can; laypnr's
+# set_net_routing.
+proc eco_route_layers {nets bottom top} {
+  set_net_routing -layers $bottom-$top [get_nets $nets]
+}
