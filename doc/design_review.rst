@@ -153,3 +153,112 @@ Second review
      - Egress lane choice at ``sof``, pooled credits, whole-frame ingress for a
        group, and order kept only within a member lane are specified and built.
      - ``test=wide``
+
+I/O ECO review
+--------------
+
+The ECO section of the plan was reviewed before its script was run, from the
+requirements and the plan alone. The reviewer's delays are estimates from the
+kit's wire and cell figures, not runs. The runs that cover each row are
+recorded in ``runs/`` (the ECO revision's development record and its sign-off
+record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Channel 2's paths all grow by 136 to 150 um, which costs 43 to 71 ps
+       with ideal repeaters, and its base wires are short, so repeater chains
+       give little back: sizes and swaps must find 90 to 140 ps.
+     - high
+     - The move's cost was measured per channel before any edit, and the
+       worst paths broken into clock, cell and wire. The late paths turned out
+       to be chains of small RVT repeaters spaced 35 um apart at about 55 ps a
+       stage, so the ECO sizes them and swaps them to SLVT first.
+     - ECO record: flat SS per channel after each step
+   * - E2
+     - The 3% count misses fill, cells that upsizing pushes aside, channel 3
+       repeaters, hold cells and diodes.
+     - high
+     - Fill, decap and tap cells are outside the count in the base and the ECO
+       alike, as sign-off's frozen figures count them. Every unchanged cell is
+       locked while the ECO's cells are legalized, so only sized and placed
+       cells move. Sizes and swaps add no cell.
+     - Sign-off's frozen figures, ``make budget-eco``
+   * - E3
+     - Routing the moved nets through the full north strip reroutes other
+       nets: the unmoved channels lost up to 58 ps with no cell touched.
+     - high
+     - The moved nets are driven from the new port cells, and the router's
+       changes are counted (sign-off's rerouted nets) and timed flat after
+       every step; the unmoved channels are repaired with the rest.
+     - ECO record: channels 0 and 1 per step; sign-off's ``nets_rerouted``
+   * - E4
+     - Channel 3's pins move to the other side of base repeaters that stay
+       in place, so its nets run out and back.
+     - medium
+     - Accepted: the ECO adds no repeaters and removes none, and channel 3's
+       paths are timed per channel after the edits.
+     - ECO record: channel 3 per step
+   * - E5
+     - Hold at FF is not measured after the moves, and channel 3's inputs
+       get shorter.
+     - medium
+     - The ECO's constraints keep ``-min 0`` on every transport port
+       (``make sdc-eco``), every swap is guarded at both corners with 6 ps of
+       hold, and flat timing runs at SS and FF.
+     - ``make sdc-eco``, ``make flat-timing-eco``
+   * - E6
+     - Nothing keeps the router off the clock nets next to the edits, and
+       ``core_clk`` enters beside channel 3's new pins.
+     - medium
+     - The clock nets are dont_touch in every repair; channel 3 now ends 3.7 um
+       short of ``core_clk``. The router may still move clock wires, so the
+       skew across the hierarchy is measured again on the ECO layout.
+     - Sign-off's frozen ``clock_tree``, ``make flat-timing-eco`` (120 ps)
+   * - E7
+     - Cloning the flops behind ``tp_in{c}_ready`` would add flops, clock
+       sinks and scan cells.
+     - medium
+     - No flop is added or cloned: logic is kept and cloning is off in every
+       repair.
+     - Sign-off's frozen ``logic`` and ``clock_tree``, ``make equiv-eco``,
+       ``make scan-eco``
+   * - E8
+     - With the base's limits, the ECO would pass at 285 ps.
+     - medium
+     - The limits ask each SDC delay to be at least 285 ps, and the ECO's SDC
+       sets 370 ps, at which sign-off times the slack. A check of the SDC as
+       read holds every transport port to 370 ps.
+     - ``make sdc-eco``, seen to fail on the base's SDC
+   * - E9
+     - Swaps may push the SLVT share over 35%.
+     - low
+     - The base top is at 16.9%; the share is measured on the ECO netlist.
+     - ``make slvt-eco``
+   * - E10
+     - The plan's counts disagreed with its table.
+     - low
+     - Corrected from the same run (158 failing ports, hold at least
+       +38.6 ps).
+     - ECO record, base at 370 ps
+   * - E11
+     - Channel 3's last pin landed 0.7 um from ``core_clk``, and the order of
+       the channels along the edge becomes 0, 2, 1, 3.
+     - low
+     - The shift is 153.024 um, which leaves 3.7 um to ``core_clk``. The order
+       0, 2, 1, 3 follows from a move of about 150 um and is written in the
+       ECO revision's pin order file.
+     - ``make pin-move-eco``
+   * - E12
+     - The ECO revision's hand-off views and checks were not listed.
+     - low
+     - ``make handoff`` builds both revisions' views, and ``make signoff``
+       runs the ECO's sign-off and checks.
+     - ``make handoff``, ``make signoff``

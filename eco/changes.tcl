@@ -42,3 +42,32 @@ proc eco_report_changes {label before after} {
     [llength [dict get $changes moved]]]
   return $changes
 }
+
+# Locks every placed cell of the top that has not changed since before, so that legalization moves only the ECO's own
+# cells into free sites (and fillers out of their way), and returns the locked cells for eco_release.
+proc eco_hold_others {before} {
+  set changes [eco_changes $before [eco_cells]]
+  set changed [dict create]
+  foreach kind {added resized moved} {
+    foreach name [dict get $changes $kind] {
+      dict set changed $name 1
+    }
+  }
+  set locked {}
+  dict for {name entry} $before {
+    if {[dict exists $changed $name]} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "held [llength $locked] unchanged cells in place, [dict size $changed] changed cells free"
+  return $locked
+}
+
+proc eco_release {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -123,8 +123,30 @@ foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
 }
 puts "placed $placed port cells under the [llength $ports] moved pins"
 
+# LONG NETS
+# Each moved port cell now drives, or is driven by, a net of about 150 um to the channel logic. On the cells' own
+# layers such a net took up to 250 ps, so these nets keep to M6 and M7, whose wires are wider and lower in resistance.
+set long_nets {}
+foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && $net ne $port_net && [$net getSigType] eq "SIGNAL"} {
+        lappend long_nets [$net getName]
+      }
+    }
+  }
+}
+if {[llength $long_nets]} {
+  eco_route_layers [lsort -unique $long_nets] $::env(ECO_LONG_NET_BOTTOM) $::env(ECO_LONG_NET_TOP)
+}
+puts "kept [llength [lsort -unique $long_nets]] long nets to $::env(ECO_LONG_NET_BOTTOM) and $::env(ECO_LONG_NET_TOP)"
 
+
+set locked [eco_hold_others $before]
 eco_route_finish
+eco_release $locked
 eco_report "after the move"
 eco_report_changes "move" $before [eco_cells]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

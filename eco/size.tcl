@@ -28,7 +28,9 @@ puts "freed $freed transport port buffers for sizing"
 
 source $::env(ECO_SIZE_TCL)
 eco_report "after the sizes, on the old wires"
+set locked [eco_hold_others $before]
 eco_route_finish
+eco_release $locked
 eco_report "after the sizes"
 eco_report_changes "sizes" $before [eco_cells]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -1,12 +1,13 @@
 # CONTINUOUS INTEGRATION
 # What CI runs, in two streams side by side: the benches and the sign-off command's function checks, and the flow at
-# full size through detailed routing with the checks of each level's layout and netlists. Each stream calls make again
+# full size through detailed routing with the checks of each level's layout and netlists, then the ECO revision on the
+# routed top with its moved pins, routing and slack and its equivalence to the RTL. Each stream calls make again
 # at every step, so that a step sees the files that the one before it wrote. A miss of one of the project's own checks
 # passes only while signoff/pending lists it.
 SIGNOFF_JOBS ?= 6
 
 .PHONY: test verify implement lock bench-link bench-lane mutants-link mutants-lane legal-lane legal-top early-lane \
-  early-top routed-lane routed-top
+  early-top routed-lane routed-top routed-eco
 
 # The flow's own make must not inherit a job server, so the two streams run as separate make calls.
 test:
@@ -29,12 +30,13 @@ implement:
 	$(MAKE) gds-lane views-lane
 	$(MAKE) place-top check-top legal-top early-top
 	$(MAKE) gds-top
-	$(MAKE) pin-order-lane pin-order-top
-	$(MAKE) routed-lane routed-top
+	$(MAKE) eco-top
+	$(MAKE) pin-order-lane pin-order-top pin-move-eco
+	$(MAKE) routed-lane routed-top routed-eco
 	scripts/open_item flat_timing $(MAKE) flat-timing
 	python3 scripts/slvt_share.py $(LANE_BUILD)/final.v
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
-	$(MAKE) equiv-lane equiv-top
+	$(MAKE) equiv-lane equiv-top equiv-eco
 	scripts/open_item scan_lane $(MAKE) scan-lane
 	scripts/open_item scan_top $(MAKE) scan-top
 	scripts/open_item xcheck_lane $(MAKE) xcheck-lane
@@ -76,3 +78,6 @@ routed-lane:
 
 routed-top:
 	signoff run signoff/sas_link.toml --only routing,slack -j $(SIGNOFF_JOBS) --out build/ci/routed_top
+
+routed-eco:
+	signoff run signoff/sas_link_eco.toml --only routing,slack -j $(SIGNOFF_JOBS) --out build/ci/routed_eco

@@ -25,12 +25,12 @@ $(ECO_RESULTS)/eco_0_base.odb: $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl)
+eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl) ECO_LONG_NET_BOTTOM=M6 ECO_LONG_NET_TOP=M7
 
 $(ECO_RESULTS)/eco_1_move.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl eco/changes.tcl \
   tools/hooks/eco_route.tcl mk/eco.mk
 	$(call eco_step,eco/move.tcl,eco_1_move,ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_move.odb ECO_PORT_CELLS=1 $(eco_route))
-	@grep -E "^(moved|placed|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
+	@grep -E "^(moved|placed|kept|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
 
 # The pins alone moved and their nets routed again, to measure what the move costs
 $(ECO_RESULTS)/eco_pins_only.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl \
@@ -42,37 +42,40 @@ $(ECO_RESULTS)/eco_pins_only.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER)
 eco-pins-only: $(ECO_MEASURE)/eco_pins_only/ports.txt
 
 # SIZES AND SWAPS
-ECO_SETUP_MARGIN ?= 12
+ECO_REV_SETUP_MARGIN ?= 12
 $(ECO_RESULTS)/eco_2_size.odb: $(ECO_RESULTS)/eco_1_move.odb eco/size.tcl eco/changes.tcl eco/load.tcl \
   tools/hooks/eco_size.tcl tools/hooks/eco_route.tcl
 	$(call eco_step,eco/size.tcl,eco_2_size,ECO_INPUT=eco_1_move.odb ECO_OUTPUT=eco_2_size.odb $(eco_route) \
-	  ECO_SIZE_TCL=$(abspath tools/hooks/eco_size.tcl) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	  ECO_SIZE_TCL=$(abspath tools/hooks/eco_size.tcl) ECO_SETUP_MARGIN=$(ECO_REV_SETUP_MARGIN))
 	@grep -E "^(before|after|freed|routed|sizes)" $(ECO_BUILD)/eco_2_size.log
 
-# THRESHOLD SWAPS FROM FLAT TIMING
-# Flat timing of the sized layout at the slow corner finds the cells to swap, as the base's own ECO stage does, and the
-# top's session applies them under the hold guard at both corners.
-ECO_HOLD_MARGIN ?= 6
-ECO_FLAT_MARGIN ?= 8
-$(ECO_BUILD)/swaps/flat_swaps.txt: $(ECO_MEASURE)/eco_2_size/ports.txt scripts/flat_eco.tcl scripts/vt_swap.tcl
+# SIZES AND SWAPS FROM FLAT TIMING
+# Flat timing of the sized layout at the slow corner finds further sizes and swaps (eco/flat_upsize.tcl), and the top's
+# session applies them under the hold guard at both corners.
+ECO_REV_HOLD_MARGIN ?= 6
+ECO_REV_FLAT_MARGIN ?= 8
+$(ECO_BUILD)/changes/flat_changes.txt: $(ECO_MEASURE)/eco_2_size/ports.txt eco/flat_upsize.tcl eco/upsize.tcl
 	@mkdir -p $(@D)
-	CORNER=slow LIBS="$(strip $(call flat_libs,SS))" NETLISTS="$(LANE_BUILD)/final.v $(ECO_MEASURE)/eco_2_size/layout.v" \
+	PROJECT_DIR=$(CURDIR) CORNER=slow LIBS="$(strip $(call flat_libs,SS))" \
+	  NETLISTS="$(LANE_BUILD)/final.v $(ECO_MEASURE)/eco_2_size/layout.v" \
 	  LANE_SPEF=$(LANE_BUILD)/views/sas_lane_slow.spef TOP_SPEF=$(ECO_MEASURE)/eco_2_size/slow.spef \
-	  SDC=constraints/sas_link_eco.func.sdc REPORTS=$(@D) ECO_MARGIN=$(ECO_FLAT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SWAPS=$@.tmp $(LAYOUT) -exit -threads $(THREADS) -log $(@D)/flat_eco.log scripts/flat_eco.tcl > /dev/null; \
-	  status=$$?; grep -E "^(flat|vt swap|PASS|FAIL|ERROR)" $(@D)/flat_eco.log; test $$status -le 1
+	  SDC=constraints/sas_link_eco.func.sdc REPORTS=$(@D) ECO_MARGIN=$(ECO_REV_FLAT_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN) ECO_ROUNDS=6 ECO_CHANGES=$@.tmp $(LAYOUT) -exit -threads $(THREADS) \
+	  -log $(@D)/flat_upsize.log eco/flat_upsize.tcl > /dev/null; \
+	  status=$$?; grep -E "^(flat|upsize|PASS|FAIL|ERROR)" $(@D)/flat_upsize.log; test $$status -le 1
 	mv $@.tmp $@
 
-$(ECO_RESULTS)/eco_3_swap.odb: $(ECO_RESULTS)/eco_2_size.odb $(ECO_BUILD)/swaps/flat_swaps.txt eco/swaps.tcl \
-  scripts/vt_swap.tcl eco/changes.tcl eco/load.tcl
-	$(call eco_step,eco/swaps.tcl,eco_3_swap,ECO_INPUT=eco_2_size.odb ECO_OUTPUT=eco_3_swap.odb \
-	  ECO_SWAPS=$(abspath $(ECO_BUILD)/swaps/flat_swaps.txt) ECO_SWAPS_OUT=$(abspath $(ECO_BUILD)/swaps/swaps.txt) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
-	@grep -E "^(before|after|swaps|vt swap)" $(ECO_BUILD)/eco_3_swap.log
+$(ECO_RESULTS)/eco_3_apply.odb: $(ECO_RESULTS)/eco_2_size.odb $(ECO_BUILD)/changes/flat_changes.txt eco/apply.tcl \
+  eco/upsize.tcl eco/changes.tcl eco/load.tcl tools/hooks/eco_route.tcl
+	$(call eco_step,eco/apply.tcl,eco_3_apply,ECO_INPUT=eco_2_size.odb ECO_OUTPUT=eco_3_apply.odb $(eco_route) \
+	  ECO_CHANGES=$(abspath $(ECO_BUILD)/changes/flat_changes.txt) \
+	  ECO_CHANGES_OUT=$(abspath $(ECO_BUILD)/changes/changes.txt) ECO_SETUP_MARGIN=$(ECO_REV_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN))
+	@grep -E "^(before|after|changes|upsize|held|routed)" $(ECO_BUILD)/eco_3_apply.log
 
 # FILL, FINAL REPORT AND GDS
-$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_swap.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
-	$(call eco_step,eco/fill.tcl,eco_4_fill,ECO_INPUT=eco_3_swap.odb)
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_apply.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
+	$(call eco_step,eco/fill.tcl,eco_4_fill,ECO_INPUT=eco_3_apply.odb)
 	@grep -E "^fill" $(ECO_BUILD)/eco_4_fill.log
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_5_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_5_final.log; exit 1)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
@@ -97,3 +100,13 @@ $(ECO_MEASURE)/%/ports.txt: $(ECO_RESULTS)/%.odb eco/export.tcl eco/port_paths.t
 	  -threads $(THREADS) -log $(@D)/ports.log eco/port_paths.tcl > /dev/null
 	@grep -E "^(channel|ERROR)" $(@D)/ports.log
 	mv $@.tmp $@
+
+# FROZEN TABLE
+# The moved pins and cells for the [frozen] table of the ECO's sign-off, from the two routed DEFs. eco-frozen copies the
+# table into signoff/, and sign-off holds the committed copy to the one built here.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def eco/write_frozen.py
+	python3 eco/write_frozen.py $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/frozen.toml
+	cp $< signoff/sas_link_eco.frozen.toml
