@@ -243,9 +243,11 @@ because the port map's logic and the credit registers stand at x 250 to
 these paths at 285 ps with chains of small repeaters.
 
 With the pins of channels 2 and 3 moved and their nets routed again, and no
-cell touched, every port of those channels misses, by up to 215 ps on inputs
-and 296 ps on outputs: each new 150 um wire hangs on the port itself or on a
-small port buffer.
+cell touched (``build/sas_link_eco/measure/eco_pins_only``), almost every port
+of those channels misses, by up to 220 ps on inputs and 279 ps on outputs:
+each new 150 um wire hangs on the port itself or on a small port buffer. The
+unmoved channels lose up to 39 ps too, where the router moved their wires to
+make room.
 
 .. list-table::
    :header-rows: 1
@@ -262,56 +264,56 @@ small port buffer.
      - 73
      - -56.5
      - 9
-     - -79.5
+     - -82.4
      - 9
      - +38.6
    * - 0 out
      - 90
      - -77.1
      - 23
-     - -112.4
-     - 27
+     - -87.0
+     - 44
      - +140.7
    * - 1 in
      - 73
      - -60.4
      - 8
-     - -75.7
+     - -78.1
      - 9
      - +53.4
    * - 1 out
      - 90
      - -72.0
      - 19
-     - -130.4
-     - 20
+     - -110.9
+     - 19
      - +116.2
    * - 2 in
      - 73
      - -58.1
      - 8
-     - -215.2
+     - -220.3
      - 73
      - +60.7
    * - 2 out
      - 90
      - -35.5
      - 13
-     - -264.1
-     - 90
+     - -257.7
+     - 89
      - +95.6
    * - 3 in
      - 73
      - -48.5
      - 5
-     - -201.5
+     - -218.4
      - 73
      - +65.0
    * - 3 out
      - 90
      - -78.6
      - 73
-     - -295.6
+     - -278.6
      - 90
      - +93.9
 
@@ -358,23 +360,32 @@ other group keeps its place.
 Edits
 ~~~~~
 
+The steps run in this order, each from the database that the one before it
+saved, and every cell that a step does not change is locked while the step's
+cells are legalized.
+
 - Port cells. Every top port has a buffer at its pin. The 326 buffers of the
-  moved pins, or the hold buffer that stands in for one, are placed again
-  under the new pins, so that each 150 um wire is driven by a buffer that the
-  repair can size and split, and the pin net stays short.
-- Sizing and threshold swaps in place, on every late transport path, first of
-  all on the repeater chains that the base left small.
-- Long late nets are routed again on M6 and M7, and buffered where that pays.
-- Drivers of large fanouts (``tp_in{c}_ready``) may be cloned near their loads.
+  moved pins, or the hold buffer that stands in for one, are placed again in
+  the top row under the new pins, so that the pin nets stay short.
+- Repeaters. Each port cell's other net now runs about 150 um to the channel
+  logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on the line from its
+  driver to the middle of its loads, one for each 70 um of that line (402 on
+  the 326 nets). Keeping these nets to M6 and M7 instead was tried, and
+  overflowed: those layers are taken by the straps' via stacks and the rear
+  lanes' nets.
+- Sizes and threshold swaps in place. A repair by sizes and swaps alone runs
+  on the top's extracted parasitics, then flat timing at SS chooses further
+  sizes and swaps, cell by cell, timing each option on the path through the
+  cell, and the top's session applies them under a hold guard of 6 ps at both
+  corners. No buffer is added or removed, no logic is rebuilt, no gate or
+  flop is cloned.
 - Registers are not moved toward their pins. A port register also feeds the
   channel logic, and a moved register stays on its clock leaf, so its clock
   wire would grow and its skew against the tree change.
-- Cells that are not changed are held where they stand. The lanes, the clock
-  tree's cells and the clock nets are never edited.
-
-Repair runs on extracted parasitics with both corners loaded, aims at 12 ps of
-setup slack as the base's repair after routing does, and keeps 6 ps of hold at
-either corner. Flat timing then decides, as for the base.
+- The lanes, the clock tree's cells and the clock nets are never edited; the
+  clock nets are dont_touch in every repair. The router may still move clock
+  wires next to the edits, and the skew across the hierarchy is measured
+  again on the ECO layout.
 
 Cell budget
 ~~~~~~~~~~~
@@ -382,8 +393,8 @@ Cell budget
 The routed base top holds 62,543 cells of its own: 62,500 logic cells (with
 the port buffers, repair buffers, clock-tree cells and scan flops) and 43 tie
 cells. It also holds 8,673 tap cells, 120,095 filler and decap cells and the
-eight lanes, which are not counted. At most 3%, 1,876 cells, may be added or
-moved. We plan 326 moved port cells and no more than 1,000 added repeaters and
-clones, with sizes and swaps in place, which move no cell, beside them.
-Sign-off's frozen figures (cells added and moved, against the routed base
-database) give the count.
+eight lanes, which are not counted, in the base or in the ECO revision. At
+most 3%, 1,876 cells, may be added or moved. The plan was 326 moved port
+cells, about 400 repeaters, and the sized cells that legalization moves.
+Sign-off's frozen figures against the routed base DEF give the count, and
+``make budget-eco`` holds it to 1,876.

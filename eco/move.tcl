@@ -113,6 +113,8 @@ foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
     lappend cells $inst
   }
   foreach inst $cells {
+    # The base kept its port buffers from sizing; the moved ones now drive long nets and are sized with the rest
+    $inst setDoNotTouch 0
     set width [[$inst getMaster] getWidth]
     set x [expr {($pin_x - $width / 2) / $site_width * $site_width}]
     $inst setLocation $x $row_y
@@ -124,24 +126,53 @@ foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
 puts "placed $placed port cells under the [llength $ports] moved pins"
 
 # LONG NETS
-# Each moved port cell now drives, or is driven by, a net of about 150 um to the channel logic. On the cells' own
-# layers such a net took up to 250 ps, so these nets keep to M6 and M7, whose wires are wider and lower in resistance.
+# Each moved port cell now drives, or is driven by, a net of about 150 um to the channel logic, which took up to 250 ps
+# on the crowded lower layers (M6 and M7 have no room for them). Such a net gets repeaters, evenly spaced on the line
+# from its driver to the middle of its loads, one for each ECO_REPEATER_SPACING um of that line.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set long_nets {}
 foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
   set port_net [[$block findBTerm $port] getNet]
   foreach iterm [$port_net getITerms] {
     foreach other [[$iterm getInst] getITerms] {
       set net [$other getNet]
-      if {$net ne "NULL" && $net ne $port_net && [$net getSigType] eq "SIGNAL"} {
-        lappend long_nets [$net getName]
+      if {$net ne "NULL" && $net ne $port_net && [$net getSigType] eq "SIGNAL" && $net ni $long_nets} {
+        lappend long_nets $net
       }
     }
   }
 }
-if {[llength $long_nets]} {
-  eco_route_layers [lsort -unique $long_nets] $::env(ECO_LONG_NET_BOTTOM) $::env(ECO_LONG_NET_TOP)
+
+set spacing [expr {$::env(ECO_REPEATER_SPACING) * $dbu}]
+set repeaters 0
+foreach net $long_nets {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "[$net getName] has no driver in the top"
+  }
+  lassign [[$driver getInst] getLocation] from_x from_y
+  set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : [[$iterm getInst] getLocation]}}]
+  set to_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set to_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set count [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)}]
+  # From the far end back to the driver, each repeater goes after the driver and takes over what it drove
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set x [expr {($from_x + ($to_x - $from_x) * $step / ($count + 1.0)) / $dbu}]
+    set y [expr {($from_y + ($to_y - $from_y) * $step / ($count + 1.0)) / $dbu}]
+    insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $::env(ECO_REPEATER_CELL) \
+      -location [list $x $y] -buffer_name eco_repeater -net_name eco_long
+    incr repeaters
+  }
 }
-puts "kept [llength [lsort -unique $long_nets]] long nets to $::env(ECO_LONG_NET_BOTTOM) and $::env(ECO_LONG_NET_TOP)"
+puts "placed $repeaters repeaters on [llength $long_nets] long nets"
 
 
 set locked [eco_hold_others $before]

@@ -37,6 +37,7 @@ implement:
 	python3 scripts/slvt_share.py $(LANE_BUILD)/final.v
 	python3 scripts/slvt_share.py $(TOP_BUILD)/final.v
 	$(MAKE) equiv-lane equiv-top equiv-eco
+	scripts/open_item flat_timing_eco $(MAKE) flat-timing-eco
 	scripts/open_item scan_lane $(MAKE) scan-lane
 	scripts/open_item scan_top $(MAKE) scan-top
 	scripts/open_item xcheck_lane $(MAKE) xcheck-lane

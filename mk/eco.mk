@@ -25,12 +25,12 @@ $(ECO_RESULTS)/eco_0_base.odb: $(TOP_BUILD)/final.def
 	@mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.odb $@
 
-eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl) ECO_LONG_NET_BOTTOM=M6 ECO_LONG_NET_TOP=M7
+eco_route = ECO_ROUTE_TCL=$(abspath tools/hooks/eco_route.tcl) ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL ECO_REPEATER_SPACING=70
 
 $(ECO_RESULTS)/eco_1_move.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl eco/changes.tcl \
   tools/hooks/eco_route.tcl mk/eco.mk
 	$(call eco_step,eco/move.tcl,eco_1_move,ECO_INPUT=eco_0_base.odb ECO_OUTPUT=eco_1_move.odb ECO_PORT_CELLS=1 $(eco_route))
-	@grep -E "^(moved|placed|kept|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
+	@grep -E "^(moved|placed|routed|after|move)" $(ECO_BUILD)/eco_1_move.log
 
 # The pins alone moved and their nets routed again, to measure what the move costs
 $(ECO_RESULTS)/eco_pins_only.odb: $(ECO_RESULTS)/eco_0_base.odb $(ECO_PIN_ORDER) eco/move.tcl eco/load.tcl \

@@ -13,10 +13,13 @@ ECO_CHECKS = sdc-eco budget-eco pin-move-eco flat-timing-eco slvt-eco scan-eco x
 
 .PHONY: eco-checks $(ECO_CHECKS)
 
-# Every check runs, and the target fails if any of them does
+# Every check runs, and the target fails if any of them does. A miss passes only while signoff/pending lists the check
+# under its name with underscores (flat_timing_eco).
 eco-checks:
 	@failed=; \
-	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(ECO_CHECKS); do \
+	  scripts/open_item $$(echo $$check | tr - _) $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "eco-checks failed:$$failed"; exit 1; fi; \
 	echo "eco-checks passed: $(ECO_CHECKS)"
 

@@ -1,8 +1,8 @@
 # Written by eco/write_frozen.py from the base's and the ECO revision's routed DEFs; edit the script, not this file.
-# 326 moved pins, 4 pins with a new west neighbour, 1121 moved cells, 0 removed cells.
+# 326 moved pins, 4 pins with a new west neighbour, 1085 moved cells, 0 removed cells.
 
 [frozen]
 start = "build/sas_link/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["tp_eg2_conn[0]", "tp_eg2_conn[1]", "tp_eg2_conn[2]", "tp_eg2_conn[3]", "tp_eg2_credit[0]", "tp_eg2_credit[10]", "tp_eg2_credit[11]", "tp_eg2_credit[12]", "tp_eg2_credit[13]", "tp_eg2_credit[14]", "tp_eg2_credit[15]", "tp_eg2_credit[1]", "tp_eg2_credit[2]", "tp_eg2_credit[3]", "tp_eg2_credit[4]", "tp_eg2_credit[5]", "tp_eg2_credit[6]", "tp_eg2_credit[7]", "tp_eg2_credit[8]", "tp_eg2_credit[9]", "tp_eg2_data[0]", "tp_eg2_data[10]", "tp_eg2_data[11]", "tp_eg2_data[12]", "tp_eg2_data[13]", "tp_eg2_data[14]", "tp_eg2_data[15]", "tp_eg2_data[16]", "tp_eg2_data[17]", "tp_eg2_data[18]", "tp_eg2_data[19]", "tp_eg2_data[1]", "tp_eg2_data[20]", "tp_eg2_data[21]", "tp_eg2_data[22]", "tp_eg2_data[23]", "tp_eg2_data[24]", "tp_eg2_data[25]", "tp_eg2_data[26]", "tp_eg2_data[27]", "tp_eg2_data[28]", "tp_eg2_data[29]", "tp_eg2_data[2]", "tp_eg2_data[30]", "tp_eg2_data[31]", "tp_eg2_data[32]", "tp_eg2_data[33]", "tp_eg2_data[34]", "tp_eg2_data[35]", "tp_eg2_data[36]", "tp_eg2_data[37]", "tp_eg2_data[38]", "tp_eg2_data[39]", "tp_eg2_data[3]", "tp_eg2_data[40]", "tp_eg2_data[41]", "tp_eg2_data[42]", "tp_eg2_data[43]", "tp_eg2_data[44]", "tp_eg2_data[45]", "tp_eg2_data[46]", "tp_eg2_data[47]", "tp_eg2_data[48]", "tp_eg2_data[49]", "tp_eg2_data[4]", "tp_eg2_data[50]", "tp_eg2_data[51]", "tp_eg2_data[52]", "tp_eg2_data[53]", "tp_eg2_data[54]", "tp_eg2_data[55]", "tp_eg2_data[56]", "tp_eg2_data[57]", "tp_eg2_data[58]", "tp_eg2_data[59]", "tp_eg2_data[5]", "tp_eg2_data[60]", "tp_eg2_data[61]", "tp_eg2_data[62]", "tp_eg2_data[63]", "tp_eg2_data[6]", "tp_eg2_data[7]", "tp_eg2_data[8]", "tp_eg2_data[9]", "tp_eg2_eof", "tp_eg2_half", "tp_eg2_ready", "tp_eg2_sof", "tp_eg2_valid", "tp_eg3_conn[0]", "tp_eg3_conn[1]", "tp_eg3_conn[2]", "tp_eg3_conn[3]", "tp_eg3_credit[0]", "tp_eg3_credit[10]", "tp_eg3_credit[11]", "tp_eg3_credit[12]", "tp_eg3_credit[13]", "tp_eg3_credit[14]", "tp_eg3_credit[15]", "tp_eg3_credit[1]", "tp_eg3_credit[2]", "tp_eg3_credit[3]", "tp_eg3_credit[4]", "tp_eg3_credit[5]", "tp_eg3_credit[6]", "tp_eg3_credit[7]", "tp_eg3_credit[8]", "tp_eg3_credit[9]", "tp_eg3_data[0]", "tp_eg3_data[10]", "tp_eg3_data[11]", "tp_eg3_data[12]", "tp_eg3_data[13]", "tp_eg3_data[14]", "tp_eg3_data[15]", "tp_eg3_data[16]", "tp_eg3_data[17]", "tp_eg3_data[18]", "tp_eg3_data[19]", "tp_eg3_data[1]", "tp_eg3_data[20]", "tp_eg3_data[21]", "tp_eg3_data[22]", "tp_eg3_data[23]", "tp_eg3_data[24]", "tp_eg3_data[25]", "tp_eg3_data[26]", "tp_eg3_data[27]", "tp_eg3_data[28]", "tp_eg3_data[29]", "tp_eg3_data[2]", "tp_eg3_data[30]", "tp_eg3_data[31]", "tp_eg3_data[32]", "tp_eg3_data[33]", "tp_eg3_data[34]", "tp_eg3_data[35]", "tp_eg3_data[36]", "tp_eg3_data[37]", "tp_eg3_data[38]", "tp_eg3_data[39]", "tp_eg3_data[3]", "tp_eg3_data[40]", "tp_eg3_data[41]", "tp_eg3_data[42]", "tp_eg3_data[43]", "tp_eg3_data[44]", "tp_eg3_data[45]", "tp_eg3_data[46]", "tp_eg3_data[47]", "tp_eg3_data[48]", "tp_eg3_data[49]", "tp_eg3_data[4]", "tp_eg3_data[50]", "tp_eg3_data[51]", "tp_eg3_data[52]", "tp_eg3_data[53]", "tp_eg3_data[54]", "tp_eg3_data[55]", "tp_eg3_data[56]", "tp_eg3_data[57]", "tp_eg3_data[58]", "tp_eg3_data[59]", "tp_eg3_data[5]", "tp_eg3_data[60]", "tp_eg3_data[61]", "tp_eg3_data[62]", "tp_eg3_data[63]", "tp_eg3_data[6]", "tp_eg3_data[7]", "tp_eg3_data[8]", "tp_eg3_data[9]", "tp_eg3_eof", "tp_eg3_half", "tp_eg3_ready", "tp_eg3_sof", "tp_eg3_valid", "tp_in2_conn[0]", "tp_in2_conn[1]", "tp_in2_conn[2]", "tp_in2_conn[3]", "tp_in2_data[0]", "tp_in2_data[10]", "tp_in2_data[11]", "tp_in2_data[12]", "tp_in2_data[13]", "tp_in2_data[14]", "tp_in2_data[15]", "tp_in2_data[16]", "tp_in2_data[17]", "tp_in2_data[18]", "tp_in2_data[19]", "tp_in2_data[1]", "tp_in2_data[20]", "tp_in2_data[21]", "tp_in2_data[22]", "tp_in2_data[23]", "tp_in2_data[24]", "tp_in2_data[25]", "tp_in2_data[26]", "tp_in2_data[27]", "tp_in2_data[28]", "tp_in2_data[29]", "tp_in2_data[2]", "tp_in2_data[30]", "tp_in2_data[31]", "tp_in2_data[32]", "tp_in2_data[33]", "tp_in2_data[34]", "tp_in2_data[35]", "tp_in2_data[36]", "tp_in2_data[37]", "tp_in2_data[38]", "tp_in2_data[39]", "tp_in2_data[3]", "tp_in2_data[40]", "tp_in2_data[41]", "tp_in2_data[42]", "tp_in2_data[43]", "tp_in2_data[44]", "tp_in2_data[45]", "tp_in2_data[46]", "tp_in2_data[47]", "tp_in2_data[48]", "tp_in2_data[49]", "tp_in2_data[4]", "tp_in2_data[50]", "tp_in2_data[51]", "tp_in2_data[52]", "tp_in2_data[53]", "tp_in2_data[54]", "tp_in2_data[55]", "tp_in2_data[56]", "tp_in2_data[57]", "tp_in2_data[58]", "tp_in2_data[59]", "tp_in2_data[5]", "tp_in2_data[60]", "tp_in2_data[61]", "tp_in2_data[62]", "tp_in2_data[63]", "tp_in2_data[6]", "tp_in2_data[7]", "tp_in2_data[8]", "tp_in2_data[9]", "tp_in2_eof", "tp_in2_err", "tp_in2_half", "tp_in2_ready", "tp_in2_sof", "tp_in2_valid", "tp_in3_conn[0]", "tp_in3_conn[1]", "tp_in3_conn[2]", "tp_in3_conn[3]", "tp_in3_data[0]", "tp_in3_data[10]", "tp_in3_data[11]", "tp_in3_data[12]", "tp_in3_data[13]", "tp_in3_data[14]", "tp_in3_data[15]", "tp_in3_data[16]", "tp_in3_data[17]", "tp_in3_data[18]", "tp_in3_data[19]", "tp_in3_data[1]", "tp_in3_data[20]", "tp_in3_data[21]", "tp_in3_data[22]", "tp_in3_data[23]", "tp_in3_data[24]", "tp_in3_data[25]", "tp_in3_data[26]", "tp_in3_data[27]", "tp_in3_data[28]", "tp_in3_data[29]", "tp_in3_data[2]", "tp_in3_data[30]", "tp_in3_data[31]", "tp_in3_data[32]", "tp_in3_data[33]", "tp_in3_data[34]", "tp_in3_data[35]", "tp_in3_data[36]", "tp_in3_data[37]", "tp_in3_data[38]", "tp_in3_data[39]", "tp_in3_data[3]", "tp_in3_data[40]", "tp_in3_data[41]", "tp_in3_data[42]", "tp_in3_data[43]", "tp_in3_data[44]", "tp_in3_data[45]", "tp_in3_data[46]", "tp_in3_data[47]", "tp_in3_data[48]", "tp_in3_data[49]", "tp_in3_data[4]", "tp_in3_data[50]", "tp_in3_data[51]", "tp_in3_data[52]", "tp_in3_data[53]", "tp_in3_data[54]", "tp_in3_data[55]", "tp_in3_data[56]", "tp_in3_data[57]", "tp_in3_data[58]", "tp_in3_data[59]", "tp_in3_data[5]", "tp_in3_data[60]", "tp_in3_data[61]", "tp_in3_data[62]", "tp_in3_data[63]", "tp_in3_data[6]", "tp_in3_data[7]", "tp_in3_data[8]", "tp_in3_data[9]", "tp_in3_eof", "tp_in3_err", "tp_in3_half", "tp_in3_ready", "tp_in3_sof", "tp_in3_valid", "ahb_haddr[0]", "core_clk", "sd_tx_data[120]", "sd_tx_data[40]", "_36769_", "_36771_", "_36775_", "_36783_", "_36787_", "_36788_", "_36791_", "_36818_", "_36974_", "_36986_", "_36995_", "_36997_", "_37004_", "_37022_", "_37025_", "_37034_", "_37053_", "_37130_", "_37224_", "_37226_", "_37293_", "_37297_", "_38236_", "_38404_", "_38642_", "_40386_", "_40516_", "_40737_", "_43150_", "_43154_", "_43196_", "_43197_", "_43251_", "_43252_", "_43293_", "_43294_", "_43296_", "_43298_", "_43350_", "_47308_", "_48013_", "_48053_", "_48055_", "_48074_", "_48075_", "_48090_", "_48091_", "_48105_", "_48107_", "_48115_", "_48123_", "_48685_", "_48715_", "_49053_", "_49396_", "_49406_", "_49500_", "_49521_", "_49930_", "_50299_", "_50327_", "_50328_", "_50455_", "_50483_", "_50962_", "_51205_", "_51927_", "_51973_", "_52294_", "_52305_", "_52397_", "_53394_", "_54022_", "_54120_", "_54467_", "_54996_", "_55458_", "_55501_", "_55609_", "_55626_", "_55846_", "_55847_", "_55969_", "_56112_", "_57801_", "_57856_", "_60892_", "_60980_", "_60981_", "_60982_", "_61500_", "_61520_", "_61562_", "_61750_", "_61773_", "_61867_", "_62115_", "_62755_", "_62756_", "hold11724", "hold11726", "hold11727", "hold11728", "hold11729", "hold11730", "hold11731", "hold11732", "hold11733", "hold11738", "hold11744", "hold11746", "hold11748", "hold11749", "hold11750", "hold11751", "hold11752", "hold11754", "hold11755", "hold11757", "hold11758", "hold11764", "hold11765", "hold11766", "hold11796", "hold11801", "hold11802", "hold11805", "hold11806", "hold11807", "hold11808", "hold11809", "hold11810", "hold11814", "hold11817", "hold11818", "hold11819", "hold11822", "hold11823", "hold11839", "hold11852", "hold11853", "hold11878", "hold11886", "hold11900", "hold11901", "hold12014", "hold12036", "hold12075", "hold12099", "hold12176", "hold12186", "hold12230", "hold12441", "hold12575", "hold12583", "hold12589", "hold12609", "hold12616", "hold12637", "hold12639", "hold12643", "hold12647", "hold12648", "hold12653", "hold12655", "hold12740", "hold12747", "hold12775", "hold12853", "hold12943", "hold12944", "hold12971", "hold13067", "hold13079", "hold13089", "hold13091", "hold13093", "hold13095", "hold13099", "hold13101", "hold13103", "hold13105", "hold13107", "hold13111", "hold13113", "hold13115", "hold13119", "hold13121", "hold13123", "hold13125", "hold13126", "hold13127", "hold13129", "hold13131", "hold13133", "hold13135", "hold13137", "hold13141", "hold13143", "hold13145", "hold13147", "hold13149", "hold13151", "hold13153", "hold13155", "hold13157", "hold13159", "hold13161", "hold13168", "hold13183", "hold13250", "hold13253", "hold13254", "hold13255", "hold13258", "hold13260", "hold13262", "hold13264", "hold13266", "hold13268", "hold13270", "hold13272", "hold13273", "hold13274", "hold13276", "hold13278", "hold13280", "hold13282", "hold13284", "hold13286", "hold13288", "hold13290", "hold13292", "hold13294", "hold13296", "hold13298", "hold13300", "hold13302", "hold13304", "hold13306", "hold13308", "hold13310", "hold13312", "hold13314", "hold13316", "hold13318", "hold13351", "hold13402", "hold13574", "hold13578", "hold13580", "hold30788", "hold30909", "hold30910", "hold30921", "hold31060", "hold31335", "hold31336", "hold31443", "hold31850", "hold32124", "hold32162", "hold32217", "hold32229", "hold32242", "hold32284", "hold32286", "hold32304", "hold32306", "hold32346", "hold32402", "hold32415", "hold32429", "hold32502", "hold32548", "hold32591", "hold32603", "hold32613", "hold32622", "hold32640", "hold32643", "hold32647", "hold32657", "hold32669", "hold32722", "hold32733", "hold32749", "hold33101", "hold33120", "hold33208", "hold33278", "hold33320", "hold33333", "hold33336", "hold33340", "hold33344", "hold33345", "hold33368", "hold33398", "hold33413", "hold33485", "hold33675", "input315", "input358", "input386", "input457", "input459", "input460", "input461", "input470", "input475", "input493", "input501", "input503", "input508", "input509", "input510", "input511", "input512", "input513", "input517", "input518", "input519", "input520", "input525", "input527", "input529", "input530", "input531", "input532", "input539", "input548", "input552", "input553", "input56", "input567", "input572", "input573", "input579", "input587", "input594", "input595", "input598", "input600", "input63", "input633", "input636", "input641", "input650", "input663", "input664", "input669", "input672", "input676", "input70", "load_slew10041", "load_slew10114", "load_slew10124", "load_slew13680", "load_slew13799", "load_slew13801", "load_slew13803", "load_slew13804", "load_slew13806", "load_slew13808", "load_slew13810", "load_slew13812", "load_slew13813", "load_slew13815", "load_slew13817", "load_slew13818", "load_slew13820", "load_slew13822", "load_slew13824", "load_slew13826", "load_slew13828", "load_slew13830", "load_slew13832", "load_slew13834", "load_slew13836", "load_slew13838", "load_slew13840", "load_slew13841", "load_slew13843", "load_slew13845", "load_slew13847", "load_slew13849", "load_slew13851", "load_slew13853", "load_slew13855", "load_slew13857", "load_slew13859", "load_slew13861", "load_slew13863", "load_slew13865", "load_slew13867", "load_slew13869", "load_slew13871", "load_slew13873", "load_slew13874", "load_slew13876", "load_slew13878", "load_slew13879", "load_slew13881", "load_slew13883", "load_slew13885", "load_slew13887", "load_slew13888", "load_slew14004", "load_slew14007", "load_slew14008", "load_slew14010", "load_slew14014", "load_slew14175", "load_slew14177", "load_slew14184", "load_slew14197", "load_slew14242", "load_slew14317", "load_slew14320", "load_slew14380", "load_slew14387", "load_slew14427", "load_slew14428", "load_slew14431", "load_slew14434", "load_slew14435", "load_slew14440", "load_slew14445", "load_slew14459", "load_slew14502", "load_slew14512", "load_slew14531", "load_slew14544", "load_slew14571", "load_slew14577", "load_slew14588", "load_slew14600", "load_slew14603", "load_slew14605", "load_slew14610", "load_slew14613", "load_slew14633", "load_slew14693", "load_slew14695", "load_slew14696", "load_slew14697", "load_slew14702", "load_slew14705", "load_slew14717", "load_slew14735", "load_slew14745", "load_slew14807", "load_slew14811", "load_slew15294", "load_slew15357", "load_slew15366", "load_slew15372", "load_slew15376", "load_slew15403", "load_slew15428", "load_slew15432", "load_slew15441", "load_slew15446", "load_slew15524", "load_slew15816", "load_slew15826", "load_slew16017", "load_slew16030", "load_slew16059", "load_slew16080", "load_slew16083", "load_slew16084", "load_slew16088", "load_slew16124", "load_slew16168", "load_slew16170", "load_slew16328", "load_slew16371", "load_slew16454", "load_slew16464", "load_slew16508", "load_slew16620", "load_slew16635", "load_slew16637", "load_slew16656", "load_slew16744", "load_slew16993", "load_slew16996", "load_slew17066", "load_slew17130", "load_slew17135", "load_slew17587", "load_slew17595", "load_slew17605", "load_slew17739", "load_slew17740", "load_slew17956", "load_slew18014", "load_slew18396", "load_slew18400", "load_slew18455", "load_slew18634", "load_slew18950", "load_slew19406", "load_slew19407", "load_slew19421", "load_slew20533", "load_slew20614", "load_slew20617", "load_slew20638", "load_slew20646", "load_slew20650", "load_slew20805", "load_slew21421", "load_slew21458", "load_slew21568", "load_slew21580", "load_slew21795", "load_slew21800", "load_slew21932", "load_slew22682", "load_slew22728", "load_slew22747", "load_slew22749", "load_slew22883", "load_slew22909", "load_slew23109", "load_slew23133", "load_slew23399", "load_slew23714", "load_slew24109", "load_slew24256", "load_slew24277", "load_slew24387", "load_slew24397", "load_slew24464", "load_slew24582", "load_slew25089", "load_slew25507", "load_slew25977", "load_slew27020", "load_slew27290", "load_slew27494", "load_slew27497", "load_slew27498", "load_slew27499", "load_slew27501", "load_slew27502", "load_slew27503", "load_slew27504", "load_slew27506", "load_slew27508", "load_slew27509", "load_slew27523", "load_slew27526", "load_slew27533", "load_slew27539", "load_slew27543", "load_slew27566", "load_slew27567", "load_slew27570", "load_slew27571", "load_slew27572", "load_slew27580", "load_slew27584", "load_slew27596", "load_slew27599", "load_slew27603", "load_slew27605", "load_slew27612", "load_slew27638", "load_slew27639", "load_slew27645", "load_slew27653", "load_slew27654", "load_slew27655", "load_slew27663", "load_slew27981", "load_slew28036", "load_slew28052", "load_slew28092", "load_slew28110", "load_slew28172", "load_slew28306", "load_slew28333", "load_slew28552", "load_slew28554", "load_slew28556", "load_slew28563", "load_slew28658", "load_slew28660", "load_slew28680", "load_slew28750", "load_slew28773", "load_slew28885", "load_slew28912", "load_slew28949", "load_slew29002", "load_slew29061", "load_slew29105", "load_slew29736", "load_slew29770", "load_slew29796", "load_slew29828", "load_slew29848", "load_slew29897", "load_slew40951", "load_slew40955", "load_slew40956", "load_slew40957", "load_slew40963", "load_slew40965", "load_slew40966", "load_slew40967", "load_slew40968", "load_slew40969", "load_slew40974", "load_slew40975", "load_slew40978", "load_slew40980", "load_slew41000", "load_slew41006", "load_slew41010", "load_slew41075", "load_slew41087", "load_slew41259", "output1012", "output1015", "output1051", "output1081", "output1082", "output1083", "output1084", "output1085", "output1086", "output1087", "output1088", "output1089", "output1090", "output1091", "output1092", "output1093", "output1094", "output1095", "output1097", "output1098", "output1099", "output1100", "output1101", "output1102", "output1103", "output1104", "output1105", "output1106", "output1107", "output1108", "output1109", "output1110", "output1111", "output1112", "output1113", "output1114", "output1115", "output1152", "output1194", "output1195", "output1197", "output1198", "output1199", "output1200", "output1202", "output1203", "output1204", "output1205", "output1206", "output1207", "output1208", "output1209", "output1213", "output1215", "output1216", "output1218", "output1219", "output1221", "output1224", "output1226", "output1228", "output1230", "output1237", "output1241", "output1253", "output1254", "output1262", "output1263", "output1264", "output1265", "output1266", "output1267", "output1268", "output1269", "output1270", "output1271", "output1272", "output1273", "output1274", "output1275", "output1276", "output1277", "output1278", "output1279", "output1280", "output1281", "output1282", "output1283", "output1284", "output1285", "output1286", "output1287", "output1288", "output1289", "output1290", "output1291", "output1292", "output1293", "output1294", "output1295", "output1296", "output1297", "output1298", "output1299", "output1300", "output1301", "output1302", "output1303", "output1304", "output1305", "output1306", "output1307", "output1308", "output1309", "output1310", "output1311", "output1312", "output1313", "output1314", "output1315", "output1316", "output1317", "output1318", "output1319", "output1320", "output1321", "output1322", "output1323", "output1324", "output1325", "output1326", "output1327", "output1328", "output1329", "output1330", "output1331", "output1332", "output1333", "output1334", "output1335", "output1336", "output1337", "output1338", "output1342", "output1400", "output1404", "output1405", "output1407", "output714", "rebuffer10286", "rebuffer10301", "rebuffer10312", "rebuffer10467", "rebuffer10939", "rebuffer10991", "rebuffer11073", "rebuffer11113", "rebuffer2017", "rebuffer2128", "rebuffer2134", "rebuffer2135", "rebuffer2139", "rebuffer2140", "rebuffer2158", "rebuffer2166", "rebuffer2175", "rebuffer2323", "rebuffer2375", "rebuffer2386", "rebuffer2400", "rebuffer2419", "rebuffer2464", "rebuffer2481", "rebuffer2493", "rebuffer2498", "rebuffer2512", "rebuffer2528", "rebuffer2536", "rebuffer2623", "rebuffer2738", "rebuffer2748", "rebuffer2774", "rebuffer2787", "rebuffer2823", "rebuffer2901", "rebuffer2985", "rebuffer3136", "rebuffer34162", "rebuffer34163", "rebuffer34165", "rebuffer34167", "rebuffer34168", "rebuffer34169", "rebuffer34170", "rebuffer34171", "rebuffer34174", "rebuffer34175", "rebuffer34179", "rebuffer34192", "rebuffer34212", "rebuffer34216", "rebuffer34219", "rebuffer34221", "rebuffer34226", "rebuffer34227", "rebuffer34235", "rebuffer3470", "rebuffer3488", "rebuffer4652", "rebuffer4662", "rebuffer5304", "rebuffer5352", "rebuffer5451", "rebuffer5453", "rebuffer5576", "rebuffer5593", "rebuffer5598", "rebuffer5600", "rebuffer5672", "rebuffer5682", "rebuffer5695", "rebuffer5710", "rebuffer5737", "rebuffer5773", "rebuffer5778", "rebuffer5780", "rebuffer5789", "rebuffer5798", "rebuffer6043", "rebuffer6133", "rebuffer6136", "rebuffer6139", "rebuffer6142", "rebuffer6143", "rebuffer6144", "rebuffer6148", "rebuffer6150", "rebuffer6229", "rebuffer6231", "rebuffer6233", "rebuffer6235", "rebuffer6237", "rebuffer6239", "rebuffer6240", "rebuffer6241", "rebuffer6242", "rebuffer6243", "rebuffer6245", "rebuffer6246", "rebuffer6247", "rebuffer6248", "rebuffer6249", "rebuffer6250", "rebuffer6251", "rebuffer6252", "rebuffer6253", "rebuffer6254", "rebuffer6255", "rebuffer6257", "rebuffer6258", "rebuffer6259", "rebuffer6260", "rebuffer6261", "rebuffer6262", "rebuffer6263", "rebuffer6264", "rebuffer6265", "rebuffer6266", "rebuffer6267", "rebuffer6269", "rebuffer6270", "rebuffer6271", "rebuffer6272", "rebuffer6273", "rebuffer6274", "rebuffer6275", "rebuffer6276", "rebuffer6277", "rebuffer6278", "rebuffer6279", "rebuffer6281", "rebuffer6282", "rebuffer6283", "rebuffer6284", "rebuffer6285", "rebuffer6286", "rebuffer6287", "rebuffer6288", "rebuffer6289", "rebuffer6290", "rebuffer6291", "rebuffer6292", "rebuffer6293", "rebuffer6294", "rebuffer6295", "rebuffer6296", "rebuffer6298", "rebuffer6300", "rebuffer6302", "rebuffer6303", "rebuffer6304", "rebuffer6766", "rebuffer6773", "rebuffer6869", "rebuffer6889", "rebuffer6995", "rebuffer7450", "rebuffer7768", "rebuffer7807", "rebuffer8112", "rebuffer8140", "rebuffer8469", "rebuffer8500", "rebuffer8502", "rebuffer8601", "rebuffer8615", "rebuffer8618", "rebuffer8623", "rebuffer8625", "rebuffer8626", "rebuffer8627", "rebuffer8696", "rebuffer8716", "rebuffer8756", "rebuffer8806", "rebuffer8829", "rebuffer9370", "rebuffer9430", "rebuffer9608", "rebuffer9609", "remap34395", "u_port_map.g_eg_channel[1].u_channel.data0[61]$_DFF_P_", "u_port_map.g_eg_channel[1].u_channel.data1[48]$_DFF_P_", "u_port_map.g_eg_channel[1].u_channel.data1[62]$_DFF_P_", "u_port_map.g_in_slot[13].u_buffer.back1[44]$_DFF_P_", "wire29297", "wire29300", "wire29302", "wire29303", "wire29304", "wire29305", "wire29310", "wire29311", "wire29313", "wire29315", "wire29317", "wire29322", "wire29333", "wire29350", "wire29363", "wire29366", "wire29371", "wire29377", "wire29382", "wire29407", "wire29409", "wire29412", "wire29438", "wire29439", "wire29570", "wire29575", "wire29577", "wire29578", "wire29582", "wire29584", "wire29586", "wire29587", "wire29591", "wire29593", "wire29601", "wire29623", "wire29638", "wire29652", "wire29729", "wire41140", "wire41141", "wire41142", "wire41144", "wire41145", "wire41147", "wire41148", "wire41150", "wire41151", "wire41153", "wire41170", "wire41176", "wire41179", "wire41183", "wire41186", "wire41188", "wire41192", "wire41194", "wire41196", "wire41197", "wire41198", "wire41199", "wire41200", "wire41203", "wire41204", "wire41205", "wire41206", "wire41209", "wire41211", "wire41212", "wire41215", "wire41216", "wire41217", "wire41220", "wire41222", "wire41223", "wire41224", "wire41225", "wire41226", "wire41228", "wire41229", "wire41232", "wire41234", "wire41236", "wire41237", "wire41239", "wire41240", "wire41242", "wire41243", "wire41244", "wire41245", "wire41246", "wire41247", "wire41248", "wire41252", "wire41255", "wire41257", "wire41265", "wire41269", "wire41270", "wire41273", "wire41279", "wire41280", "wire41281", "wire41282", "wire41283", "wire41285", "wire41287", "wire41291", "wire41292", "wire41293", "wire41294", "wire41295", "wire41296", "wire41299", "wire41302", "wire41304", "wire41305", "wire41306", "wire41307", "wire41308", "wire41309", "wire41310", "wire41312", "wire41313", "wire41315", "wire41316", "wire41318", "wire41319", "wire41320", "wire41322", "wire41323", "wire41324", "wire41326", "wire41327", "wire41331", "wire41332", "wire41333", "wire41334", "wire41335", "wire41336", "wire41337", "wire41338", "wire41342", "wire41343", "wire41345", "wire41348", "wire41351", "wire41353", "wire41355", "wire41356", "wire41357", "wire41358", "wire41361", "wire41362", "wire41367", "wire41368", "wire41370", "wire41371", "wire41372"]
+except = ["tp_eg2_conn[0]", "tp_eg2_conn[1]", "tp_eg2_conn[2]", "tp_eg2_conn[3]", "tp_eg2_credit[0]", "tp_eg2_credit[10]", "tp_eg2_credit[11]", "tp_eg2_credit[12]", "tp_eg2_credit[13]", "tp_eg2_credit[14]", "tp_eg2_credit[15]", "tp_eg2_credit[1]", "tp_eg2_credit[2]", "tp_eg2_credit[3]", "tp_eg2_credit[4]", "tp_eg2_credit[5]", "tp_eg2_credit[6]", "tp_eg2_credit[7]", "tp_eg2_credit[8]", "tp_eg2_credit[9]", "tp_eg2_data[0]", "tp_eg2_data[10]", "tp_eg2_data[11]", "tp_eg2_data[12]", "tp_eg2_data[13]", "tp_eg2_data[14]", "tp_eg2_data[15]", "tp_eg2_data[16]", "tp_eg2_data[17]", "tp_eg2_data[18]", "tp_eg2_data[19]", "tp_eg2_data[1]", "tp_eg2_data[20]", "tp_eg2_data[21]", "tp_eg2_data[22]", "tp_eg2_data[23]", "tp_eg2_data[24]", "tp_eg2_data[25]", "tp_eg2_data[26]", "tp_eg2_data[27]", "tp_eg2_data[28]", "tp_eg2_data[29]", "tp_eg2_data[2]", "tp_eg2_data[30]", "tp_eg2_data[31]", "tp_eg2_data[32]", "tp_eg2_data[33]", "tp_eg2_data[34]", "tp_eg2_data[35]", "tp_eg2_data[36]", "tp_eg2_data[37]", "tp_eg2_data[38]", "tp_eg2_data[39]", "tp_eg2_data[3]", "tp_eg2_data[40]", "tp_eg2_data[41]", "tp_eg2_data[42]", "tp_eg2_data[43]", "tp_eg2_data[44]", "tp_eg2_data[45]", "tp_eg2_data[46]", "tp_eg2_data[47]", "tp_eg2_data[48]", "tp_eg2_data[49]", "tp_eg2_data[4]", "tp_eg2_data[50]", "tp_eg2_data[51]", "tp_eg2_data[52]", "tp_eg2_data[53]", "tp_eg2_data[54]", "tp_eg2_data[55]", "tp_eg2_data[56]", "tp_eg2_data[57]", "tp_eg2_data[58]", "tp_eg2_data[59]", "tp_eg2_data[5]", "tp_eg2_data[60]", "tp_eg2_data[61]", "tp_eg2_data[62]", "tp_eg2_data[63]", "tp_eg2_data[6]", "tp_eg2_data[7]", "tp_eg2_data[8]", "tp_eg2_data[9]", "tp_eg2_eof", "tp_eg2_half", "tp_eg2_ready", "tp_eg2_sof", "tp_eg2_valid", "tp_eg3_conn[0]", "tp_eg3_conn[1]", "tp_eg3_conn[2]", "tp_eg3_conn[3]", "tp_eg3_credit[0]", "tp_eg3_credit[10]", "tp_eg3_credit[11]", "tp_eg3_credit[12]", "tp_eg3_credit[13]", "tp_eg3_credit[14]", "tp_eg3_credit[15]", "tp_eg3_credit[1]", "tp_eg3_credit[2]", "tp_eg3_credit[3]", "tp_eg3_credit[4]", "tp_eg3_credit[5]", "tp_eg3_credit[6]", "tp_eg3_credit[7]", "tp_eg3_credit[8]", "tp_eg3_credit[9]", "tp_eg3_data[0]", "tp_eg3_data[10]", "tp_eg3_data[11]", "tp_eg3_data[12]", "tp_eg3_data[13]", "tp_eg3_data[14]", "tp_eg3_data[15]", "tp_eg3_data[16]", "tp_eg3_data[17]", "tp_eg3_data[18]", "tp_eg3_data[19]", "tp_eg3_data[1]", "tp_eg3_data[20]", "tp_eg3_data[21]", "tp_eg3_data[22]", "tp_eg3_data[23]", "tp_eg3_data[24]", "tp_eg3_data[25]", "tp_eg3_data[26]", "tp_eg3_data[27]", "tp_eg3_data[28]", "tp_eg3_data[29]", "tp_eg3_data[2]", "tp_eg3_data[30]", "tp_eg3_data[31]", "tp_eg3_data[32]", "tp_eg3_data[33]", "tp_eg3_data[34]", "tp_eg3_data[35]", "tp_eg3_data[36]", "tp_eg3_data[37]", "tp_eg3_data[38]", "tp_eg3_data[39]", "tp_eg3_data[3]", "tp_eg3_data[40]", "tp_eg3_data[41]", "tp_eg3_data[42]", "tp_eg3_data[43]", "tp_eg3_data[44]", "tp_eg3_data[45]", "tp_eg3_data[46]", "tp_eg3_data[47]", "tp_eg3_data[48]", "tp_eg3_data[49]", "tp_eg3_data[4]", "tp_eg3_data[50]", "tp_eg3_data[51]", "tp_eg3_data[52]", "tp_eg3_data[53]", "tp_eg3_data[54]", "tp_eg3_data[55]", "tp_eg3_data[56]", "tp_eg3_data[57]", "tp_eg3_data[58]", "tp_eg3_data[59]", "tp_eg3_data[5]", "tp_eg3_data[60]", "tp_eg3_data[61]", "tp_eg3_data[62]", "tp_eg3_data[63]", "tp_eg3_data[6]", "tp_eg3_data[7]", "tp_eg3_data[8]", "tp_eg3_data[9]", "tp_eg3_eof", "tp_eg3_half", "tp_eg3_ready", "tp_eg3_sof", "tp_eg3_valid", "tp_in2_conn[0]", "tp_in2_conn[1]", "tp_in2_conn[2]", "tp_in2_conn[3]", "tp_in2_data[0]", "tp_in2_data[10]", "tp_in2_data[11]", "tp_in2_data[12]", "tp_in2_data[13]", "tp_in2_data[14]", "tp_in2_data[15]", "tp_in2_data[16]", "tp_in2_data[17]", "tp_in2_data[18]", "tp_in2_data[19]", "tp_in2_data[1]", "tp_in2_data[20]", "tp_in2_data[21]", "tp_in2_data[22]", "tp_in2_data[23]", "tp_in2_data[24]", "tp_in2_data[25]", "tp_in2_data[26]", "tp_in2_data[27]", "tp_in2_data[28]", "tp_in2_data[29]", "tp_in2_data[2]", "tp_in2_data[30]", "tp_in2_data[31]", "tp_in2_data[32]", "tp_in2_data[33]", "tp_in2_data[34]", "tp_in2_data[35]", "tp_in2_data[36]", "tp_in2_data[37]", "tp_in2_data[38]", "tp_in2_data[39]", "tp_in2_data[3]", "tp_in2_data[40]", "tp_in2_data[41]", "tp_in2_data[42]", "tp_in2_data[43]", "tp_in2_data[44]", "tp_in2_data[45]", "tp_in2_data[46]", "tp_in2_data[47]", "tp_in2_data[48]", "tp_in2_data[49]", "tp_in2_data[4]", "tp_in2_data[50]", "tp_in2_data[51]", "tp_in2_data[52]", "tp_in2_data[53]", "tp_in2_data[54]", "tp_in2_data[55]", "tp_in2_data[56]", "tp_in2_data[57]", "tp_in2_data[58]", "tp_in2_data[59]", "tp_in2_data[5]", "tp_in2_data[60]", "tp_in2_data[61]", "tp_in2_data[62]", "tp_in2_data[63]", "tp_in2_data[6]", "tp_in2_data[7]", "tp_in2_data[8]", "tp_in2_data[9]", "tp_in2_eof", "tp_in2_err", "tp_in2_half", "tp_in2_ready", "tp_in2_sof", "tp_in2_valid", "tp_in3_conn[0]", "tp_in3_conn[1]", "tp_in3_conn[2]", "tp_in3_conn[3]", "tp_in3_data[0]", "tp_in3_data[10]", "tp_in3_data[11]", "tp_in3_data[12]", "tp_in3_data[13]", "tp_in3_data[14]", "tp_in3_data[15]", "tp_in3_data[16]", "tp_in3_data[17]", "tp_in3_data[18]", "tp_in3_data[19]", "tp_in3_data[1]", "tp_in3_data[20]", "tp_in3_data[21]", "tp_in3_data[22]", "tp_in3_data[23]", "tp_in3_data[24]", "tp_in3_data[25]", "tp_in3_data[26]", "tp_in3_data[27]", "tp_in3_data[28]", "tp_in3_data[29]", "tp_in3_data[2]", "tp_in3_data[30]", "tp_in3_data[31]", "tp_in3_data[32]", "tp_in3_data[33]", "tp_in3_data[34]", "tp_in3_data[35]", "tp_in3_data[36]", "tp_in3_data[37]", "tp_in3_data[38]", "tp_in3_data[39]", "tp_in3_data[3]", "tp_in3_data[40]", "tp_in3_data[41]", "tp_in3_data[42]", "tp_in3_data[43]", "tp_in3_data[44]", "tp_in3_data[45]", "tp_in3_data[46]", "tp_in3_data[47]", "tp_in3_data[48]", "tp_in3_data[49]", "tp_in3_data[4]", "tp_in3_data[50]", "tp_in3_data[51]", "tp_in3_data[52]", "tp_in3_data[53]", "tp_in3_data[54]", "tp_in3_data[55]", "tp_in3_data[56]", "tp_in3_data[57]", "tp_in3_data[58]", "tp_in3_data[59]", "tp_in3_data[5]", "tp_in3_data[60]", "tp_in3_data[61]", "tp_in3_data[62]", "tp_in3_data[63]", "tp_in3_data[6]", "tp_in3_data[7]", "tp_in3_data[8]", "tp_in3_data[9]", "tp_in3_eof", "tp_in3_err", "tp_in3_half", "tp_in3_ready", "tp_in3_sof", "tp_in3_valid", "ahb_haddr[0]", "core_clk", "sd_tx_data[120]", "sd_tx_data[40]", "_36833_", "_36851_", "_36854_", "_36857_", "_36864_", "_36871_", "_36872_", "_36877_", "_36879_", "_36884_", "_36887_", "_36891_", "_36892_", "_36895_", "_36903_", "_36916_", "_36920_", "_36923_", "_36932_", "_36935_", "_36938_", "_36949_", "_36951_", "_36960_", "_36961_", "_36962_", "_36963_", "_36964_", "_36965_", "_36968_", "_36970_", "_36971_", "_36973_", "_36974_", "_36975_", "_36977_", "_36978_", "_36979_", "_36980_", "_36981_", "_36982_", "_36983_", "_36984_", "_36986_", "_36987_", "_36989_", "_36990_", "_36993_", "_36995_", "_36997_", "_36998_", "_37001_", "_37003_", "_37004_", "_37005_", "_37006_", "_37007_", "_37010_", "_37012_", "_37014_", "_37016_", "_37017_", "_37020_", "_37022_", "_37026_", "_37032_", "_37033_", "_37036_", "_37040_", "_37041_", "_37043_", "_37044_", "_37046_", "_37048_", "_37050_", "_37053_", "_37056_", "_37058_", "_37062_", "_37074_", "_37079_", "_37081_", "_37086_", "_37091_", "_37092_", "_37093_", "_37096_", "_37097_", "_37103_", "_37119_", "_37122_", "_37130_", "_37131_", "_37921_", "_37952_", "_37954_", "_37957_", "_37958_", "_38734_", "_40534_", "_40535_", "_40536_", "_53401_", "_54430_", "_54436_", "_54489_", "_54640_", "_54653_", "_54708_", "_55130_", "_55152_", "_55456_", "_55458_", "_55479_", "_55490_", "_55512_", "_55545_", "_55567_", "_55600_", "_55611_", "_55622_", "_55703_", "_55813_", "_55826_", "_55892_", "_55914_", "_56026_", "_56428_", "_56432_", "_56445_", "_56478_", "_56479_", "_58529_", "_58536_", "_58544_", "_58550_", "_59959_", "_59962_", "_62728_", "_62739_", "_62742_", "_62752_", "hold11772", "hold11908", "hold11909", "hold11910", "hold11911", "hold11912", "hold12186", "hold12503", "hold12630", "hold12631", "hold12632", "hold12637", "hold12638", "hold12639", "hold12643", "hold12644", "hold12653", "hold12655", "hold13067", "hold13079", "hold13086", "hold13087", "hold13088", "hold13089", "hold13091", "hold13092", "hold13093", "hold13094", "hold13095", "hold13097", "hold13098", "hold13099", "hold13100", "hold13101", "hold13102", "hold13103", "hold13104", "hold13105", "hold13106", "hold13107", "hold13109", "hold13111", "hold13113", "hold13114", "hold13115", "hold13117", "hold13118", "hold13119", "hold13121", "hold13123", "hold13124", "hold13125", "hold13126", "hold13127", "hold13128", "hold13129", "hold13130", "hold13131", "hold13132", "hold13133", "hold13135", "hold13137", "hold13139", "hold13140", "hold13141", "hold13143", "hold13145", "hold13147", "hold13148", "hold13149", "hold13151", "hold13153", "hold13155", "hold13157", "hold13159", "hold13161", "hold13165", "hold13168", "hold13250", "hold13252", "hold13253", "hold13254", "hold13255", "hold13256", "hold13258", "hold13260", "hold13261", "hold13262", "hold13264", "hold13265", "hold13266", "hold13268", "hold13270", "hold13272", "hold13274", "hold13276", "hold13278", "hold13280", "hold13281", "hold13282", "hold13283", "hold13284", "hold13286", "hold13287", "hold13288", "hold13290", "hold13291", "hold13292", "hold13293", "hold13294", "hold13296", "hold13297", "hold13298", "hold13300", "hold13302", "hold13304", "hold13305", "hold13306", "hold13307", "hold13308", "hold13309", "hold13310", "hold13311", "hold13312", "hold13314", "hold13315", "hold13316", "hold13317", "hold13318", "hold13319", "hold13320", "hold13321", "hold13325", "hold13326", "hold13327", "hold13328", "hold13331", "hold13332", "hold13333", "hold13338", "hold13340", "hold13343", "hold13345", "hold13346", "hold13348", "hold13353", "hold13354", "hold13355", "hold13359", "hold13360", "hold13365", "hold13366", "hold13369", "hold13372", "hold13373", "hold13375", "hold13376", "hold13379", "hold13383", "hold13404", "hold13419", "hold13420", "hold13426", "hold13431", "hold13437", "hold13441", "hold13447", "hold13458", "hold13533", "hold13541", "hold13543", "hold13579", "hold13666", "hold31236", "hold31629", "hold31630", "hold31639", "hold31641", "hold31642", "hold31644", "hold31645", "hold31646", "hold31648", "hold31649", "hold31650", "hold31652", "hold31653", "hold31654", "hold31655", "hold31656", "hold31658", "hold31660", "hold31662", "hold31663", "hold31665", "hold31666", "hold31669", "hold31670", "hold31672", "hold31673", "hold31674", "hold31677", "hold31678", "hold31680", "hold31681", "hold31682", "hold31685", "hold31686", "hold31688", "hold31692", "hold31716", "hold31721", "hold31722", "hold31730", "hold31732", "hold31734", "hold31735", "hold31740", "hold31743", "hold31745", "hold31756", "hold31757", "hold31763", "hold31764", "hold31767", "hold31842", "hold31866", "hold32124", "hold32631", "hold32659", "hold32678", "hold32679", "hold32681", "hold32689", "hold32694", "hold32703", "hold32710", "hold32714", "hold32726", "hold32729", "hold32731", "hold32751", "hold32754", "hold32774", "hold32799", "hold32801", "hold32816", "hold32818", "hold32822", "hold32836", "hold32839", "hold32856", "hold33185", "hold33271", "hold33684", "hold33706", "hold33707", "hold33775", "hold33780", "hold33840", "input385", "input386", "input529", "input530", "input531", "input532", "input533", "input535", "input536", "input537", "input538", "input539", "input540", "input542", "input544", "input546", "input548", "input549", "input550", "input551", "input552", "input553", "input555", "input556", "input557", "input559", "input560", "input561", "input562", "input564", "input566", "input567", "input568", "input569", "input570", "input572", "input573", "input574", "input575", "input576", "input577", "input578", "input579", "input583", "input584", "input585", "input586", "input587", "input588", "input589", "input590", "input591", "input592", "input594", "input595", "input596", "input598", "input600", "input603", "input610", "input611", "input619", "input622", "input623", "input626", "input632", "input633", "input636", "input637", "input639", "input640", "input641", "input642", "input644", "input648", "input649", "input650", "input651", "input652", "input655", "input656", "input663", "input664", "input665", "input669", "input671", "input672", "input675", "input676", "load_slew13757", "load_slew13765", "load_slew13799", "load_slew13800", "load_slew13801", "load_slew13802", "load_slew13803", "load_slew13804", "load_slew13805", "load_slew13806", "load_slew13807", "load_slew13808", "load_slew13809", "load_slew13810", "load_slew13811", "load_slew13812", "load_slew13813", "load_slew13814", "load_slew13815", "load_slew13816", "load_slew13817", "load_slew13818", "load_slew13819", "load_slew13820", "load_slew13821", "load_slew13822", "load_slew13823", "load_slew13824", "load_slew13825", "load_slew13826", "load_slew13827", "load_slew13828", "load_slew13829", "load_slew13830", "load_slew13831", "load_slew13832", "load_slew13833", "load_slew13834", "load_slew13835", "load_slew13836", "load_slew13837", "load_slew13838", "load_slew13839", "load_slew13840", "load_slew13841", "load_slew13842", "load_slew13843", "load_slew13844", "load_slew13845", "load_slew13846", "load_slew13847", "load_slew13848", "load_slew13849", "load_slew13850", "load_slew13851", "load_slew13852", "load_slew13853", "load_slew13854", "load_slew13855", "load_slew13856", "load_slew13857", "load_slew13858", "load_slew13859", "load_slew13860", "load_slew13861", "load_slew13862", "load_slew13863", "load_slew13864", "load_slew13865", "load_slew13866", "load_slew13867", "load_slew13868", "load_slew13869", "load_slew13870", "load_slew13871", "load_slew13872", "load_slew13873", "load_slew13874", "load_slew13875", "load_slew13876", "load_slew13877", "load_slew13878", "load_slew13879", "load_slew13880", "load_slew13881", "load_slew13882", "load_slew13883", "load_slew13885", "load_slew13886", "load_slew13887", "load_slew13888", "load_slew13987", "load_slew14000", "load_slew14004", "load_slew14007", "load_slew14008", "load_slew14010", "load_slew14012", "load_slew14013", "load_slew14015", "load_slew14016", "load_slew14017", "load_slew14018", "load_slew14107", "load_slew14108", "load_slew14130", "load_slew14132", "load_slew14133", "load_slew14174", "load_slew14175", "load_slew14176", "load_slew14177", "load_slew14179", "load_slew14180", "load_slew14191", "load_slew14192", "load_slew14193", "load_slew14194", "load_slew14197", "load_slew14207", "load_slew14208", "load_slew14210", "load_slew14215", "load_slew14220", "load_slew14222", "load_slew14227", "load_slew14228", "load_slew14229", "load_slew14231", "load_slew14232", "load_slew14233", "load_slew14234", "load_slew14235", "load_slew14236", "load_slew14242", "load_slew17006", "load_slew17562", "load_slew17563", "load_slew17564", "load_slew18605", "load_slew18611", "load_slew18829", "load_slew18830", "load_slew18833", "load_slew18834", "load_slew18836", "load_slew18839", "load_slew18846", "load_slew18849", "load_slew18850", "load_slew18853", "load_slew18858", "load_slew18863", "load_slew18864", "load_slew18870", "load_slew18872", "load_slew18873", "load_slew18875", "load_slew18879", "load_slew18880", "load_slew18881", "load_slew18883", "load_slew18884", "load_slew18885", "load_slew18886", "load_slew18909", "load_slew18935", "load_slew18944", "load_slew18946", "load_slew18951", "load_slew18952", "load_slew18954", "load_slew18961", "load_slew18962", "load_slew18978", "load_slew18985", "load_slew21015", "load_slew21016", "load_slew21017", "load_slew21051", "load_slew21052", "load_slew21053", "load_slew21054", "load_slew21318", "load_slew21323", "load_slew21324", "load_slew21325", "load_slew21332", "load_slew21338", "load_slew21340", "load_slew21345", "load_slew21347", "load_slew21348", "load_slew21351", "load_slew21352", "load_slew21353", "load_slew21355", "load_slew21356", "load_slew21357", "load_slew21358", "load_slew21360", "load_slew21361", "load_slew21364", "load_slew21365", "load_slew21369", "load_slew21370", "load_slew21373", "load_slew21378", "load_slew21383", "load_slew21385", "load_slew21386", "load_slew21387", "load_slew21388", "load_slew21389", "load_slew21390", "load_slew21393", "load_slew21394", "load_slew21400", "load_slew21404", "load_slew21408", "load_slew21412", "load_slew21414", "load_slew21416", "load_slew21418", "load_slew21421", "load_slew21424", "load_slew21426", "load_slew21428", "load_slew21430", "load_slew21431", "load_slew21432", "load_slew22568", "load_slew22569", "load_slew22990", "load_slew23078", "load_slew23184", "load_slew23414", "load_slew23809", "load_slew24614", "load_slew24617", "load_slew24784", "load_slew24994", "load_slew25001", "load_slew25002", "load_slew25005", "load_slew25007", "load_slew25089", "load_slew25306", "load_slew25492", "load_slew25898", "load_slew25899", "load_slew25900", "load_slew25901", "load_slew25905", "load_slew25911", "load_slew25913", "load_slew25914", "load_slew25915", "load_slew25920", "load_slew25927", "load_slew26196", "load_slew26809", "load_slew27475", "load_slew27476", "load_slew27480", "load_slew27489", "load_slew27490", "load_slew27492", "load_slew27493", "load_slew27847", "load_slew28059", "load_slew28061", "load_slew28117", "load_slew28125", "load_slew28172", "load_slew28550", "load_slew28658", "load_slew28791", "load_slew28792", "load_slew28803", "load_slew28809", "load_slew28810", "load_slew28811", "load_slew28816", "load_slew28942", "load_slew28962", "load_slew28971", "load_slew28995", "load_slew28998", "load_slew29015", "max_length10084", "output1065", "output1066", "output1068", "output1069", "output1072", "output1077", "output1078", "output1081", "output1082", "output1083", "output1084", "output1085", "output1086", "output1087", "output1088", "output1089", "output1090", "output1091", "output1092", "output1093", "output1094", "output1095", "output1096", "output1097", "output1098", "output1099", "output1100", "output1101", "output1102", "output1103", "output1104", "output1105", "output1106", "output1107", "output1108", "output1109", "output1110", "output1111", "output1112", "output1113", "output1114", "output1115", "output1117", "output1121", "output1126", "output1130", "output1133", "output1137", "output1139", "output1142", "output1145", "output1149", "output1150", "output1151", "output1152", "output1154", "output1157", "output1159", "output1160", "output1161", "output1167", "output1174", "output1181", "output1191", "output1261", "output1262", "output1263", "output1264", "output1265", "output1266", "output1267", "output1268", "output1269", "output1270", "output1271", "output1272", "output1273", "output1274", "output1275", "output1276", "output1277", "output1278", "output1279", "output1280", "output1281", "output1282", "output1283", "output1284", "output1285", "output1286", "output1287", "output1288", "output1289", "output1290", "output1291", "output1292", "output1293", "output1294", "output1295", "output1296", "output1297", "output1298", "output1299", "output1300", "output1301", "output1302", "output1303", "output1304", "output1305", "output1306", "output1307", "output1308", "output1309", "output1310", "output1311", "output1312", "output1313", "output1314", "output1315", "output1316", "output1317", "output1318", "output1319", "output1320", "output1321", "output1322", "output1323", "output1324", "output1325", "output1326", "output1327", "output1328", "output1329", "output1330", "output1331", "output1332", "output1333", "output1334", "output1335", "output1336", "output1337", "output1338", "output1342", "output1346", "output1347", "output1348", "output1354", "output1356", "output1364", "output1365", "output1366", "output1368", "output1374", "output1377", "output1378", "output1380", "output1386", "output1392", "output1393", "output1394", "output1396", "output1397", "output1400", "output1404", "output1405", "output1407", "rebuffer10939", "rebuffer11228", "rebuffer1412", "rebuffer1743", "rebuffer1751", "rebuffer1752", "rebuffer2065", "rebuffer2067", "rebuffer2068", "rebuffer2069", "rebuffer2070", "rebuffer2072", "rebuffer2073", "rebuffer2074", "rebuffer2076", "rebuffer2079", "rebuffer2090", "rebuffer2091", "rebuffer2092", "rebuffer34151", "rebuffer3462", "rebuffer3466", "rebuffer3473", "rebuffer3478", "rebuffer3479", "rebuffer3483", "rebuffer3486", "rebuffer3488", "rebuffer4635", "rebuffer4636", "rebuffer4936", "rebuffer4937", "rebuffer4939", "rebuffer4940", "rebuffer4941", "rebuffer4946", "rebuffer4950", "rebuffer4956", "rebuffer4963", "rebuffer4964", "rebuffer5172", "rebuffer6022", "rebuffer6053", "rebuffer6093", "rebuffer6100", "rebuffer6106", "rebuffer6119", "rebuffer6131", "rebuffer6132", "rebuffer6135", "rebuffer6136", "rebuffer6137", "rebuffer6139", "rebuffer6140", "rebuffer6143", "rebuffer6144", "rebuffer6147", "rebuffer6150", "rebuffer6217", "rebuffer6221", "rebuffer6229", "rebuffer6230", "rebuffer6231", "rebuffer6233", "rebuffer6235", "rebuffer6237", "rebuffer6239", "rebuffer6240", "rebuffer6241", "rebuffer6242", "rebuffer6243", "rebuffer6245", "rebuffer6246", "rebuffer6247", "rebuffer6248", "rebuffer6249", "rebuffer6250", "rebuffer6251", "rebuffer6252", "rebuffer6253", "rebuffer6254", "rebuffer6255", "rebuffer6257", "rebuffer6258", "rebuffer6259", "rebuffer6260", "rebuffer6261", "rebuffer6262", "rebuffer6263", "rebuffer6264", "rebuffer6265", "rebuffer6266", "rebuffer6267", "rebuffer6269", "rebuffer6270", "rebuffer6271", "rebuffer6272", "rebuffer6273", "rebuffer6274", "rebuffer6275", "rebuffer6276", "rebuffer6277", "rebuffer6278", "rebuffer6279", "rebuffer6281", "rebuffer6282", "rebuffer6283", "rebuffer6284", "rebuffer6285", "rebuffer6286", "rebuffer6287", "rebuffer6288", "rebuffer6289", "rebuffer6290", "rebuffer6291", "rebuffer6292", "rebuffer6293", "rebuffer6294", "rebuffer6295", "rebuffer6296", "rebuffer6298", "rebuffer6299", "rebuffer6300", "rebuffer6301", "rebuffer6302", "rebuffer6303", "rebuffer6304", "rebuffer6940", "rebuffer8499", "rebuffer8500", "rebuffer8502", "rebuffer9091", "rebuffer9484", "rebuffer9966", "rebuffer9967", "rebuffer9968", "remap11295"]
 reason = "the late change moves the pins of transport channels 2 and 3 west, so their west neighbours along the edge change, and the ECO places the port buffers under the moved pins and legalizes the cells that it sizes"
