@@ -8,13 +8,18 @@ proc eco_route_begin {} {
 proc eco_route_finish {} {
   set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
   puts "routed the edits: $result"
-  if {![dict exists $result violations] || [dict get $result violations] > 0} {
-    error "the edits left routing violations"
+  if {![dict exists $result violations]} {
+    error "the router gave no count of violations"
   }
-}
-
-# Keeps nets to a range of routing layers, which the routers and later repairs follow as far as they can; laypnr's
-# set_net_routing.
-proc eco_route_layers {nets bottom top} {
-  set_net_routing -layers $bottom-$top [get_nets $nets]
+  # follow_edits stops the detailed router after a few passes. What it leaves, a further run of the router and then
+  # laypnr's finish_route mend, and the wires are extracted again.
+  if {[dict get $result violations] > 0} {
+    detailed_route -droute_end_iter 40 -verbose 1
+    set left [finish_route]
+    puts "finish_route: $left violations left"
+    if {$left > 0} {
+      error "the edits left $left routing violations"
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
 }
