@@ -160,8 +160,7 @@ I/O ECO review
 The ECO section of the plan was reviewed before its script was run, from the
 requirements and the plan alone. The reviewer's delays are estimates from the
 kit's wire and cell figures, not runs. The runs that cover each row are
-recorded in ``runs/`` (the ECO revision's development record and its sign-off
-record).
+recorded in ``runs/eco-2.rst`` and in the ECO revision's sign-off record.
 
 .. list-table::
    :header-rows: 1
@@ -178,10 +177,13 @@ record).
        give little back: sizes and swaps must find 90 to 140 ps.
      - high
      - The move's cost was measured per channel before any edit, and the
-       worst paths broken into clock, cell and wire. The late paths turned out
-       to be chains of small RVT repeaters spaced 35 um apart at about 55 ps a
-       stage, so the ECO sizes them and swaps them to SLVT first.
-     - ECO record: flat SS per channel after each step
+       worst paths broken into clock, cell and wire. The late paths were chains
+       of small RVT repeaters about 35 um apart at some 55 ps a stage, and the
+       new long nets on the lower layers. The ECO adds repeaters on the long
+       nets and sizes and swaps the chains. This left -97.7 ps flat: the
+       registers of channels 2 and 3 would have to move toward their pins,
+       which is not done and stands as an open miss.
+     - eco-2: flat SS per channel after each step
    * - E2
      - The 3% count misses fill, cells that upsizing pushes aside, channel 3
        repeaters, hold cells and diodes.
@@ -189,7 +191,8 @@ record).
      - Fill, decap and tap cells are outside the count in the base and the ECO
        alike, as sign-off's frozen figures count them. Every unchanged cell is
        locked while the ECO's cells are legalized, so only sized and placed
-       cells move. Sizes and swaps add no cell.
+       cells move. 402 repeaters were added and 1,085 cells moved, 1,487 of
+       1,876.
      - Sign-off's frozen figures, ``make budget-eco``
    * - E3
      - Routing the moved nets through the full north strip reroutes other
@@ -197,15 +200,18 @@ record).
      - high
      - The moved nets are driven from the new port cells, and the router's
        changes are counted (sign-off's rerouted nets) and timed flat after
-       every step; the unmoved channels are repaired with the rest.
-     - ECO record: channels 0 and 1 per step; sign-off's ``nets_rerouted``
+       every step; the unmoved channels are repaired with the rest. Channels 0
+       and 1 end at -74.4 and -77.3 ps flat, against -77.1 and -72.0 ps for
+       the base at 370 ps.
+     - eco-2: channels 0 and 1 per step; sign-off's ``nets_rerouted``
    * - E4
      - Channel 3's pins move to the other side of base repeaters that stay
        in place, so its nets run out and back.
      - medium
-     - Accepted: the ECO adds no repeaters and removes none, and channel 3's
-       paths are timed per channel after the edits.
-     - ECO record: channel 3 per step
+     - Seen in eco-2 on ``tp_in3_data[5]``: the base's repeaters stay, so the
+       net runs east and back past its register. Taking them out or moving
+       them is left with the register moves.
+     - eco-2: channel 3 per step
    * - E5
      - Hold at FF is not measured after the moves, and channel 3's inputs
        get shorter.
@@ -220,7 +226,8 @@ record).
      - medium
      - The clock nets are dont_touch in every repair; channel 3 now ends 3.7 um
        short of ``core_clk``. The router may still move clock wires, so the
-       skew across the hierarchy is measured again on the ECO layout.
+       skew across the hierarchy is measured again on the ECO layout: 108.1 ps
+       on a path across a lane edge (the base's 110.3 ps).
      - Sign-off's frozen ``clock_tree``, ``make flat-timing-eco`` (120 ps)
    * - E7
      - Cloning the flops behind ``tp_in{c}_ready`` would add flops, clock
@@ -240,14 +247,14 @@ record).
    * - E9
      - Swaps may push the SLVT share over 35%.
      - low
-     - The base top is at 16.9%; the share is measured on the ECO netlist.
+     - The base top is at 16.9%, the ECO revision at 19.8%.
      - ``make slvt-eco``
    * - E10
      - The plan's counts disagreed with its table.
      - low
      - Corrected from the same run (158 failing ports, hold at least
        +38.6 ps).
-     - ECO record, base at 370 ps
+     - eco-2, base at 370 ps
    * - E11
      - Channel 3's last pin landed 0.7 um from ``core_clk``, and the order of
        the channels along the edge becomes 0, 2, 1, 3.

@@ -110,3 +110,8 @@ $(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def eco/writ
 .PHONY: eco-frozen
 eco-frozen: $(ECO_BUILD)/frozen.toml
 	cp $< signoff/sas_link_eco.frozen.toml
+
+# PICTURE
+runs/sas_link_eco.routed.png: $(ECO_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 SHOW_CLOCK=1 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
+	convert $@ -resize 800x -colors 16 $@
