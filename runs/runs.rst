@@ -237,6 +237,51 @@ count of faults. The top is timed by the lanes' views, not flat.
      - none beyond the tracks
      - 0
      - 104,894 die, 8,601 of cells
+   * - signoff-4
+     - lane
+     - clean rebuild, whole sign-off, PASS
+     - +16.4 (sign-off)
+     - 0
+     - +7.3
+     - none beyond the tracks
+     - 0
+     - 8,479 die
+   * - signoff-4
+     - top
+     - clean rebuild, whole sign-off, PASS
+     - +9.5 (sign-off)
+     - 0
+     - +6.2
+     - none beyond the tracks
+     - 0
+     - 104,894 die, 8,601 of cells
+   * - eco-2, attempt 1
+     - ECO top
+     - routed repair, not kept
+     - -283.5 (flat, ports)
+     - -49,533 (ports)
+     - +33.7 (ports, SS)
+     - not read
+     - 0
+     - 1,699 cells added
+   * - eco-2, attempt 2
+     - ECO top
+     - long nets on M6 and M7, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 6,997 edges
+     - 25,606 (router)
+     - 104,894 die
+   * - eco-2, kept
+     - ECO top
+     - GDS
+     - -97.7 (flat, ports); -81.0 (sign-off)
+     - -6,615 (ports)
+     - +6.3 (flat, FF)
+     - 1,857 edges, routed clean
+     - 0
+     - 402 added, 1,085 moved
 
 The records:
 
@@ -268,6 +313,12 @@ The records:
 - ``ir-3.rst``: the M8 bands that mend the VSS drop and that DRC, and the
   clock trunk kept as drawn.
 - ``signoff-3.rst``: the top's whole run on that grid, SIGNOFF PASS.
+- ``signoff-4.rst``: one clean run of ``make signoff`` on the base revision,
+  SIGNOFF PASS at both levels and every own check passing.
+- ``drc-draws.rst``: the top's DRC windows that each draw read, and their
+  union.
+- ``eco-2.rst``: the I/O ECO revision of the top, step by step, and the
+  attempts that were not kept.
 - ``findings-1.rst``: cells as placed, the top's placement against its pins,
   and the thin clock margins of the routed base.
 
