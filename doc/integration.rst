@@ -7,43 +7,63 @@ every signal pin on its north edge, and it takes its supplies from the chip's
 bumps on its M9 straps. These notes give what chip integration needs beyond the
 interface specification.
 
-Hand-off files
---------------
+Hand-off
+--------
 
-Every file below is rebuilt from a clean checkout by ``make signoff-layouts
-views-top``, and the sign-off reports by ``make signoff``.
+The files of a revision are gathered in ``build/handoff/REVISION/`` by ``make
+handoff-base`` for the base revision and ``make handoff-eco`` for the ECO
+revision, or ``make handoff`` for both. The target builds whatever is
+missing or older than its sources, but it runs no sign-off, so the reports of
+``make signoff`` must already stand in ``build/signoff/``. It writes
+``manifest.sha256`` last, with the SHA-256 of every file in the folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 16 84
 
-   * - Item
+   * - Folder
      - Files
-   * - GDS
-     - ``build/sas_link/final.gds`` (lanes and kit cells merged),
-       ``build/sas_lane/final.gds``
-   * - Netlists
-     - ``build/sas_link/final.v`` (lanes as instances of ``sas_lane``),
-       ``build/sas_lane/final.v``
-   * - Abstracts
-     - ``build/sas_link/views/sas_link.lef``, ``build/sas_lane/views/sas_lane.lef``
-   * - Timing views
-     - ``build/sas_link/views/sas_link_{slow,typical,fast}.lib`` and the
-       lane's, each corner written in a session of its own
-   * - Parasitics
-     - ``build/sas_link/views/sas_link_{slow,typical,fast}.spef`` for the
-       top's own nets and ``build/sas_lane/views/sas_lane_{slow,typical,fast}.spef``
-       for each lane copy, read under its instance
-   * - Constraints
-     - ``constraints/sas_link.func.sdc`` and ``sas_link.shift.sdc``, and the
-       lane's
-   * - Pin order
-     - ``constraints/sas_link.pins.csv``, ``constraints/sas_lane.pins.csv``
-   * - Supply feed points
-     - ``signoff/sas_link.feed.toml``
-   * - Timing and IR reports
-     - ``build/signoff/sas_link/`` and ``build/signoff/sas_lane/``, with
-       ``build/flat/`` for flat timing across the hierarchy
+   * - ``gds/``
+     - ``sas_link.gds``, in which every lane copy holds the lane's own GDS
+   * - ``netlist/``
+     - ``sas_link.v`` (lanes as instances of ``sas_lane``), ``sas_lane.v``
+   * - ``lef/``
+     - ``sas_link.lef``, ``sas_lane.lef``
+   * - ``lib/``
+     - ``sas_link_{slow,typical,fast}.lib`` and the lane's, each corner
+       written in a session of its own
+   * - ``spef/``
+     - ``sas_link_{slow,typical,fast}.spef`` for the top's own nets and
+       ``sas_lane_{slow,typical,fast}.spef`` for each lane copy, read under
+       its instance
+   * - ``sdc/``
+     - ``sas_link.func.sdc``, ``sas_link.shift.sdc`` and the lane's, which
+       source no other file
+   * - ``pins/``
+     - ``sas_link.pins.csv``, ``sas_lane.pins.csv``
+   * - ``power/``
+     - ``sas_link.feed.toml``, the supply feed points
+   * - ``reports/``
+     - for each level, the sign-off's ``report.json``, its timing reports
+       (``timing/MODE/CORNER/*.rpt``) and its IR reports (``ir/VDD.log``,
+       ``ir/VSS.log`` and the voltage at every cell pin)
+
+The committed constraints count the port budgets from the mean clock arrival
+at the registers, through a helper of the sign-off installation that chip
+integration does not have. The hand-off SDC of each mode names instead the
+register that the helper chose on the routed level, as ``-reference_pin`` of
+every port delay. It is written with all three corners loaded, where the
+helper takes the register nearest the mean at all of them together. The
+sign-off times each corner in a session of its own and may take another
+register there, but on the base layout the chosen one lies within 0.3 ps of
+every corner's own mean (run handoff-1). Times are in ps and loads in fF.
+Before it is handed off, the SDC is read in a fresh session on the same
+layout, and its worst setup and hold slack at each corner, its constrained
+ports and the slack at each of them must agree with those of the committed
+SDC to within 0.1 ps.
+
+The reports are copied only from sign-off runs that read exactly the DEF and
+GDS handed off, and the top's run exactly the lane's GDS and abstract.
 
 Pins and neighbours
 -------------------
