@@ -268,6 +268,8 @@ The records:
 - ``ir-3.rst``: the M8 bands that mend the VSS drop and that DRC, and the
   clock trunk kept as drawn.
 - ``signoff-3.rst``: the top's whole run on that grid, SIGNOFF PASS.
+- ``handoff-1.rst``: the base revision's hand-off, its standalone SDCs and
+  the checks that guard it.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
