@@ -49,15 +49,15 @@ missing or older than its sources, but it runs no sign-off, so the reports of
        ``ir/VSS.log`` and the voltage at every cell pin)
 
 The committed constraints count the port budgets from the mean clock arrival
-at the registers, through a helper of the sign-off installation that chip
-integration does not have. The hand-off SDC of each mode names instead the
-register that the helper chose on the routed level, as ``-reference_pin`` of
-every port delay. It is written with all three corners loaded, where the
-helper takes the register nearest the mean at all of them together. The
-sign-off times each corner in a session of its own and may take another
-register there, but on the base layout the chosen one lies within 0.3 ps of
-every corner's own mean (run handoff-1). Times are in ps and loads in fF.
-Before it is handed off, the SDC is read in a fresh session on the same
+at the registers, through ``at_mean_arrival`` of the sign-off installation,
+which chip integration does not have. The hand-off SDC of each mode names
+instead the register that it chose on the routed level, as ``-reference_pin``
+of every port delay. It is written with all three corners loaded, where
+``at_mean_arrival`` takes the register nearest the mean at all of them
+together. The sign-off times each corner in a session of its own and may take
+another register there, but on the base layout the chosen one lies within
+0.3 ps of every corner's own mean (run handoff-1). Times are in ps and loads
+in fF. Before it is handed off, the SDC is read in a fresh session on the same
 layout, and its worst setup and hold slack at each corner, its constrained
 ports and the slack at each of them must agree with those of the committed
 SDC to within 0.1 ps.

@@ -46,7 +46,8 @@ $(HANDOFF_VIEWS_eco)/sas_link.lef: $(HANDOFF_ODB_eco) $(HANDOFF_TOP_eco)/final.d
   constraints/sas_link.flow.sdc flow/common/views.tcl $(LANE_BUILD)/views/sas_lane.lef
 	@mkdir -p $(@D) $(HANDOFF_ECO_FLOW)/results
 	ln -sf $(abspath $(HANDOFF_ODB_eco)) $(HANDOFF_ECO_FLOW)/results/6_final.odb
-	sed 's|constraints/sas_link.func.sdc|$(HANDOFF_SDC_func_eco)|' constraints/sas_link.flow.sdc > $(HANDOFF_ECO_FLOW)/layout.sdc
+	sed 's|constraints/sas_link.func.sdc|$(HANDOFF_SDC_func_eco)|' constraints/sas_link.flow.sdc \
+	  > $(HANDOFF_ECO_FLOW)/layout.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(ORFS) DESIGN_CONFIG=flow/sas_link/config.mk WORK_HOME=$(HANDOFF_ECO_FLOW) \
 	    RESULTS_DIR=$(abspath $(HANDOFF_ECO_FLOW)/results) SDC_FILE=$(abspath $(HANDOFF_ECO_FLOW)/layout.sdc) \
@@ -55,10 +56,10 @@ $(HANDOFF_VIEWS_eco)/sas_link.lef: $(HANDOFF_ODB_eco) $(HANDOFF_TOP_eco)/final.d
 	done
 
 # STANDALONE CONSTRAINTS
-# Each mode's SDC counts the port budgets from the mean clock arrival through the sign-off installation's helper,
-# which chip integration does not have. The hand-off SDC is written with the register that the helper chose, from the
-# routed level with all three corners loaded, and is then read in a fresh session, whose slacks at every corner and
-# port must equal those of the mode's own SDC.
+# Each mode's SDC counts the port budgets from the mean clock arrival through the sign-off installation's
+# at_mean_arrival, which chip integration does not have. The hand-off SDC is written with the register that it chose,
+# from the routed level with all three corners loaded, and is then read in a fresh session, whose slacks at every
+# corner and port must equal those of the mode's own SDC.
 handoff_lefs_sas_lane = $(CELL_LEFS) $(SRAM_LEF)
 handoff_lefs_sas_link = $(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef
 handoff_libs_sas_lane = $(call flat_libs,$(handoff_process_$(1)))
@@ -95,7 +96,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach mode,$(HANDOFF_MODES),\
 # HAND-OFF FOLDERS
 # The top's GDS must hold the lane's own GDS in every lane, and the sign-off reports must come from runs on exactly
 # the layouts handed off.
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/lane/sas_lane.$(mode) $(HANDOFF_WORK)/$(1)/sas_link.$(mode))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),\
+  $(HANDOFF_WORK)/lane/sas_lane.$(mode) $(HANDOFF_WORK)/$(1)/sas_link.$(mode))
 handoff_reports = $(PYTHON_EXE) scripts/handoff_reports.py $(1) $(2) --modes $(HANDOFF_MODES) \
   --corners $(HANDOFF_SIGNOFF_CORNERS) --rails VDD VSS --layout
 

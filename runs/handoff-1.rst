@@ -15,15 +15,15 @@ database, in 1.5 minutes for the three corners. The folder holds 130 files
 Standalone constraints
 ----------------------
 
-Every mode's SDC sources the sign-off installation's helper, which counts the
-port budgets from the mean clock arrival at the registers.
+Every mode's SDC counts the port budgets from the mean clock arrival at the
+registers, through ``at_mean_arrival`` of the sign-off installation.
 ``scripts/write_handoff_sdc.tcl`` loads the routed level with all three
 corners and the views' parasitics, reads the mode's SDC with the clock tree
 marked as built, and writes the SDC again, in which every port delay names the
-register that the helper chose as its ``-reference_pin``. A fresh session then
-reads that SDC alone (``scripts/check_handoff_sdc.tcl``) and compares the
-worst setup and hold slack at each corner and the slack at every constrained
-port with the mode's own SDC. All four matched within 0.1 ps.
+register that ``at_mean_arrival`` chose as its ``-reference_pin``. A fresh
+session then reads that SDC alone (``scripts/check_handoff_sdc.tcl``) and
+compares the worst setup and hold slack at each corner and the slack at every
+constrained port with the mode's own SDC. All four matched within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +62,12 @@ the sign-off's, which extracts its own (top, func: setup at SS +12.9 ps here
 and +9.5 ps in signoff-3, hold at FF +6.3 and +6.2 ps). Fewer ports count as
 constrained in shift mode, the same ones under both SDCs.
 
-With one corner loaded, as the sign-off runs, the helper takes another
-register at each corner: for the lane's func mode
+With one corner loaded, as the sign-off runs, ``at_mean_arrival`` takes
+another register at each corner: for the lane's func mode
 ``u_pcs_tx.scrambled_block[12]`` at SS, ``u_tx_pkt.gen_entry[1].entry[128]``
 at TT and ``u_reasm_buf.desc_count[17][1]`` at FF. One-corner sessions of the
-same helper give the hand-off register's distance from each corner's own mean
-arrival:
+same procedures give the hand-off register's distance from each corner's own
+mean arrival:
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Checks seen to fail
   same way on that port alone. Given the committed SDC itself, the check
   stops at once: ``FAIL constraints/sas_lane.func.sdc sources a file``.
 - The writer, run by make on a copy of the lane's func SDC that takes
-  ``-clock core_clk`` in place of the helper's result, wrote no SDC:
+  ``-clock core_clk`` in place of ``at_mean_arrival``, wrote no SDC:
   ``FAIL 504 of 504 port delays have no reference register, such as
   cfg_link_reset``.
 - ``scripts/handoff_gds.py`` on the lane's GDS less one supply shape:

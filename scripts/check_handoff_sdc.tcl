@@ -53,9 +53,13 @@ dict for {key value} $found {
 foreach line [lrange $differences 0 19] {
   puts "DIFF $line"
 }
-set ports [lsort -unique [lmap key [dict keys $found] {if {[lindex $key 0] ne "port"} continue; lindex $key 1}]]
+set name [file tail $::env(SDC)]
 if {[llength $differences]} {
-  fail "[file tail $::env(SDC)]: [llength $differences] of [dict size $expected] figures differ by more than $tolerance ps"
+  fail "$name: [llength $differences] of [dict size $expected] figures differ by more than $tolerance ps"
 }
-puts "PASS [file tail $::env(SDC)]: [dict size $found] figures of [llength $ports] ports and [llength $::corners] corners\
+set ports [lsort -unique [lmap key [dict keys $found] {
+  if {[lindex $key 0] ne "port"} continue
+  lindex $key 1
+}]]
+puts "PASS $name: [dict size $found] figures of [llength $ports] ports and [llength $::corners] corners\
   within $tolerance ps of the mode's own SDC"

@@ -50,7 +50,7 @@ proc read_parasitics {} {
 read_parasitics
 
 # CONSTRAINTS
-# The port budgets count from the clock tree as routed. With every corner loaded, the helper takes the register
+# The port budgets count from the clock tree as routed. With every corner loaded, at_mean_arrival takes the register
 # nearest the mean arrival at all of them together.
 set ::clock_tree_built 1
 read_or_stop [list read_sdc $::env(SDC)]

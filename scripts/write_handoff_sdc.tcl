@@ -1,7 +1,8 @@
 # Writes a mode's constraints for chip integration, which has no sign-off installation: the port delays that the
-# mode's SDC counts from the mean clock arrival name the register that the helper chose, and nothing is sourced.
-# Environment: as for handoff_load.tcl, with OUT the SDC to write and FIGURES the timing figures of the mode's own SDC,
-# which check_handoff_sdc.tcl compares. Exits with 1 when the helper gave no register or the SDC would source a file.
+# mode's SDC counts from the mean clock arrival name the register that at_mean_arrival chose, and nothing is
+# sourced. Environment: as for handoff_load.tcl, with OUT the SDC to write and FIGURES the timing figures of the
+# mode's own SDC, which check_handoff_sdc.tcl compares. Exits with 1 when at_mean_arrival gave no register or the SDC
+# would source a file.
 source [file join [file dirname [info script]] handoff_load.tcl]
 
 proc fail {text} {
@@ -17,7 +18,7 @@ set channel [open $written]
 set text [read $channel]
 close $channel
 
-# The helper names no register where it sees no clock tree, and the port delays would then count from the clock's
+# at_mean_arrival names no register where it sees no clock tree, and the port delays would then count from the clock's
 # source. Every port delay of these modes goes through it.
 set delays 0
 set unreferenced {}
