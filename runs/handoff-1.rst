@@ -139,6 +139,7 @@ and the base's functional SDC, wrote a LEF and three Liberty files identical
 to the base's.
 
 Each constraint session takes 2 to 3 minutes on the lane and 4 to 8 on the
-top at two threads, and the whole target took 37 minutes. It was run a second
-time on the scripts as committed, with the same registers, figures and
-checksums.
+top at two threads, and the whole target took 37 minutes. It was run again
+after each change to the scripts, last at commit ``2578b36``, with the same
+registers and figures each time, and the comparison's failure above was seen
+again on that commit.
