@@ -80,6 +80,7 @@ $(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_apply.odb eco/fill.tcl eco/changes.
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_5_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_5_final.log; exit 1)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
 eco-top: $(ECO_BUILD)/final.def

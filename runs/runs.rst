@@ -321,6 +321,8 @@ The records:
   attempts that were not kept.
 - ``findings-1.rst``: cells as placed, the top's placement against its pins,
   and the thin clock margins of the routed base.
+- ``handoff-1.rst``: the base revision's hand-off, its standalone SDCs and
+  the checks that guard it.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
