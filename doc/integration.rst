@@ -7,6 +7,53 @@ every signal pin on its north edge, and it takes its supplies from the chip's
 bumps on its M9 straps. These notes give what chip integration needs beyond the
 interface specification.
 
+Revisions
+---------
+
+Two revisions of the top ship side by side, with the same lanes, outline,
+clock tree and logic, because the transport neighbour's revised floorplan
+awaits its owner's approval.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - When it is taken
+     - With the transport neighbour's present floorplan
+     - Once the neighbour's revised floorplan is approved
+   * - Transport budgets
+     - 285 ps of the core period, input and output, every ``tp_*`` port
+     - 370 ps, input and output, every ``tp_*`` port
+   * - Pins of transport channels 2 and 3
+     - ``egress2`` and ``ingress2`` at x 249.036 to 264.588 um,
+       ``egress3`` and ``ingress3`` at x 360.108 to 375.660 um
+     - Moved 153.024 um west, same order: x 96.012 to 111.564 um and
+       207.084 to 222.636 um. Every other pin is where the base has it
+   * - Pin order file
+     - ``constraints/sas_link.pins.csv``
+     - ``constraints/sas_link_eco.pins.csv``
+   * - Functional constraints
+     - ``constraints/sas_link.func.sdc``
+     - ``constraints/sas_link_eco.func.sdc``; shift mode as the base
+   * - Layout
+     - ``make gds-top``
+     - ``make eco-top``, a script on the routed base top
+   * - Sign-off configuration
+     - ``signoff/sas_link.toml``
+     - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
+   * - Status
+     - Signed off (SIGNOFF PASS at both levels)
+     - Not signed off: setup misses on transport ports at 370 ps, listed
+       in ``signoff/pending``
+
+The lane is the same layout in both revisions, and its views and sign-off
+serve both. Along the edge the transport groups of the ECO revision run 0, 2,
+1, 3 from west to east, since a move of about 150 um takes channel 2 past
+channel 1's pins.
+
 Hand-off
 --------
 
@@ -77,8 +124,9 @@ beside every pin leaves room for a moved bus.
 
 Every switching port has a buffer inside the block. The timing views assume
 the port budgets of the specification: 250 ps of the core clock period for the
-SerDes ports, 285 ps for the transport channels and 1.25 ns of the fabric
-clock period for AHB-Lite, on both inputs and outputs.
+SerDes ports, 285 ps for the transport channels (370 ps in the ECO revision)
+and 1.25 ns of the fabric clock period for AHB-Lite, on both inputs and
+outputs.
 
 Clocks and resets
 -----------------
