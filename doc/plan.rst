@@ -178,7 +178,11 @@ The first synthesis gave 18,425 cells for a lane and 35,970 for the top's own
 logic, against the planned 34,000 and 28,000. Eight lanes and the top then come
 to 183,370 cells, and eight is the number of lanes within the accepted 5 to 8
 that comes nearest 300,000, so ``LANES`` is 8. The sizing record in ``runs/``
-gives the arithmetic.
+gives the arithmetic. The frozen RTL synthesizes to 18,475 logic cells for a
+lane and 35,958 for the top, 183,758 in all, and the routed block holds
+234,631 cells as placed (21,511 in each lane and 62,543 in the top, with
+repair, clock-tree, tie and port buffer cells, without taps, filler and
+decap), 256,384 with its taps. Nothing was padded or cut to reach a size.
 
 - A lane at 56% starting utilization, with its four SRAMs (1,124 um2), is
   100.98 x 83.97 um. Its SRAMs stand in two pairs, each facing a 15 um channel,
