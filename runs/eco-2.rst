@@ -124,8 +124,8 @@ Cells and wires
 
 Against the routed base, by ``eco/write_frozen.py`` and sign-off's frozen
 check: 402 cells added, 1,085 moved (326 port cells and the cells that grew
-and were legalized), none removed, 1,487 of the 1,876 allowed. Sizes and
-swaps changed 1,885 cells in place. The frozen check passes with these moved
+and were legalized), none removed, 1,487 of the 1,876 allowed. Sign-off counts 1,836 cells
+resized in place and 5,979 nets rerouted. The frozen check passes with these moved
 cells and the 326 moved pins under ``except``, and with four pins whose west
 neighbour along the edge changed with the move (``ahb_haddr[0]``,
 ``core_clk``, ``sd_tx_data[40]``, ``sd_tx_data[120]``). The SLVT share is

@@ -282,6 +282,15 @@ count of faults. The top is timed by the lanes' views, not flat.
      - 1,857 edges, routed clean
      - 0
      - 402 added, 1,085 moved
+   * - signoff-5
+     - ECO top
+     - GDS, whole sign-off, OPEN on slack
+     - -81.0 (sign-off)
+     - -3,655 (117 ends)
+     - +6.2
+     - routed clean
+     - 0
+     - 104,894 die, 8,802 of cells
 
 The records:
 
@@ -319,6 +328,8 @@ The records:
   union.
 - ``eco-2.rst``: the I/O ECO revision of the top, step by step, and the
   attempts that were not kept.
+- ``signoff-5.rst``: the ECO revision's whole sign-off run, OPEN on its
+  setup misses, and its own checks.
 - ``findings-1.rst``: cells as placed, the top's placement against its pins,
   and the thin clock margins of the routed base.
 - ``handoff-1.rst``: the base revision's hand-off, its standalone SDCs and
