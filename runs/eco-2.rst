@@ -69,7 +69,7 @@ the clock root's net gained 9 fF, to make room for the new nets.
 Attempts
 --------
 
-1. Port cells under the new pins, then laypnr's repair of routed timing
+1. Port cells under the new pins, then the router's repair of routed timing
    (``eco_2_repair``, at a shift of 149.952 um, commit ``584d0d1``). Its first
    round gained from -408 to -311 ps by the top's own timing with 632
    repeaters, and its later rounds undid themselves. Flat timing left -283.5
