@@ -104,3 +104,15 @@ The project's own checks of the ECO revision (``make eco-checks``):
 
 The ECO revision is not signed off. Its DRC read 212 of the 1,058 windows of
 the ECO layout, the default draw; no other draw was run on it.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` then built both revisions' folders from these
+layouts and runs, in about 50 minutes with the top's views written again:
+``build/handoff/base/`` and ``build/handoff/eco/``, 130 files each with their
+manifest. In the ECO revision's folder the standalone SDCs of the top agree
+with its own constraints to 0.1 ps (8,604 figures over 1,434 ports in
+functional mode, 7,068 over 1,178 in shift mode), its GDS holds the lane's
+own GDS in all eight lanes, and its reports come from this run (verdict OPEN)
+and the lane's run of signoff-4.
