@@ -1,6 +1,8 @@
 # SIZES AND SWAPS FROM FLAT TIMING
 # Applies the changes that flat timing at the slow corner found (ECO_CHANGES), then changes on the top's own paths below
 # ECO_SETUP_MARGIN ps, both by eco/upsize.tcl under its hold guard at every corner of the flow (ECO_HOLD_MARGIN ps).
+# A register twin that the guard takes back for a scan link alone is applied again with an ECO_HOLD_BUFFER cell ahead
+# of that link's scan input.
 # Cells that grew are legalized and their nets routed again by the hook ECO_ROUTE_TCL. Writes ECO_OUTPUT, and the
 # changes that stand to ECO_CHANGES_OUT.
 source $::env(PROJECT_DIR)/eco/load.tcl
@@ -24,6 +26,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set kept [upsize_list $flat $::env(ECO_HOLD_MARGIN)]
+lappend kept {*}[upsize_scan_hold $flat $kept $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_BUFFER)]
 set own [upsize_paths $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 4]
 
 set channel [open $::env(ECO_CHANGES_OUT) w]

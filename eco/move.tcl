@@ -127,8 +127,11 @@ puts "placed $placed port cells under the [llength $ports] moved pins"
 
 # LONG NETS
 # Each moved port cell now drives, or is driven by, a net of about 150 um to the channel logic, which took up to 250 ps
-# on the crowded lower layers (M6 and M7 have no room for them). Such a net gets repeaters, evenly spaced on the line
-# from its driver to the middle of its loads, one for each ECO_REPEATER_SPACING um of that line.
+# on the crowded lower layers (M6 and M7 have no room for them). Such a net gets repeaters evenly spaced on a line, one
+# for each ECO_REPEATER_SPACING um of that line. On an input, the line runs from the port cell to the middle of the
+# loads that it drives, and the repeaters take over all of them. On an output, it runs from the net's driver to the
+# port cell, and the repeaters drive the port cell alone: the driver often has other loads beside it, and a line to
+# the middle of all loads would leave the port cell at the end of an unbuffered wire of over 100 um.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -138,41 +141,61 @@ proc net_driver {net} {
   return ""
 }
 
-set long_nets {}
-foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
-  set port_net [[$block findBTerm $port] getNet]
-  foreach iterm [$port_net getITerms] {
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && $net ne $port_net && [$net getSigType] eq "SIGNAL" && $net ni $long_nets} {
-        lappend long_nets $net
-      }
-    }
-  }
+proc repeater_count {from_x from_y to_x to_y spacing} {
+  expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)}
+}
+
+proc repeater_place {from_x from_y to_x to_y step count dbu} {
+  list [expr {($from_x + ($to_x - $from_x) * $step / ($count + 1.0)) / $dbu}] \
+    [expr {($from_y + ($to_y - $from_y) * $step / ($count + 1.0)) / $dbu}]
 }
 
 set spacing [expr {$::env(ECO_REPEATER_SPACING) * $dbu}]
 set repeaters 0
-foreach net $long_nets {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    error "[$net getName] has no driver in the top"
-  }
-  lassign [[$driver getInst] getLocation] from_x from_y
-  set loads [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : [[$iterm getInst] getLocation]}}]
-  set to_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
-  set to_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-  set count [expr {int((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)}]
-  # From the far end back to the driver, each repeater goes after the driver and takes over what it drove
-  for {set step $count} {$step >= 1} {incr step -1} {
-    set x [expr {($from_x + ($to_x - $from_x) * $step / ($count + 1.0)) / $dbu}]
-    set y [expr {($from_y + ($to_y - $from_y) * $step / ($count + 1.0)) / $dbu}]
-    insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $::env(ECO_REPEATER_CELL) \
-      -location [list $x $y] -buffer_name eco_repeater -net_name eco_long
-    incr repeaters
+set long_nets 0
+foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  foreach iterm [$port_net getITerms] {
+    set cell [$iterm getInst]
+    foreach other [$cell getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || $net eq $port_net || [$net getSigType] ne "SIGNAL"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        error "[$net getName] has no driver in the top"
+      }
+      lassign [[$driver getInst] getLocation] from_x from_y
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        # From the port cell's input back towards the driver, each repeater drives the one placed before it
+        lassign [$cell getLocation] to_x to_y
+        set count [repeater_count $from_x $from_y $to_x $to_y $spacing]
+        set load [get_pins [$cell getName]/[[$other getMTerm] getName]]
+        for {set step $count} {$step >= 1} {incr step -1} {
+          set new [insert_buffer -load_pins $load -buffer_cell $::env(ECO_REPEATER_CELL) \
+            -location [repeater_place $from_x $from_y $to_x $to_y $step $count $dbu] -buffer_name eco_repeater \
+            -net_name eco_long]
+          set load [get_pins -of_objects $new -filter "direction == input"]
+          incr repeaters
+        }
+      } else {
+        set loads [lmap load [$net getITerms] {expr {$load eq $driver ? [continue] : [[$load getInst] getLocation]}}]
+        set to_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+        set to_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+        set count [repeater_count $from_x $from_y $to_x $to_y $spacing]
+        # From the far end back to the port cell, each repeater goes after the port cell and takes over what it drove
+        for {set step $count} {$step >= 1} {incr step -1} {
+          insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $::env(ECO_REPEATER_CELL) \
+            -location [repeater_place $from_x $from_y $to_x $to_y $step $count $dbu] -buffer_name eco_repeater \
+            -net_name eco_long
+          incr repeaters
+        }
+      }
+      incr long_nets
+    }
   }
 }
-puts "placed $repeaters repeaters on [llength $long_nets] long nets"
+puts "placed $repeaters repeaters on $long_nets long nets"
 
 
 set locked [eco_hold_others $before]

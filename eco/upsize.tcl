@@ -1,8 +1,8 @@
 # Sizes and threshold swaps on late paths, for the ECO revision. A cell of the top on a setup path that ends below a
 # margin may take its SLVT twin, which keeps its outline, or a larger SLVT drive of its own function, which needs room
-# and new wires to its pins. Registers, clock gates and every cell on a clock path keep theirs. After each round, a
-# change that lies on a hold path below the hold margin is taken back and barred. Changes are lists of instance name
-# and new cell.
+# and new wires to its pins. A register may take its SLVT twin alone, which keeps its size; clock gates, clock buffers
+# and every other cell that drives a clock keep theirs. After each round, a change that lies on a hold path below the
+# hold margin is taken back and barred. Changes are lists of instance name and new cell.
 
 # The cells of one function and threshold by drive, smallest first: BUFx2, BUFx3, BUFx4f and so on
 proc upsize_family {cell_name} {
@@ -19,12 +19,17 @@ proc upsize_family {cell_name} {
   lmap entry [lsort -real -index 1 -unique $family] {lindex $entry 0}
 }
 
+# Registers by their cell: the library's flip-flops, scan or not
+proc upsize_register {inst} {
+  regexp {^(SDF|DFF)} [get_property $inst ref_name]
+}
+
 proc upsize_skip {inst} {
   if {[get_property $inst ref_name] eq "sas_lane" || [string match g_lane*/* [get_full_name $inst]]} {
     return 1
   }
   foreach pin [get_pins -of_objects $inst] {
-    if {[sta::is_clock $pin]} {
+    if {[sta::is_clock $pin] && ([get_property $pin direction] ne "input" || ![upsize_register $inst])} {
       return 1
     }
   }
@@ -128,6 +133,10 @@ proc upsize_list {changes hold_margin_ps} {
 
 proc upsize_arrival {pin} {
   set rise [get_property $pin arrival_max_rise]
+  # A register's clock pin counts its rising edge, which launches; its falling edge comes half a period later
+  if {[sta::is_clock $pin]} {
+    return [expr {$rise eq "" ? -1e30 : $rise}]
+  }
   set fall [get_property $pin arrival_max_fall]
   expr {max($rise eq "" ? -1e30 : $rise, $fall eq "" ? -1e30 : $fall)}
 }
@@ -140,7 +149,11 @@ proc upsize_end_slack {pin} {
 # Each changeable instance on a path with the delay of its stage: from its input pin on the path to the next cell's
 # input pin, so that the wire that it drives counts
 proc upsize_stages {end} {
+  # The path lists its pins from the endpoint back to the startpoint; the stages run the other way
   set pins [[$end path] pins]
+  if {[get_full_name [lindex $pins 0]] eq [get_full_name [get_property $end endpoint]]} {
+    set pins [lreverse $pins]
+  }
   set stages {}
   for {set at 0} {$at < [llength $pins]} {incr at} {
     set pin [lindex $pins $at]
@@ -154,7 +167,8 @@ proc upsize_stages {end} {
   lsort -real -decreasing -index 1 $stages
 }
 
-# The cells to try for an instance: its SLVT twin and up to four larger SLVT drives of its function
+# The cells to try for an instance: its SLVT twin and up to four larger SLVT drives of its function; for a register,
+# its SLVT twin alone
 proc upsize_options {inst} {
   set cell_name [get_property $inst ref_name]
   set options {}
@@ -164,6 +178,9 @@ proc upsize_options {inst} {
     }
     set cell_name ${stem}SL
     lappend options $cell_name
+  }
+  if {[upsize_register $inst]} {
+    return $options
   }
   set family [upsize_family $cell_name]
   set at [lsearch -exact $family $cell_name]
@@ -233,4 +250,56 @@ proc upsize_paths {margin_ps hold_margin_ps max_rounds} {
       [upsize_worst min]]
   }
   return $changes
+}
+
+# A register's SLVT twin launches sooner, and the hold guard takes it back where the scan link from the register to
+# the next register's scan input then falls below the hold margin at the fast corner. Such a twin is applied again
+# with a buffer of buffer_cell ahead of each scan input below the margin, up to two a scan input, as long as only scan
+# inputs fall below it; otherwise the twin is taken back for good, and any buffer placed for it stays, which only adds
+# hold margin to a shift path. Returns the twins that stand.
+proc upsize_scan_hold {changes kept hold_margin_ps buffer_cell} {
+  set stand {}
+  set buffers 0
+  set refused 0
+  foreach change $changes {
+    if {$change in $kept} continue
+    lassign $change name cell_name
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1 || ![upsize_register $inst]} continue
+    set old [get_property $inst ref_name]
+    if {$old eq $cell_name} continue
+    upsize_replace $inst $cell_name
+    set held 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set ends [find_timing_paths -from $inst -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $hold_margin_ps]
+      if {![llength $ends]} {
+        set held 1
+        break
+      }
+      set scan_inputs {}
+      foreach end $ends {
+        set pin [get_property $end endpoint]
+        if {[get_property $pin lib_pin_name] ne "SI"} {
+          set scan_inputs {}
+          break
+        }
+        lappend scan_inputs $pin
+      }
+      if {![llength $scan_inputs] || $pass == 2} break
+      foreach pin $scan_inputs {
+        insert_buffer -load_pins $pin -buffer_cell $buffer_cell -buffer_name eco_hold -net_name eco_hold
+        incr buffers
+      }
+    }
+    if {$held} {
+      lappend stand $change
+    } else {
+      upsize_replace $inst $old
+      incr refused
+    }
+  }
+  puts "scan links: [llength $stand] register twins applied again with $buffers buffers ahead of scan inputs,\
+    $refused taken back; worst setup [upsize_worst max] ps, hold [upsize_worst min] ps"
+  return $stand
 }

@@ -70,8 +70,8 @@ $(ECO_RESULTS)/eco_3_apply.odb: $(ECO_RESULTS)/eco_2_size.odb $(ECO_BUILD)/chang
 	$(call eco_step,eco/apply.tcl,eco_3_apply,ECO_INPUT=eco_2_size.odb ECO_OUTPUT=eco_3_apply.odb $(eco_route) \
 	  ECO_CHANGES=$(abspath $(ECO_BUILD)/changes/flat_changes.txt) \
 	  ECO_CHANGES_OUT=$(abspath $(ECO_BUILD)/changes/changes.txt) ECO_SETUP_MARGIN=$(ECO_REV_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN))
-	@grep -E "^(before|after|changes|upsize|held|routed)" $(ECO_BUILD)/eco_3_apply.log
+	  ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R)
+	@grep -E "^(before|after|changes|upsize|scan links|held|routed)" $(ECO_BUILD)/eco_3_apply.log
 
 # FILL, FINAL REPORT AND GDS
 $(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_apply.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
