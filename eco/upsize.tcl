@@ -190,9 +190,10 @@ proc upsize_options {inst} {
   return $options
 }
 
-# Rounds over the setup paths that end below the margin, the worst 300 in a round. On each, the stages of largest delay are tried
-# one after the other with every option, timing the path's end; the best option stays if it gains at least a
-# picosecond. Returns the changes that stand, in order.
+# Rounds over the setup paths that end below the margin, the worst 300 in a round. On each, its eight stages of largest
+# delay are tried one after the other with every option, timing the path's end; the best option stays if it gains at
+# least a picosecond. The stages of largest delay are often large buffers before long wires, which no option speeds,
+# so that fewer stages leave the gates behind them untried. Returns the changes that stand, in order.
 proc upsize_paths {margin_ps hold_margin_ps max_rounds} {
   set changes {}
   set tried [dict create]
@@ -209,7 +210,7 @@ proc upsize_paths {margin_ps hold_margin_ps max_rounds} {
     set chosen_cell [dict create]
     foreach end [lrange $ends 0 299] {
       set end_pin [get_property $end endpoint]
-      foreach stage [lrange [upsize_stages $end] 0 2] {
+      foreach stage [lrange [upsize_stages $end] 0 7] {
         set inst [lindex $stage 0]
         set name [get_full_name $inst]
         if {[dict exists $tried $name] || $name in $barred} continue
