@@ -372,17 +372,22 @@ cells are legalized.
   moved pins, or the hold buffer that stands in for one, are placed again in
   the top row under the new pins, so that the pin nets stay short.
 - Repeaters. Each port cell's other net now runs about 150 um to the channel
-  logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on the line from its
-  driver to the middle of its loads, one for each 70 um of that line (402 on
-  the 326 nets). Keeping these nets to M6 and M7 instead was tried, and
-  overflowed: those layers are taken by the straps' via stacks and the rear
-  lanes' nets.
+  logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on a line, one for
+  each 70 um of that line (479 on the 326 nets). On an input the line runs
+  from the port cell to the middle of its loads; on an output it runs from the
+  net's driver to the port cell, and the repeaters drive the port cell alone,
+  since the driver often has other loads beside it. Keeping these nets to M6
+  and M7 instead was tried, and overflowed: those layers are taken by the
+  straps' via stacks and the rear lanes' nets.
 - Sizes and threshold swaps in place. A repair by sizes and swaps alone runs
   on the top's extracted parasitics, then flat timing at SS chooses further
   sizes and swaps, cell by cell, timing each option on the path through the
   cell, and the top's session applies them under a hold guard of 6 ps at both
-  corners. No buffer is added or removed, no logic is rebuilt, no gate or
-  flop is cloned.
+  corners. A register may take its SLVT twin alone. Where the twin's scan link
+  to the next register's scan input then falls below the hold margin at FF, a
+  ``BUFx2`` RVT buffer goes ahead of that scan input (8 such buffers). The
+  sizing repair added one hold buffer of its own. No other buffer is added or
+  removed, no logic is rebuilt, no gate or flop is cloned.
 - Registers are not moved toward their pins. A port register also feeds the
   channel logic, and a moved register stays on its clock leaf, so its clock
   wire would grow and its skew against the tree change.
@@ -399,6 +404,8 @@ the port buffers, repair buffers, clock-tree cells and scan flops) and 43 tie
 cells. It also holds 8,673 tap cells, 120,095 filler and decap cells and the
 eight lanes, which are not counted, in the base or in the ECO revision. At
 most 3%, 1,876 cells, may be added or moved. The plan was 326 moved port
-cells, about 400 repeaters, and the sized cells that legalization moves.
+cells, about 400 repeaters, and the sized cells that legalization moves. The
+kept layout adds 488 cells and moves 1,150 (``eco/write_frozen.py``), 1,638 in
+all, as recorded in "I/O ECO revision of the top, fourth attempt".
 Sign-off's frozen figures against the routed base DEF give the count, and
 ``make budget-eco`` holds it to 1,876.
