@@ -210,8 +210,11 @@ recorded in ``runs/eco-2.rst`` and in the ECO revision's sign-off record.
      - medium
      - Seen in eco-2 on ``tp_in3_data[5]``: the base's repeaters stay, so the
        net runs east and back past its register. Taking them out or moving
-       them is left with the register moves.
-     - eco-2: channel 3 per step
+       them is left with the register moves. In eco-3, sizes and swaps on
+       those repeaters and the port cells, with the output repeaters driving
+       the port cell alone, brought every output of channel 3 to 370 ps
+       (+8.3 ps flat); the detour stays.
+     - eco-2: channel 3 per step; eco-3: channel 3 out
    * - E5
      - Hold at FF is not measured after the moves, and channel 3's inputs
        get shorter.

@@ -44,10 +44,22 @@ awaits its owner's approval.
    * - Sign-off configuration
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
-   * - Status
-     - Signed off (SIGNOFF PASS at both levels)
-     - Not signed off: setup misses on transport ports at 370 ps, listed
-       in ``signoff/pending``
+   * - Status at release 1.0 (commit ``3926db2``)
+     - Signed off: SIGNOFF PASS at both levels, in the whole and the
+       release runs
+     - Not signed off: SIGNOFF OPEN on setup misses on transport inputs at
+       370 ps, listed in ``signoff/pending`` and below
+
+The ECO revision's sign-off reads -56.0 ps of setup at SS on 64 endpoints,
+all behind transport inputs; its outputs meet 370 ps. Flat timing at SS
+misses on 13 ports by 0.24 ns in all: ``tp_in2_ready`` by 62.8 ps,
+``tp_eg3_valid`` by 54.9 ps, ``tp_eg2_valid`` by 31.3 ps, and ten more by
+20 ps or less, among them ports of channels 0 and 1. Each of the twelve
+inputs among them already misses at 370 ps on the routed base, where no pin
+moves. Until the ECO revision is signed off, a transport neighbour that
+drives ``tp_in{c}_ready`` and ``tp_eg{c}_valid`` should count on an input
+delay of at most about 307 ps for them, not 370 ps (see "I/O ECO revision of
+the top, fourth attempt").
 
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,
@@ -110,7 +122,10 @@ ports and the slack at each of them must agree with those of the committed
 SDC to within 0.1 ps.
 
 The reports are copied only from sign-off runs that read exactly the DEF and
-GDS handed off, and the top's run exactly the lane's GDS and abstract.
+GDS handed off, and the top's run exactly the lane's GDS and abstract. The
+hand-off folders of release 1.0 were built from the runs of that release,
+and their standalone SDCs agreed within 0.1 ps on both revisions (Release
+1.0, "Hand-off").
 
 Pins and neighbours
 -------------------

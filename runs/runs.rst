@@ -291,6 +291,51 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 104,894 die, 8,802 of cells
+   * - eco-3, kept
+     - ECO top
+     - GDS
+     - -62.8 (flat, ports)
+     - -240 (13 ports)
+     - +25.3 (ports, SS)
+     - routed clean
+     - 0
+     - 488 added, 1,150 moved
+   * - signoff-6
+     - ECO top
+     - GDS, whole sign-off, FAIL on levels, not kept
+     - -56.0 (sign-off)
+     - -939 (64 ends)
+     - +3.8
+     - routed clean
+     - 0
+     - 104,894 die, 8,827 of cells
+   * - release-1
+     - lane
+     - GDS, whole and release sign-off, PASS
+     - +16.4
+     - 0
+     - +7.3
+     - routed clean
+     - 0
+     - 8,479 die
+   * - release-1
+     - top
+     - GDS, whole and release sign-off, PASS
+     - +9.5
+     - 0
+     - +6.2
+     - routed clean
+     - 0
+     - 104,894 die, 8,601 of cells
+   * - release-1
+     - ECO top
+     - GDS, whole sign-off OPEN on slack, release FAIL
+     - -56.0 (sign-off); -61.3 (flat)
+     - -939 (64 ends)
+     - +3.8
+     - routed clean
+     - 0
+     - 104,894 die, 8,827 of cells
 
 The records:
 
@@ -334,6 +379,13 @@ The records:
   and the thin clock margins of the routed base.
 - ``handoff-1.rst``: the base revision's hand-off, its standalone SDCs and
   the checks that guard it.
+- ``eco-3.rst``: the fourth attempt at the ECO revision's timing, the three
+  causes found on its layout, and the thirteen ports left.
+- ``signoff-6.rst``: the ECO revision's first whole sign-off run after that
+  attempt, which failed on ``levels`` and is not kept, and a second one cut
+  off with its machine.
+- ``release-1.rst``: release 1.0, both revisions rebuilt and judged from a
+  clean clone, their release runs and hand-off folders.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
