@@ -223,9 +223,12 @@ Base top, ``--release``, SIGNOFF PASS with 30 checks, ``record`` among them
 
     SIGNOFF PASS sas_link: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-ECO revision, ``--release``: ``slack`` FAIL on the listed setup miss, since
-the release bars leave nothing open; every other check that had ended had
-passed when this record was written, with ``drc`` still running.
+ECO revision, ``--release``, SIGNOFF FAIL on ``slack`` alone: the listed
+setup miss at SS (-56.0 ps, 64 of 20,376 endpoints, 0.939 ns in all) fails
+there, since the release bars leave nothing open. The other 31 checks
+passed, ``record`` among them (18 of 18), and ``drc`` ended after 11,824 s::
+
+    SIGNOFF FAIL sas_link-eco (not signed off): 31 passed; failed: slack; not applicable: antenna, faults
 
 The project's own checks
 ------------------------
