@@ -158,6 +158,52 @@ moved pins and 6 changes of pin order. ``levels`` took the lane's GDS as
 judged by a run of its own. These are the figures of the first whole run of
 signoff-6 on the same layout.
 
+The worst setup path of the ECO revision at SS, from the run's
+``timing/func/SS/setup.rpt`` (clock tree lines left out)::
+
+    Startpoint: tp_in2_ready (input port clocked by core_clk)
+    Endpoint: u_port_map.g_in_channel[2].u_channel.tp_sof$_SDFFE_PP0P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+    Path Type: max
+       ...
+         1    2.7164    0.0202    0.0061    0.7564 ^ tp_in2_ready (in)
+         1   14.9889    0.0207    0.0193    0.7758 ^ hold12186/Y (BUFx12f_ASAP7_75t_SL)
+         1   13.8771    0.0204    0.0311    0.8069 ^ eco_repeater41646/Y (BUFx12f_ASAP7_75t_SL)
+         1   17.6216    0.0233    0.0276    0.8345 ^ eco_repeater41645/Y (BUFx12f_ASAP7_75t_SL)
+         2    6.4061    0.0135    0.0348    0.8692 ^ input675/Y (BUFx12f_ASAP7_75t_SL)
+         5    4.9105    0.0156    0.0243    0.8935 ^ _40534_/Y (OR2x6_ASAP7_75t_SL)
+         3    2.6636    0.0096    0.0073    0.9008 v _40535_/Y (INVx4_ASAP7_75t_SL)
+         5    5.6839    0.0193    0.0278    0.9286 v _40536_/Y (OR2x6_ASAP7_75t_SL)
+         5    4.0190    0.0285    0.0416    0.9702 v _40537_/Y (AO221x2_ASAP7_75t_SL)
+         1    1.3363    0.0222    0.0420    1.0122 v _62761_/Y (AO331x1_ASAP7_75t_SL)
+         2    1.1551    0.0129    0.0093    1.0216 ^ _62762_/Y (INVx2_ASAP7_75t_SL)
+         1    0.5811    0.0180    0.0299    1.0515 ^ _62763_/Y (AO332x1_ASAP7_75t_SL)
+                        0.0180    0.0000    1.0515 ^ u_port_map.g_in_channel[2].u_channel.tp_sof$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_SL)
+                                            1.0515   data arrival time
+    
+                                  0.7090    0.7090   clock core_clk (rise edge)
+       ...
+                        0.0317    0.0010    1.0346 ^ u_port_map.g_in_channel[2].u_channel.tp_sof$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_SL)
+                                 -0.0210    1.0136   clock uncertainty
+                                  0.0000    1.0136   clock reconvergence pessimism
+                                 -0.0181    0.9955   library setup time
+                                            0.9955   data required time
+    -------------------------------------------------------------------------------------
+                                            0.9955   data required time
+                                           -1.0515   data arrival time
+    -------------------------------------------------------------------------------------
+                                           -0.0560   slack (VIOLATED)
+
+The input delay counts from the register that the SDC takes as reference,
+whose clock arrives at 380 ps; the capture register's clock arrives at
+326 ps, 55 ps earlier, and then loses 21 ps of uncertainty and 18 ps of
+setup. The path starts with ``hold12186``, a buffer that the base's hold
+repair put at the pin (``BUFx2`` there, sized up by the ECO), 19 ps, then
+the ECO's two repeaters and the input buffer, 94 ps together, and seven
+levels of the ingress channel's logic, 182 ps. Whether that hold buffer
+could go was not tried: it guards the input's hold at 0 ps of input delay.
+
 Figures of the three runs
 -------------------------
 
