@@ -200,7 +200,7 @@ whose clock arrives at 380 ps; the capture register's clock arrives at
 326 ps, 55 ps earlier, and then loses 21 ps of uncertainty and 18 ps of
 setup. The path starts with ``hold12186``, a buffer that the base's hold
 repair put at the pin (``BUFx2`` there, sized up by the ECO), 19 ps, then
-the ECO's two repeaters and the input buffer, 94 ps together, and seven
+the ECO's two repeaters and the input buffer, 93 ps together, and seven
 levels of the ingress channel's logic, 182 ps. Whether that hold buffer
 could go was not tried: it guards the input's hold at 0 ps of input delay.
 
