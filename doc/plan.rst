@@ -386,8 +386,19 @@ cells are legalized.
   corners. A register may take its SLVT twin alone. Where the twin's scan link
   to the next register's scan input then falls below the hold margin at FF, a
   ``BUFx2`` RVT buffer goes ahead of that scan input (8 such buffers). The
-  sizing repair added one hold buffer of its own. No other buffer is added or
-  removed, no logic is rebuilt, no gate or flop is cloned.
+  sizing repair added one hold buffer of its own.
+- Late inputs taken last (``eco/logic.tcl``, after the sizes and swaps). On
+  the setup paths from a transport input that still miss, the delay buffers
+  of the base's hold repair and buffers right behind another buffer come out
+  where hold keeps 6 ps. Then, for each register input or clock gate enable
+  that the late input reaches through two gates or more, the logic between
+  them is copied with the input at 0 and at 1, reduced by constant
+  propagation, and one gate selects between the two copies with the input
+  itself (a Shannon expansion). The register's next state is the same
+  function, and the equivalence proof against the frozen RTL checks it; no
+  flop is added or cloned. Copies that load another net with two pins or more
+  get a buffer of their own, and the step adds at most 180 cells besides those
+  buffers.
 - Registers are not moved toward their pins. A port register also feeds the
   channel logic, and a moved register stays on its clock leaf, so its clock
   wire would grow and its skew against the tree change.

@@ -73,11 +73,23 @@ $(ECO_RESULTS)/eco_3_apply.odb: $(ECO_RESULTS)/eco_2_size.odb $(ECO_BUILD)/chang
 	  ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN) ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R)
 	@grep -E "^(before|after|changes|upsize|scan links|held|routed)" $(ECO_BUILD)/eco_3_apply.log
 
+# LATE INPUTS TAKEN LAST
+# Delay buffers and back-to-back buffers out of the late transport input paths, then the logic after each late input
+# rewritten so that the input comes last, through one gate (eco/logic.tcl). The next state of every register stays
+# the same function, which the equivalence proof of the ECO netlist against the RTL checks.
+ECO_LOGIC_MARGIN ?= 15
+ECO_LOGIC_CELLS ?= 180
+$(ECO_RESULTS)/eco_4_logic.odb: $(ECO_RESULTS)/eco_3_apply.odb eco/logic.tcl eco/changes.tcl eco/load.tcl \
+  tools/hooks/eco_route.tcl
+	$(call eco_step,eco/logic.tcl,eco_4_logic,ECO_INPUT=eco_3_apply.odb ECO_OUTPUT=eco_4_logic.odb $(eco_route) \
+	  ECO_LOGIC_MARGIN=$(ECO_LOGIC_MARGIN) ECO_LOGIC_CELLS=$(ECO_LOGIC_CELLS) ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN))
+	@grep -E "^(before|after|buffers|take last|held|routed|logic)" $(ECO_BUILD)/eco_4_logic.log
+
 # FILL, FINAL REPORT AND GDS
-$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_3_apply.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
-	$(call eco_step,eco/fill.tcl,eco_4_fill,ECO_INPUT=eco_3_apply.odb)
-	@grep -E "^fill" $(ECO_BUILD)/eco_4_fill.log
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_5_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_5_final.log; exit 1)
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_4_logic.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
+	$(call eco_step,eco/fill.tcl,eco_5_fill,ECO_INPUT=eco_4_logic.odb)
+	@grep -E "^fill" $(ECO_BUILD)/eco_5_fill.log
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_6_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_6_final.log; exit 1)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
