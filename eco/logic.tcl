@@ -590,6 +590,44 @@ proc logic_late_net {end} {
   return ""
 }
 
+# The registers whose next-state logic was rewritten: each rewritten register, and every register that a rewritten
+# clock gate clocks, through the clock buffers behind it
+proc logic_write_ends {path} {
+  set registers [dict create]
+  foreach inst $::logic_ends {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      dict set registers [$inst getName] 1
+      continue
+    }
+    set work [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $work]} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        if {[logic_is_gate $load]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend work [$out getNet]
+            }
+          }
+        } else {
+          dict set registers [$load getName] 1
+        }
+      }
+    }
+  }
+  set channel [open $path w]
+  puts $channel "# Written by eco/logic.tcl: the registers whose next-state logic the late inputs taken last rewrote"
+  foreach name [lsort [dict keys $registers]] {
+    puts $channel $name
+  }
+  close $channel
+  puts "take last: [dict size $registers] registers with rewritten logic listed in $path"
+}
+
 proc logic_take_last {margin_ps max_cells} {
   set block [ord::get_db_block]
   # Late ends in order of slack, worst first, with the late net and the gates on the worst path from it
@@ -653,6 +691,7 @@ proc logic_take_last {margin_ps max_cells} {
     set old_net [logic_select $late late_bar $f1 $f0 $end $x $y]
     if {$old_net ne ""} {
       lappend old_nets $old_net
+      lappend ::logic_ends [$end getInst]
       incr changed
     }
     dict set state $late_name [dict create ties $ties late_bar $late_bar map0 $map0 map1 $map1]
@@ -674,6 +713,7 @@ eco_extract $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].spef
 eco_report "before the logic changes"
 eco_route_begin
 set logic_added 0
+set logic_ends {}
 logic_remove_delays $::env(ECO_LOGIC_MARGIN) $::env(ECO_HOLD_MARGIN)
 # The nets that the removed buffers joined are routed and extracted before the late ends are read again
 set locked [eco_hold_others $before]
@@ -689,4 +729,5 @@ eco_route_finish
 eco_release $locked
 eco_report "after the logic changes"
 eco_report_changes "logic" $before [eco_cells]
+logic_write_ends $::env(ECO_LOGIC_ENDS)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -81,8 +81,10 @@ ECO_LOGIC_MARGIN ?= 15
 ECO_LOGIC_CELLS ?= 180
 $(ECO_RESULTS)/eco_4_logic.odb: $(ECO_RESULTS)/eco_3_apply.odb eco/logic.tcl eco/changes.tcl eco/load.tcl \
   tools/hooks/eco_route.tcl
+	@mkdir -p $(ECO_BUILD)/changes
 	$(call eco_step,eco/logic.tcl,eco_4_logic,ECO_INPUT=eco_3_apply.odb ECO_OUTPUT=eco_4_logic.odb $(eco_route) \
-	  ECO_LOGIC_MARGIN=$(ECO_LOGIC_MARGIN) ECO_LOGIC_CELLS=$(ECO_LOGIC_CELLS) ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN))
+	  ECO_LOGIC_MARGIN=$(ECO_LOGIC_MARGIN) ECO_LOGIC_CELLS=$(ECO_LOGIC_CELLS) ECO_HOLD_MARGIN=$(ECO_REV_HOLD_MARGIN) \
+	  ECO_LOGIC_ENDS=$(abspath $(ECO_BUILD)/changes/logic_ends.txt))
 	@grep -E "^(before|after|buffers|take last|held|routed|logic)" $(ECO_BUILD)/eco_4_logic.log
 
 # FILL, FINAL REPORT AND GDS
@@ -115,10 +117,11 @@ $(ECO_MEASURE)/%/ports.txt: $(ECO_RESULTS)/%.odb eco/export.tcl eco/port_paths.t
 	mv $@.tmp $@
 
 # FROZEN TABLE
-# The moved pins and cells for the [frozen] table of the ECO's sign-off, from the two routed DEFs. eco-frozen copies the
-# table into signoff/, and sign-off holds the committed copy to the one built here.
+# The moved pins and cells for the [frozen] table of the ECO's sign-off, from the two routed DEFs, and the registers
+# whose logic the late inputs taken last rewrote. eco-frozen copies the table into signoff/, and sign-off holds the
+# committed copy to the one built here.
 $(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def eco/write_frozen.py
-	python3 eco/write_frozen.py $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $@
+	python3 eco/write_frozen.py $(TOP_BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_BUILD)/changes/logic_ends.txt $@
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_BUILD)/frozen.toml
