@@ -95,7 +95,7 @@ def main():
     registers = set()
     with open(logic_ends) as file:
         for line in file:
-            name = line.strip()
+            name = line.strip().replace("\\", "")
             if not name or name.startswith("#"):
                 continue
             if name not in eco:
