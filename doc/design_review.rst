@@ -236,10 +236,13 @@ recorded in ``runs/eco-2.rst`` and in the ECO revision's sign-off record.
      - Cloning the flops behind ``tp_in{c}_ready`` would add flops, clock
        sinks and scan cells.
      - medium
-     - No flop is added or cloned: logic is kept and cloning is off in every
-       repair.
+     - No flop is added or cloned: cloning is off in every repair. The fifth
+       attempt rewrites the logic after the late inputs (a Shannon expansion
+       with the same next state), so the registers whose logic it rewrites
+       are listed under the frozen table's exceptions, and the equivalence
+       proof checks their functions.
      - Sign-off's frozen ``logic`` and ``clock_tree``, ``make equiv-eco``,
-       ``make scan-eco``
+       ``make scan-eco``; eco-4
    * - E8
      - With the base's limits, the ECO would pass at 285 ps.
      - medium
@@ -250,7 +253,7 @@ recorded in ``runs/eco-2.rst`` and in the ECO revision's sign-off record.
    * - E9
      - Swaps may push the SLVT share over 35%.
      - low
-     - The base top is at 16.9%, the ECO revision at 19.8%.
+     - The base top is at 16.9%, the ECO revision at 21.1% (eco-4).
      - ``make slvt-eco``
    * - E10
      - The plan's counts disagreed with its table.

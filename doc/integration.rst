@@ -44,22 +44,27 @@ awaits its owner's approval.
    * - Sign-off configuration
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
-   * - Status at release 1.0 (commit ``3926db2``)
-     - Signed off: SIGNOFF PASS at both levels, in the whole and the
-       release runs
+   * - Status
+     - Signed off at release 1.0 (commit ``3926db2``): SIGNOFF PASS at both
+       levels, in the whole and the release runs
      - Not signed off: SIGNOFF OPEN on setup misses on transport inputs at
-       370 ps, listed in ``signoff/pending`` and below
+       370 ps, listed in ``signoff/pending`` and below (fifth attempt, after
+       release 1.0)
 
-The ECO revision's sign-off reads -56.0 ps of setup at SS on 64 endpoints,
-all behind transport inputs; its outputs meet 370 ps. Flat timing at SS
-misses on 13 ports by 0.24 ns in all: ``tp_in2_ready`` by 62.8 ps,
-``tp_eg3_valid`` by 54.9 ps, ``tp_eg2_valid`` by 31.3 ps, and ten more by
-20 ps or less, among them ports of channels 0 and 1. Each of the twelve
-inputs among them already misses at 370 ps on the routed base, where no pin
-moves. Until the ECO revision is signed off, a transport neighbour that
-drives ``tp_in{c}_ready`` and ``tp_eg{c}_valid`` should count on an input
-delay of at most about 307 ps for them, not 370 ps (see "I/O ECO revision of
-the top, fourth attempt").
+At release 1.0 the ECO revision's sign-off read -56.0 ps of setup at SS on
+64 endpoints. After the fifth attempt (see "I/O ECO revision of the top,
+fifth attempt") it reads -18.4 ps on 41 endpoints, 0.24 ns in all, every one
+behind a transport input: ``tp_eg0_conn``, ``tp_eg0_half``, ``tp_eg0_sof``,
+``tp_eg2_eof`` and ``tp_eg2_sof`` into the egress entry registers,
+``tp_eg{0,1,2}_valid``, ``tp_in1_ready`` and ``tp_in2_ready``. Sign-off finds
+its outputs within 370 ps. Each of these inputs already misses at 370 ps on
+the routed base, where no pin moves. Until the ECO revision is signed off, a
+transport neighbour that drives these ports should count on an input delay
+of at most about 350 ps for them, not 370 ps. Flat timing, which counts the
+port budgets from another register near the mean clock arrival, finds
+outputs up to 27.1 ps late as well (``signoff/pending``), so until then the
+neighbour should also count on about 340 ps, not 370 ps, for the outputs
+that it samples.
 
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,

@@ -416,7 +416,9 @@ cells. It also holds 8,673 tap cells, 120,095 filler and decap cells and the
 eight lanes, which are not counted, in the base or in the ECO revision. At
 most 3%, 1,876 cells, may be added or moved. The plan was 326 moved port
 cells, about 400 repeaters, and the sized cells that legalization moves. The
-kept layout adds 488 cells and moves 1,150 (``eco/write_frozen.py``), 1,638 in
-all, as recorded in "I/O ECO revision of the top, fourth attempt".
+fourth attempt's layout added 488 cells and moved 1,150
+(``eco/write_frozen.py``), 1,638 in all, as recorded in "I/O ECO revision of
+the top, fourth attempt"; the fifth attempt's adds 717 and moves 1,111,
+1,828 in all ("I/O ECO revision of the top, fifth attempt").
 Sign-off's frozen figures against the routed base DEF give the count, and
 ``make budget-eco`` holds it to 1,876.

@@ -336,6 +336,15 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 104,894 die, 8,827 of cells
+   * - eco-4, kept
+     - ECO top
+     - GDS, whole sign-off OPEN on slack
+     - -18.4 (sign-off); -27.1 (flat)
+     - -239 (41 ends)
+     - +3.8
+     - routed clean
+     - 0
+     - 717 added, 1,111 moved
 
 The records:
 
@@ -386,6 +395,9 @@ The records:
   off with its machine.
 - ``release-1.rst``: release 1.0, both revisions rebuilt and judged from a
   clean clone, their release runs and hand-off folders.
+- ``eco-4.rst``: the fifth attempt at the ECO revision's timing, which takes
+  the late transport inputs last in their logic, its trials, and the whole
+  sign-off run and own checks of its layout.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only

@@ -33,16 +33,16 @@ sas_link,wire_length_um,709880
 sas_link-eco,bench_cycles,15522
 sas_link-eco,bench_lane_frame_gbps,14.657
 sas_link-eco,bench_lane_payload_gbps,19.206
-sas_link-eco,cell_area_um2,8826.76
+sas_link-eco,cell_area_um2,8835.2
 sas_link-eco,core_area_um2,103416
 sas_link-eco,die_area_um2,104894
 sas_link-eco,excepted_endpoints,656
 sas_link-eco,exceptions,18
-sas_link-eco,hold_slack_ns,0.003794
+sas_link-eco,hold_slack_ns,0.003773
 sas_link-eco,max_delays_ns,0.709
 sas_link-eco,period_ns,0.709
-sas_link-eco,power_mw,393.668
-sas_link-eco,setup_slack_ns,-0.056016
+sas_link-eco,power_mw,393.679
+sas_link-eco,setup_slack_ns,-0.018399
 sas_link-eco,synth_cells,35962
 sas_link-eco,timed_endpoints,42226
-sas_link-eco,wire_length_um,757711
+sas_link-eco,wire_length_um,758804
