@@ -247,6 +247,22 @@ Figures of the run: setup -18.4 ps at SS, hold +3.8 ps at FF, static drop
 included), 758,804 um of wire, 8,835.2 um2 of the top's own cells, DRC
 clean on the 212 windows that the run drew.
 
+Second DRC draw and hand-off
+----------------------------
+
+``signoff run signoff/sas_link_eco.toml --only drc --seed 2`` on the same
+layout (110 min, beside the whole run): PASS, clean. ``scripts/drc_windows.py``
+places its 212 windows beside the whole run's: 75 new, 287 of the 1,058
+windows read between the two (27.1%), all clean. The other 771 windows have
+not been through the deck.
+
+``make handoff-eco`` rebuilt the ECO revision's hand-off folder from this
+layout and run (22 min): 130 files with ``manifest.sha256``; the lanes merge
+into the GDS, the standalone SDCs match the mode SDCs within 0.1 ps (func:
+8,604 figures of 1,434 ports; shift: 7,068 of 1,178), and the reports of the
+whole run (verdict OPEN) and of the lane's run are copied. The base
+revision's folder is release 1.0's.
+
 CI
 --
 
