@@ -49,8 +49,9 @@ Block ports (``sas_link``)
      - in, out
      - Scan chains: ``2l`` and ``2l+1`` are lane ``l``'s, ``2L`` is the top's
        core-clock chain and ``2L+1`` its fabric-clock chain. Each chain ends
-       on a flop that the reset of its domain sets, so every ``scan_out`` is
-       known after reset in functional operation
+       on a flop that the reset of its domain puts in a fixed state, so every
+       ``scan_out`` is known after reset in functional operation. Its value
+       is free
    * - ``sd_tx_data[40L-1:0]``
      - out
      - Transmit words, lane ``l`` on bits ``[40l+39:40l]``
@@ -132,13 +133,14 @@ Egress channels
 ---------------
 
 A beat is transferred in a cycle in which ``tp_eg{c}_valid`` and
-``tp_eg{c}_ready`` are both high. ``tp_eg{c}_ready`` is the state of a
+``tp_eg{c}_ready`` are both high. While ready is low the transport may change
+or withdraw the beat that it offers. ``tp_eg{c}_ready`` is the state of a
 two-entry input buffer: it is low while the buffer is full and while the core
 domain is in reset. It is a registered output.
 
-Frames are whole dwords, from 7 to 263 dwords. Every frame but a one-beat frame
-starts with a beat that has ``sof`` and ends with a beat that has ``eof``; a
-one-beat frame has both. ``half`` may be set only together with ``eof``. Beats
+Frames are whole dwords, from 7 to 263 dwords. Every frame starts with a beat
+that has ``sof`` and ends with a beat that has ``eof``. ``half`` may be set
+only together with ``eof``. Beats
 of one connection arrive in order on one channel; beats of different
 connections may interleave on a channel in any order.
 
@@ -185,7 +187,7 @@ requested channel or width differs from the applied one, the connection is
 handled as disabled, so that it drains; a connection that a requested wider
 group takes over is disabled at once for the same reason. ``CONN_STATUS``
 shows the applied values, with the enable clear for a connection that a group
-has taken over.
+has taken over or whose channel or width change waits.
 
 Arbitration
 ~~~~~~~~~~~
@@ -230,6 +232,9 @@ lane is treated as 1.
   lane that has the most free slots, the lowest lane on a tie, and all of the
   frame goes to that lane. If the chosen lane has no free slot when the frame
   needs one, the channel stalls (``tp_eg{c}_ready`` low) until one is freed.
+  Steering does not skip a member lane held in ``LINK_RESET``, whose flush
+  discards every frame steered to it, so a wide port must be disabled before
+  one of its lanes is held in link reset.
 - Credit: the leader's credits are pooled, 16 for each member lane, and every
   freed slot of any member returns a credit on the leader's bit.
 - Ingress: frames that arrive on any member lane are delivered with the
@@ -453,7 +458,9 @@ ignores any other header there.
 The packet CRC is CRC-32 with polynomial ``0x04C11DB7``, initial value
 ``0xFFFFFFFF`` and final inversion, over the dwords before it (header and 16
 payload dwords, or the header alone), each dword taken from bit 31 down to bit
-0. The frame CRC is the same function.
+0. The frame CRC is the same function, taken over every dword of a frame but
+the last, which holds it. The transport supplies it, and the block checks it
+and passes it on.
 
 Link protocol
 -------------
@@ -479,7 +486,9 @@ The ack and credit fields of every DATA, STATUS and INIT header are running
 totals. An ack value ``a`` acknowledges every packet before ``a``; one that is
 not between the oldest unacknowledged packet and the next new packet is
 ignored. A NAK with ``ack`` value ``a`` acknowledges up to ``a`` and rewinds
-the sender to resend from ``a`` (go-back-N). A NAK and a new packet can meet
+the sender to resend from ``a`` (go-back-N). A NAK that names the next new
+packet resends nothing, and counts as a replay started.
+A NAK and a new packet can meet
 at the scheduler in one cycle: the NAK wins, and the new packet is sent after
 the resent ones. The scheduler makes no pick in the cycle after a grant, and
 does not pick a slot in the cycle after an ack, a NAK or a timer expiry moved
@@ -492,7 +501,8 @@ A receive buffer has 16 slots for each connection. A sender may send a new
 (never sent) packet only while ``16 + credit - new`` modulo 32 is at least 1,
 where ``credit`` is the latest received total and ``new`` is the number of new
 packets sent since the link was initialized, modulo 32. Resent packets need no
-credit. A receive slot is freed when its last beat has gone to the transport.
+credit. A receive slot is freed when its last beat leaves the lane. Up to five
+beats of the same lane and slot can then still wait in the top.
 
 Timers
 ~~~~~~
@@ -536,7 +546,8 @@ DATA packet.
   that is not at zero flushes on an INIT with ``fresh`` set if it is in
   ``INIT``, or if it is ``READY`` and the INIT has ``init_seen`` clear. A
   ``READY`` lane takes the ack and credit totals of an INIT only when neither
-  the INIT nor the lane is at zero.
+  the INIT nor the lane is at zero. A lane in ``INIT`` takes no ack or credit
+  totals from a received INIT.
 
 A relock therefore keeps sequence numbers and credit totals: the unacknowledged
 packets are resent and the receiver discards those that it already has. Only a
@@ -558,6 +569,9 @@ A lane flushes when ``LINK_RESET[l]`` is set, which holds it in flush until it
 is cleared and also drops its block lock, so that nothing sent before the link
 reset is received after it, and when an INIT makes it flush as above. A core reset clears everything without returning credits, since
 the transport drops its credits in reset.
+
+A DATA packet on the line when the lane flushes is cut short, and idle blocks
+or an INIT follow it.
 
 Clocks, resets and reset behaviour
 ----------------------------------
@@ -586,8 +600,9 @@ while its registers are still in reset, including the first cycle after
 ``fab_rst_n`` rises, is held: ``ahb_hreadyout`` is low in its data phase until
 the registers leave reset, and the access is then completed. The hold lasts at
 most three cycles, which covers the release of the reset; an access made
-earlier in a longer reset ends after the fourth cycle with OKAY and no effect.
-Outside such a data phase ``ahb_hreadyout`` is high, in reset too.
+earlier in a longer reset ends with OKAY and no effect after four wait states.
+Outside such a data phase ``ahb_hreadyout`` is high, in reset too. An AHB-Lite
+transfer under way when ``fab_rst_n`` falls may end in any way.
 
 Either reset pin must stay low for at least four ``fab_clk`` cycles (10 ns).
 After a core reset the lanes start their links only once the core has taken
@@ -601,7 +616,8 @@ Registers are 32 bits wide at word addresses, and ``haddr[1:0]`` is ignored.
 Only word accesses
 (``hsize`` = 2) are supported; another size gets an ERROR response (two
 cycles) and no effect. Unmapped addresses read zero and ignore writes, with an
-OKAY response. Writes to read-only registers are ignored. Reads of core-side
+OKAY response. Bits outside the listed fields read zero and ignore writes.
+Writes to read-only registers are ignored. Reads of core-side
 registers take a handshake with the core and insert wait states.
 
 .. list-table::
@@ -650,8 +666,15 @@ registers take a handshake with the core and insert wait states.
      - lane counters
      - RO, core
      - ``k`` = 0: codewords corrected; 1: codewords uncorrectable; 2: packet CRC
-       errors; 3: NAKs sent; 4: replays started (NAK or timer); 5: frames with a
-       bad frame CRC. 32 bits, wrapping, cleared by a core reset
+       errors, of packets whose blocks were all good; 3: NAKs sent, one for
+       each slot that a STATUS asks to resend; 4: replays started (NAK or
+       timer); 5: frames with a bad frame CRC. 32 bits, wrapping, cleared by a
+       core reset
+
+A packet with a bad block is discarded without a count. An uncorrectable
+codeword can also spoil the first 58 payload bits after it through the
+descrambler, so the packet that starts next may be lost too, and it is then
+counted only if its header still reads as a packet header.
 
 A lane event and a write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave
 the bit set. A register write and a counter update can meet: counters are read-only, so a
@@ -676,7 +699,7 @@ Lane partition ports (``sas_lane``)
    * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - Scan; chains are stitched in layout, and each ends on a flop that
-       ``rst_n`` sets
+       ``rst_n`` puts in a fixed state
    * - ``sd_tx_data[39:0]``, ``sd_tx_strobe``, ``sd_rx_data[39:0]``,
        ``sd_rx_strobe``
      - out, in
