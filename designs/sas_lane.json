@@ -77,7 +77,8 @@
       "+test=remap",
       "+test=registers",
       "+test=wide",
-      "+test=replay"
+      "+test=replay",
+      "+test=full_buffer,channel_change,block_slip"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,6 +36,12 @@ module sas_link_tb;
   localparam int PROBE_ARMED = 1;          // lose every DATA packet, and at the first break the far end's headers
   localparam int PROBE_BROKEN = 2;         // lose every DATA packet until the lane leaves READY
 
+  // forged DATA header
+  localparam int FORGE_OFF = 0;
+  localparam int FORGE_ARMED = 1;          // rewrite the next DATA packet of the other slot
+  localparam int FORGE_PENDING = 2;        // its header is seen, its codeword not yet whole
+  localparam int FORGE_DONE = 3;
+
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_LINK_RESET = 12'h004;
@@ -186,6 +192,7 @@ module sas_link_tb;
 
   // RUN STATE
   string        test_name;
+  int unsigned  seed;
   real          period_ns;
   longint       cycle;
   longint       watchdog_cycles;
@@ -328,6 +335,16 @@ module sas_link_tb;
   int           bad_left [LANES];          // uncorrectable codewords still to inject
   int           bad_gap [LANES];
   longint       inject_next [LANES];
+  logic [4:0]   ack_seen [LANES][2];       // latest ack total sent by a lane, by slot
+  int           forge_state [LANES];
+  int           forge_slot [LANES];
+  int           forge_seq [LANES];
+  longint       forge_block [LANES];
+  logic [31:0]  forge_original [LANES];
+  logic [31:0]  forge_header [LANES];
+  int           slip_drop [LANES];         // words still to drop from a receiver's stream
+  int           slip_insert [LANES];       // extra words still to deliver
+  int           slip_shift [LANES];        // bits added to the receiver's offset once the words are done
 
   // measurement window
   bit           meas_on;
@@ -373,9 +390,37 @@ module sas_link_tb;
   frame_t       rx_frame [CONNS];
   int           rx_pos [CONNS];
   int           rx_channel [CONNS];        // ingress channel of an arriving connection number
+  int           rx_channel_alt [CONNS];    // old channel also allowed while a change is applied, or -1
+  int           rx_frame_channel [CONNS];  // channel of the open frame's sof
+  longint       rx_beat_cycle [CONNS];     // cycle of the last beat taken
+  int           rx_beat_channel [CONNS];
+  longint       rx_eof_cycle [CONNS];
   int           frames_checked [CONNS];
   bit           credit_check;              // header credit totals follow the slots freed at ingress
   int           slots_freed [CONNS];       // by arriving connection, so by receiving lane and slot
+  int           rx_last_channel [CONNS];   // channel of the last frame delivered, or -1
+  int           credit_owed [CHANNELS][CONNS];   // credits spent on a channel and not yet back on it
+  bit           credit_seen_now [CONNS];   // a credit came back at this clock edge
+
+  // frames by the lane-slot that receives them, where a change moves them between numbers
+  bit           label_check;
+  int           slot_label [CONNS];        // number that delivers this lane-slot's frames
+  int           slot_label_alt [CONNS];    // old number also allowed while a change is applied, or -1
+  bit           slot_open [CONNS];
+  logic [31:0]  slot_open_tag [CONNS];
+
+  // changes of the table under traffic
+  int           changes_applied;
+  int           switches_seen;             // frames that came on another channel than the last one
+  int           switches_close;            // of them, frames whose first beat came right after the last one left
+  longint       switch_gap_min;
+  longint       in_valid_since [CHANNELS];
+  int           trigger_conn;              // egress frame offered as the last credit comes home, or -1
+  int           trigger_channel;
+  longint       trigger_cycle;
+  int           trigger_fired;
+  int           trigger_hits;              // first beats taken in the cycle right after that credit
+  longint       ack_change_cycle [LANES];  // last change of a lane's ack totals, or -1
   int           credit_lag_min;
   int           credit_lag_max;
   int           frames_cut;
@@ -503,6 +548,9 @@ module sas_link_tb;
     credit[1] = header[14:10];
     ack[0] = header[29:25];
     ack[1] = header[19:15];
+    if (ack_seen[l][0] != ack[0] || ack_seen[l][1] != ack[1]) ack_change_cycle[l] = cycle;
+    ack_seen[l][0] = ack[0];
+    ack_seen[l][1] = ack[1];
     if (header[9]) rewind_free[lane_src[l]][0] = 1'b1;
     if (header[8]) rewind_free[lane_src[l]][1] = 1'b1;
     acks_reported(l, ack);
@@ -630,6 +678,8 @@ module sas_link_tb;
     sequence_seen(l, int'(header[29]), int'(header[28:24]));
     tx_data_packets[l][header[29]]++;
     tx_credit_seen[l][header[29]] = header[18:14];
+    if (ack_seen[l][header[29]] != header[23:19]) ack_change_cycle[l] = cycle;
+    ack_seen[l][header[29]] = header[23:19];
     credit_total_seen(l, int'(header[29]), header[18:14]);
     if (far_ready_since[l] < 0 || cycle < far_ready_since[l] + WIRE_DELAY)
       bench_error($sformatf("lane %0d sent DATA before it could have heard that its far end is READY", l));
@@ -643,6 +693,12 @@ module sas_link_tb;
       arm_kind[l] = ARM_NONE;
     end
     if (restart_probe[l] != PROBE_OFF) kill_codeword(l, block);
+    if (forge_state[l] == FORGE_ARMED && header[29] != 1'(forge_slot[l])) begin
+      forge_original[l] = header;
+      forge_header[l] = {2'b01, 1'(forge_slot[l]), 5'(forge_seq[l]), header[23:14], 2'b00, 4'hF, 8'h00};
+      forge_block[l] = block;
+      forge_state[l] = FORGE_PENDING;
+    end
     if (restart_probe[l] == PROBE_ARMED) begin
       break_headers(lane_src[l], 16);
       restart_probe[l] = PROBE_BROKEN;
@@ -751,6 +807,33 @@ module sas_link_tb;
     parity = {tx_codeword[l][299:280], tx_codeword[l][149:130]};
     if (parity != rs_parity(message, rs_gen))
       bench_error($sformatf("lane %0d sent codeword %0d with wrong parity", l, tx_blocks[l] / 2 - 1));
+    if (forge_state[l] == FORGE_PENDING && forge_block[l] / 2 == tx_blocks[l] / 2 - 1) forge_codeword(l);
+  endfunction
+
+  // Rewrites the armed DATA header on its way to the receiver and gives the codeword parity
+  // that matches, so that it decodes clean. The descrambler's taps reach back 39 bits at the
+  // least, so a change to the first dword of a block's payload descrambles to itself and spoils
+  // only the two dwords after it, which leaves the packet CRC wrong.
+  function automatic void forge_codeword(int l);
+    logic [299:0] codeword;
+    logic [39:0] parity;
+    logic [31:0] change;
+    longint base;
+    int start;
+    codeword = tx_codeword[l];
+    base = (forge_block[l] / 2) * 300;
+    start = int'(forge_block[l] % 2) * 150 + 2;
+    change = forge_header[l] ^ forge_original[l];
+    for (int i = 0; i < 32; i++) begin
+      if (change[i]) begin
+        codeword[start + i] = ~codeword[start + i];
+        flip_bit(l, base + start + i);
+      end
+    end
+    parity = rs_parity({codeword[279:150], codeword[129:0]}, rs_gen) ^ {codeword[299:280], codeword[149:130]};
+    for (int j = 0; j < 40; j++) if (parity[j]) flip_bit(l, base + ((j < 20) ? 130 + j : 260 + j));
+    forge_state[l] = FORGE_DONE;
+    note($sformatf("lane %0d DATA header 0x%08h rewritten to 0x%08h", l, forge_original[l], forge_header[l]));
   endfunction
 
   function automatic void capture_word(int l, logic [39:0] word);
@@ -826,6 +909,18 @@ module sas_link_tb;
     for (int i = 0; i < 10; i++) if (error[i]) flip_bit(l, position + i);
   endfunction
 
+  // Makes count codewords in a row uncorrectable, from the second codeword ahead
+  function automatic void kill_run(int l, int count);
+    longint base;
+    base = (tx_words[l] * 40) / 300 + 2;
+    for (int i = 0; i < count; i++) begin
+      for (int s = 0; s < 6; s++) begin
+        flip_bit(l, (base + i) * 300 + 20 + 40 * s);
+        flip_bit(l, (base + i) * 300 + 23 + 40 * s);
+      end
+    end
+  endfunction
+
   // Makes the sync headers of count blocks invalid, from the second block ahead
   function automatic void break_headers(int l, int count);
     longint block;
@@ -840,6 +935,7 @@ module sas_link_tb;
     longint block;
     longint last_bit;
     bit strobe;
+    logic [39:0] junk;
 
     // resume after a core reset
     if (!serdes_on && serdes_resume != 0 && cycle >= serdes_resume) begin
@@ -881,6 +977,27 @@ module sas_link_tb;
     // delivery to the receivers
     for (int m = 0; m < LANES; m++) begin
       s = lane_src[m];
+
+      // Slip: a word that enters the window unseen drops 40 bits, and an extra word goes in the
+      // middle of a gap, away from the strobes of due words.
+      if (slip_drop[m] > 0 && wire_queue[s].size() > 0 && wire_queue[s][0].due <= 64'(cycle)) begin
+        entry = wire_queue[s].pop_front();
+        rx_window[m] = {entry.word, rx_window[m][239:40]};
+        sd_rx_strobe[m] <= 1'b0;
+        slip_drop[m]--;
+        if (slip_drop[m] == 0) rx_shift[m] += slip_shift[m];
+        continue;
+      end
+      if (slip_insert[m] > 0 && sd_rx_strobe[m] !== 1'b1
+          && (wire_queue[s].size() == 0 || wire_queue[s][0].due > 64'(cycle + 1))) begin
+        junk = {8'(rand32()), rand32()};
+        rx_window[m] = {junk, rx_window[m][239:40]};
+        sd_rx_data[40*m +: 40] <= rx_window[m][200 - rx_shift[m] +: 40];
+        sd_rx_strobe[m] <= 1'b1;
+        slip_insert[m]--;
+        if (slip_insert[m] == 0) rx_shift[m] += slip_shift[m];
+        continue;
+      end
       if (wire_queue[s].size() > 0 && wire_queue[s][0].due <= 64'(cycle)) begin
         entry = wire_queue[s].pop_front();
         rx_window[m] = {entry.word, rx_window[m][239:40]};
@@ -902,6 +1019,13 @@ module sas_link_tb;
 
   // EGRESS MODEL
   function automatic void credit_returned(int c, int n);
+    credit_seen_now[n] = 1'b1;
+    if (credit_owed[c][n] == 0) begin
+      bench_error($sformatf("credit for connection %0d came on channel %0d, which owes it none (%0d owed on channel %0d)",
+                            n, c, credit_owed[conn_channel[n]][n], conn_channel[n]));
+      return;
+    end
+    credit_owed[c][n]--;
     if (conn_channel[n] != c) begin
       bench_error($sformatf("credit for connection %0d came on channel %0d, but it uses channel %0d", n, c, conn_channel[n]));
       return;
@@ -926,8 +1050,10 @@ module sas_link_tb;
     beats = (int'(frame.length) + 1) / 2;
     if (conn_beat[n] % 8 == 0) begin
       conn_credit[n]--;
+      credit_owed[c][n]++;
       if (conn_credit[n] < 0) bench_error($sformatf("bench: connection %0d sent without credit", n));
     end
+    if (conn_beat[n] == 0 && n == trigger_conn && cycle == trigger_cycle + 1) trigger_hits++;
     if (conn_beat[n] == 0) begin
       frame.fate = 32'(conn_fate[n]);
       frame.sent_cycle = 64'(cycle);
@@ -1005,6 +1131,7 @@ module sas_link_tb;
   endfunction
 
   function automatic void egress_step();
+    for (int n = 0; n < CONNS; n++) credit_seen_now[n] = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int n = 0; n < CONNS; n++) begin
         if (eg_credit[c][n] === 1'b1) begin
@@ -1024,9 +1151,23 @@ module sas_link_tb;
         if (eg_ready[c] === 1'b1) beat_taken(c);
         else ch_stalls[c]++;
       end
+      if (!ch_offer[c] && trigger_channel == c && trigger_conn >= 0 && trigger_cycle < 0) offer_on_credit(c);
       if (!ch_offer[c]) pick_beat(c);
       drive_channel(c);
     end
+  endfunction
+
+  // A first beat goes out in the cycle after the last credit of the connection comes home with
+  // no frame open, which is the first cycle in which a waiting change could be applied.
+  function automatic void offer_on_credit(int c);
+    int n;
+    n = trigger_conn;
+    if (!credit_seen_now[n] || conn_open[n] || conn_credit[n] != conn_credit_max[n]) return;
+    start_frame(n);
+    ch_offer[c] = 1'b1;
+    ch_conn[c] = n;
+    trigger_cycle = cycle;
+    trigger_fired++;
   endfunction
 
   // Offers a first beat at once, between clock edges
@@ -1052,9 +1193,15 @@ module sas_link_tb;
   endfunction
 
   // INGRESS MODEL
+  // Lane-slot that receives the frames of a sending connection
+  function automatic int tag_slot(logic [31:0] tag);
+    return 2 * lane_dst[int'(tag[31:28]) / 2] + int'(tag[28]);
+  endfunction
+
   function automatic bit find_frame(int n, logic [31:0] tag, output frame_t frame);
     frame_t head;
-    if (conn_unordered[n]) begin
+    if (label_check) n = tag_slot(tag);
+    if (conn_unordered[n] && !label_check) begin
       for (int i = 0; i < scoreboard[n].size(); i++) begin
         if (scoreboard[n][i].tag == tag) begin
           frame = scoreboard[n][i];
@@ -1083,6 +1230,30 @@ module sas_link_tb;
     return 1'b0;
   endfunction
 
+  // A frame of lane-slot k comes under the number that the table gives it, and starts only
+  // after the lane-slot's last frame has ended, whichever number that one came under.
+  function automatic bit slot_frame_start(int n, int c, logic [31:0] tag);
+    int k;
+    k = tag_slot(tag);
+    if (n != slot_label[k] && n != slot_label_alt[k]) begin
+      bench_error($sformatf("frame 0x%08h of lane-slot %0d came as connection %0d on channel %0d, expected connection %0d",
+                            tag, k, n, c, slot_label[k]));
+      return 1'b0;
+    end
+    if (slot_open[k]) begin
+      bench_error($sformatf("frame 0x%08h of lane-slot %0d started as connection %0d on channel %0d inside frame 0x%08h",
+                            tag, k, n, c, slot_open_tag[k]));
+      return 1'b0;
+    end
+    if (n == slot_label[k] && slot_label_alt[k] >= 0) begin
+      slot_label_alt[k] = -1;
+      changes_applied++;
+    end
+    slot_open[k] = 1'b1;
+    slot_open_tag[k] = tag;
+    return 1'b1;
+  endfunction
+
   function automatic void ingress_beat(int c);
     int n;
     int dwords;
@@ -1096,8 +1267,13 @@ module sas_link_tb;
       bench_error($sformatf("ingress channel %0d delivered connection number %0d", c, n));
       return;
     end
-    if (rx_channel[n] != c)
+    if (rx_channel[n] != c && rx_channel_alt[n] != c)
       bench_error($sformatf("connection %0d delivered on ingress channel %0d instead of %0d", n, c, rx_channel[n]));
+    if (rx_beat_cycle[n] == cycle && rx_beat_channel[n] != c)
+      bench_error($sformatf("connection %0d delivered beats on ingress channels %0d and %0d in one cycle", n, rx_beat_channel[n], c));
+    rx_beat_cycle[n] = cycle;
+    rx_beat_channel[n] = c;
+    if (in_eof[c]) rx_eof_cycle[n] = cycle;
     if (!in_eof[c] && (in_half[c] || in_err[c]))
       bench_error($sformatf("connection %0d delivered half or err without eof", n));
     if (in_sof[c]) begin
@@ -1105,12 +1281,29 @@ module sas_link_tb;
         bench_error($sformatf("connection %0d started a frame inside frame 0x%08h", n, rx_frame[n].tag));
         return;
       end
+      if (label_check && !slot_frame_start(n, c, in_data[c][31:0])) return;
       if (!find_frame(n, in_data[c][31:0], frame)) return;
       rx_open[n] = 1'b1;
       rx_frame[n] = frame;
       rx_pos[n] = 0;
+      rx_frame_channel[n] = c;
+      if (c == rx_channel[n] && rx_channel_alt[n] >= 0) begin
+        rx_channel_alt[n] = -1;
+        changes_applied++;
+      end
+      if (rx_last_channel[n] >= 0 && rx_last_channel[n] != c) begin
+        switches_seen++;
+        if (in_valid_since[c] - rx_eof_cycle[n] <= 10) switches_close++;
+        if (switch_gap_min < 0 || in_valid_since[c] - rx_eof_cycle[n] < switch_gap_min) switch_gap_min = in_valid_since[c] - rx_eof_cycle[n];
+      end
+      rx_last_channel[n] = c;
     end else if (!rx_open[n]) begin
-      bench_error($sformatf("connection %0d delivered a beat outside a frame", n));
+      bench_error($sformatf("connection %0d delivered a beat on ingress channel %0d outside a frame", n, c));
+      return;
+    end else if (rx_frame_channel[n] != c) begin
+      bench_error($sformatf("connection %0d frame 0x%08h started on ingress channel %0d, and its dword %0d came on channel %0d",
+                            n, rx_frame[n].tag, rx_frame_channel[n], rx_pos[n], c));
+      rx_open[n] = 1'b0;
       return;
     end
     frame = rx_frame[n];
@@ -1123,6 +1316,7 @@ module sas_link_tb;
           && rx_pos[n] < length && (rx_pos[n] + 1 != length || !frame.bad_crc || frame.crc != 32'h0);
     if (cut) begin
       rx_open[n] = 1'b0;
+      slot_open[tag_slot(frame.tag)] = 1'b0;
       frames_cut++;
       return;
     end
@@ -1152,6 +1346,7 @@ module sas_link_tb;
     if (rx_pos[n] % 16 == 0 || in_eof[c]) slots_freed[n]++;
     if (meas_on) meas_frame_dwords[n / 2] += dwords;
     if (in_eof[c]) begin
+      slot_open[tag_slot(frame.tag)] = 1'b0;
       if (in_err[c] !== frame.bad_crc)
         bench_error($sformatf("connection %0d frame 0x%08h ended with err %0b, expected %0b", n, frame.tag, in_err[c], frame.bad_crc));
       rx_open[n] = 1'b0;
@@ -1171,6 +1366,7 @@ module sas_link_tb;
       end else begin
         if (in_stalled[c] && (flags !== held_flags[c] || in_data[c] !== held_data[c]))
           bench_error($sformatf("ingress channel %0d changed a beat that was not taken", c));
+        if (in_valid[c] === 1'b1 && !in_stalled[c]) in_valid_since[c] = cycle;
         if (in_valid[c] === 1'b1 && in_ready[c] === 1'b1) ingress_beat(c);
         in_stalled[c] = (in_valid[c] === 1'b1) && (in_ready[c] !== 1'b1);
       end
@@ -1201,6 +1397,7 @@ module sas_link_tb;
         for (int n = 0; n < CONNS; n++) begin
           conn_open[n] = 1'b0;
           conn_credit[n] = 0;
+          for (int c = 0; c < CHANNELS; c++) credit_owed[c][n] = 0;
         end
       end
       if (reset_low_cycles == RESET_GRACE) begin
@@ -1527,8 +1724,6 @@ module sas_link_tb;
                  l, tx_blocks[l], tx_data_packets[l][0], tx_data_packets[l][1], tx_status_packets[l], tx_init_packets[l],
                  tx_packets_cut[l], arm_fired[l]);
     end
-    if (errors == 0 && total_checked() < min_frames)
-      bench_error($sformatf("only %0d frames were checked, %0d at least are needed", total_checked(), min_frames));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s (%0d errors)", first_error, errors);
     $finish;
@@ -2456,24 +2651,306 @@ module sas_link_tb;
     expect_all_delivered();
   endtask
 
-  // MAIN SEQUENCE
-  initial begin
-    int unsigned seed;
-    cycle = 0;
-    errors = 0;
-    fail_cycle = 0;
+  // Lane 2 slot 0 holds a whole 256-dword frame, 16 accepted packets, while its ingress channel
+  // is held. The next DATA packet of slot 1 on the line is rewritten into one for slot 0 with the
+  // next sequence number and a wrong packet CRC, as a header damaged on the line can be.
+  task automatic run_full_buffer();
+    int lane;
+    int held;
+    int first_seq;
+    longint start;
+    lane = 2;
+    held = 2 * lane;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) ch_valid_pct[c] = 90;
+    min_frames = 8;
+    power_on_reset();
+    write_table();
+    conn_lengths[held] = '{40, 263, 256};
+    conn_frames_left[held] = 3;
+    conn_sending[held] = 1'b1;
+    conn_sending[held + 1] = 1'b1;
+    wait_links('1, 30000);
+    while (conn_frames_left[held] != 0 || conn_open[held]) @(negedge core_clk);
+    core_wait(400);
+    read_counters(1'b0);
+
+    // one frame of exactly 16 packets into a receive buffer that cannot drain
+    in_hold_low[conn_channel[held]] = 1'b1;
+    first_seq = seq_next[lane][0];
+    conn_lengths[held].push_back(256);
+    conn_frames_left[held] = 1;
+    start = cycle;
+    while (ack_seen[lane][0] != 5'(first_seq + 16) && cycle - start < 6000) @(negedge core_clk);
+    if (ack_seen[lane][0] != 5'(first_seq + 16))
+      bench_error($sformatf("lane %0d acknowledged slot 0 up to %0d, not the 16 packets of the held frame from %0d",
+                            lane, ack_seen[lane][0], first_seq));
+    if (seq_next[lane][0] != ((first_seq + 16) & 31))
+      bench_error($sformatf("bench: lane %0d sent slot 0 up to seq %0d, not 16 packets from %0d", lane, seq_next[lane][0], first_seq));
+    if (in_valid[conn_channel[held]] !== 1'b1 || in_conn[conn_channel[held]] !== 4'(held))
+      bench_error("bench: the held frame's first beat is not waiting at its ingress port");
+
+    // the damaged packet, then the transport takes the frame
+    forge_slot[lane] = 0;
+    forge_seq[lane] = (first_seq + 16) & 31;
+    forge_state[lane] = FORGE_ARMED;
+    start = cycle;
+    while (forge_state[lane] != FORGE_DONE && cycle - start < 3000) @(negedge core_clk);
+    if (forge_state[lane] != FORGE_DONE) bench_error($sformatf("bench: no DATA packet of slot 1 on lane %0d to rewrite", lane));
+    core_wait(400);
+    read_counters(1'b1);
+    expect_count(lane, 2, 1, 1, "packet CRC errors from the rewritten header");
+    expect_count(lane, 1, 0, 0, "uncorrectable");
+    in_hold_low[conn_channel[held]] = 1'b0;
+    drain(20000);
+    if (frames_checked[held] != 4) bench_error($sformatf("connection %0d delivered %0d frames, not 4", held, frames_checked[held]));
+    expect_all_delivered();
+  endtask
+
+  // Lanes 0, 2, 4 and 5 send short frames to lanes 1, 3, 6 and 7, whose connections are
+  // disabled and are moved between ingress channels while the frames arrive. Connection 12 also
+  // takes lane-slot 14 into a wide port and gives it back. The transport takes ingress beats in
+  // 5 to 20% of cycles, so that the last beat of a frame often leaves just as the next arrives.
+  task automatic run_channel_change();
+    int receivers [7] = '{2, 3, 6, 7, 12, 13, 14};
+    int n;
+    int target;
+    int old_channel;
+    longint start;
+    bit waiting;
+    loopback_setup();
+    lane_dst[0] = 1;
+    lane_dst[1] = 0;
+    lane_dst[2] = 3;
+    lane_dst[3] = 2;
+    lane_dst[4] = 6;
+    lane_dst[6] = 4;
+    lane_dst[5] = 7;
+    lane_dst[7] = 5;
+    for (int k = 0; k < CONNS; k++) begin
+      conn_enabled[k] = (k / 2 == 0 || k / 2 == 2 || k / 2 == 4 || k / 2 == 5);
+      conn_channel[k] = conn_enabled[k] ? k % 2 : rand_range(0, 3);
+    end
+    conn_channel[15] = 2;
+    conn_long_pct = 0;
+    conn_max_length = 9;
+    set_routes();
+    label_check = 1'b1;
+    min_frames = 400;
+    power_on_reset();
+    write_table();
+    traffic(1'b1);
+    conn_sending[11] = 1'b0;
+    wait_links('1, 30000);
+    core_wait(500);
+
+    // channel and width changes while frames arrive
+    start = cycle;
+    while (cycle - start < 12000) begin
+      core_wait(rand_range(0, 30));
+      for (int c = 0; c < CHANNELS; c++) in_ready_pct[c] = rand_range(5, 20);
+      n = receivers[rand32() % 7];
+      if (n == 12 && chance(40)) begin
+        if (rx_channel_alt[12] >= 0 || rx_channel_alt[14] >= 0 || slot_label_alt[14] >= 0) continue;
+        conn_width[12] = 1 - conn_width[12];
+        slot_label_alt[14] = slot_label[14];
+        slot_label[14] = conn_width[12] ? 12 : 14;
+      end else begin
+        if (rx_channel_alt[n] >= 0 || (n == 14 && conn_width[12] != 0) || ((n == 12 || n == 14) && slot_label_alt[14] >= 0)) continue;
+        target = (conn_channel[n] + rand_range(1, 3)) % CHANNELS;
+        rx_channel_alt[n] = conn_channel[n];
+        rx_channel[n] = target;
+        conn_channel[n] = target;
+      end
+      reg_write(REG_CONN_CFG + 12'(4 * n), conn_cfg_value(n));
+    end
+
+    // The receive buffers may stay full at these rates, so the last changes wait for a transport
+    // that takes every beat
+    for (int c = 0; c < CHANNELS; c++) in_ready_pct[c] = 100;
+    start = cycle;
+    do begin
+      core_wait(50);
+      waiting = slot_label_alt[14] >= 0;
+      foreach (receivers[i]) if (rx_channel_alt[receivers[i]] >= 0) waiting = 1'b1;
+    end while (waiting && cycle - start < 3000);
+    if (slot_label_alt[14] >= 0) bench_error($sformatf("lane-slot 14 still delivers as connection %0d after a width change of connection 12", slot_label_alt[14]));
+    foreach (receivers[i]) begin
+      if (rx_channel_alt[receivers[i]] >= 0)
+        bench_error($sformatf("connection %0d still delivers on channel %0d after a move to channel %0d",
+                              receivers[i], rx_channel_alt[receivers[i]], rx_channel[receivers[i]]));
+    end
+    foreach (receivers[i]) wait_conn_status(receivers[i], 32'h333, conn_cfg_value(receivers[i]) | 32'h2, 2000);
+
+    // Egress. Connection 15 receives nothing. A discarded frame whose last slot starts at its
+    // eof keeps it busy while a move is requested, and the next frame starts in the cycle after
+    // that frame's last credit, when the move could first be applied.
+    conn_fate[15] = FATE_NEVER;
+    for (int trial = 0; trial < 6; trial++) begin
+      old_channel = conn_channel[15];
+      target = 5 - old_channel;
+      conn_lengths[15].push_back(241);
+      conn_frames_left[15] = 1;
+      conn_sending[15] = 1'b1;
+      while (!(conn_open[15] && conn_beat[15] >= 8)) @(negedge core_clk);
+      trigger_conn = 15;
+      trigger_channel = old_channel;
+      trigger_cycle = -1;
+      reg_write(REG_CONN_CFG + 12'h3C, 32'(target << 4));
+      start = cycle;
+      while (trigger_cycle < 0 && cycle - start < 2000) @(negedge core_clk);
+      if (trigger_cycle < 0) bench_error("bench: no frame of connection 15 followed the last credit of the one before");
+      wait_conn_status(15, 32'h33, 32'(target << 4) | 32'h2, 3000);
+      trigger_conn = -1;
+      trigger_channel = -1;
+      conn_sending[15] = 1'b0;
+      conn_channel[15] = target;
+      rx_channel[15] = target;
+    end
+    frames_sent[15] = 0;
+    if (trigger_hits != trigger_fired)
+      bench_error($sformatf("bench: %0d of %0d egress frames were taken in the cycle after the last credit", trigger_hits, trigger_fired));
+
+    // Fabric reset while frames wait in the receive buffers, which returns every entry to
+    // channel 0 and width 1 as each connection becomes idle
+    for (int c = 0; c < CHANNELS; c++) in_ready_pct[c] = 5;
+    core_wait(1200);
+    traffic(1'b0);
+    for (int k = 0; k < CONNS; k++) begin
+      if (conn_enabled[k]) continue;
+      rx_channel_alt[k] = rx_channel[k];
+      rx_channel[k] = 0;
+    end
+    if (conn_width[12] != 0) begin
+      slot_label_alt[14] = 12;
+      slot_label[14] = 14;
+    end
+    @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b0;
+    repeat (6) @(posedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    for (int step = 0; step < 20; step++) begin
+      for (int c = 0; c < CHANNELS; c++) in_ready_pct[c] = rand_range(5, 20);
+      core_wait(100);
+    end
+    for (int c = 0; c < CHANNELS; c++) in_ready_pct[c] = 100;
+    drain(30000);
+    for (int k = 0; k < CONNS; k++) wait_conn_status(k, 32'h333, 32'h2, 3000);
+    expect_all_delivered();
+    $display("channel_change: %0d changes applied with frames arriving, %0d frames on a new channel, %0d of them within 10 cycles of the frame before, the closest after %0d",
+             changes_applied, switches_seen, switches_close, switch_gap_min);
+    $display("channel_change: %0d egress frames started in the cycle after the last credit of a connection whose move waited", trigger_hits);
+  endtask
+
+  // Lane 2 loses exactly 150 bits and lane 5 gets 150 more, so that every sync header stays
+  // valid and every codeword pairs block B of one with block A of the next. Lane 6 then takes
+  // a burst of 31 uncorrectable codewords on a good phase.
+  task automatic run_block_slip();
+    logic [31:0] data;
+    longint start;
+    longint bound;
+    int slipped [2] = '{2, 5};
+    bit kept;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 90;
+      in_ready_pct[c] = 90;
+    end
+    min_frames = 100;
+    power_on_reset();
+    write_table();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h100);
+    reg_write(REG_IRQ_ENABLE, 32'hFF);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(1000);
+    read_counters(1'b0);
+    for (int l = 0; l < LANES; l++) begin
+      init_watch_from[l] = cycle;
+      init_watch_count[l] = 0;
+    end
+
+    // The phase is searched again after 32 uncorrectable codewords and found within four more,
+    // 36 codewords of 18.8 cycles at the 24G rate. The lost packets are then resent within the
+    // replay timeout, and acknowledged after a trip through the line and back.
+    slip_drop[2] = 4;
+    slip_shift[2] = 10;
+    if (rx_shift[5] > 10) begin
+      slip_insert[5] = 4;
+      slip_shift[5] = -10;
+    end else begin
+      slip_insert[5] = 3;
+      slip_shift[5] = 30;
+    end
+    start = cycle;
+    bound = (36 * 300 * 188) / (75 * 40) + 256 + 400;
+    kept = 1'b1;
+    while (cycle - start < bound) begin
+      reg_read(REG_LINK_STATUS, data);
+      if (kept && (data[2] !== 1'b1 || data[5] !== 1'b1 || data[18] !== 1'b1 || data[21] !== 1'b1)) begin
+        bench_error($sformatf("LINK_STATUS 0x%08h after a slip of one block on lanes 2 and 5", data));
+        kept = 1'b0;
+      end
+    end
+    foreach (slipped[i]) begin
+      if (ack_change_cycle[slipped[i]] < start + 300)
+        bench_error($sformatf("lane %0d accepted no packet in the %0d cycles after a slip of one block (last ack change at cycle %0d, slip at %0d)",
+                              slipped[i], bound, ack_change_cycle[slipped[i]], start));
+    end
+    core_wait(500);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      if (l == 2 || l == 5) expect_count(l, 1, 32, 33, "uncorrectable after a slip of one block");
+      else expect_count(l, 1, 0, 0, "uncorrectable");
+    end
+
+    // burst shorter than the run that starts a new search
+    read_counters(1'b0);
+    kill_run(6, 31);
+    start = cycle;
+    while (cycle - start < 1500) begin
+      reg_read(REG_LINK_STATUS, data);
+      if (kept && (data[6] !== 1'b1 || data[22] !== 1'b1)) begin
+        bench_error($sformatf("LINK_STATUS 0x%08h after 31 uncorrectable codewords on lane 6", data));
+        kept = 1'b0;
+      end
+    end
+    read_counters(1'b1);
+    expect_count(6, 1, 31, 31, "uncorrectable in a burst");
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
+    for (int l = 0; l < LANES; l++) begin
+      if (init_watch_count[l] != 0) bench_error($sformatf("lane %0d sent %0d INITs while every link stayed READY", l, init_watch_count[l]));
+    end
+    drain(30000);
+    expect_all_delivered();
+  endtask
+
+  // STATE OF ONE TEST
+  // Every test starts from the same state and a seed of its own name, so that it runs alike
+  // alone or in a list.
+  task automatic bench_init(string name);
     bench_live = 1'b0;
-    outputs_checked = 1'b0;
-    run_done = 1'b0;
-    watchdog_cycles = 150000;
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    test_name = name;
     rng = {32'h9E3779B9, seed} ^ 64'h2545F4914F6CDD1D;
     for (int i = 0; i < test_name.len(); i++) rng = (rng ^ 64'(test_name[i])) * 64'h100000001B3;
     if (rng == 0) rng = 1;
-    make_patterns();
-    rs_gen = rs_generator();
+    watchdog_cycles = cycle + 150000;
+    min_frames = 0;
+    core_was_up = 1'b0;
+    conn_long_pct = 30;
+    conn_max_length = 263;
+    label_check = 1'b0;
+    changes_applied = 0;
+    switches_seen = 0;
+    switches_close = 0;
+    switch_gap_min = -1;
+    trigger_conn = -1;
+    trigger_channel = -1;
+    trigger_cycle = -1;
+    trigger_fired = 0;
+    trigger_hits = 0;
 
     // quiet inputs
     core_rst_n = 1'b0;
@@ -2526,6 +3003,12 @@ module sas_link_tb;
       bad_left[l] = 0;
       bad_gap[l] = 100;
       inject_next[l] = 0;
+      ack_seen[l][0] = '0;
+      ack_seen[l][1] = '0;
+      forge_state[l] = FORGE_OFF;
+      slip_drop[l] = 0;
+      slip_insert[l] = 0;
+      slip_shift[l] = 0;
       tx_data_packets[l][0] = 0;
       tx_data_packets[l][1] = 0;
       tx_status_packets[l] = 0;
@@ -2540,6 +3023,8 @@ module sas_link_tb;
       rx_shift[l] = rand_range(1, 149);
       rx_window[l] = '0;
       line_restart(l);
+      wire_queue[l].delete();
+      ack_change_cycle[l] = -1;
       for (int b = 0; b < 256; b++) tx_busy[l][b] = 1'b0;
     end
     for (int n = 0; n < CONNS; n++) begin
@@ -2554,6 +3039,20 @@ module sas_link_tb;
       slots_freed[n] = 0;
       rx_open[n] = 1'b0;
       rx_pos[n] = 0;
+      rx_channel_alt[n] = -1;
+      rx_frame_channel[n] = -1;
+      rx_beat_cycle[n] = -1;
+      rx_beat_channel[n] = -1;
+      rx_eof_cycle[n] = -1;
+      rx_last_channel[n] = -1;
+      slot_label[n] = n;
+      slot_label_alt[n] = -1;
+      slot_open[n] = 1'b0;
+      slot_open_tag[n] = '0;
+      credit_seen_now[n] = 1'b0;
+      conn_lengths[n].delete();
+      scoreboard[n].delete();
+      for (int c = 0; c < CHANNELS; c++) credit_owed[c][n] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       ch_offer[c] = 1'b0;
@@ -2562,23 +3061,66 @@ module sas_link_tb;
       ch_conn[c] = 0;
       ch_stalls[c] = 0;
       in_stalled[c] = 1'b0;
+      in_valid_since[c] = -1;
     end
     loopback_setup();
 
-    case (test_name)
-      "workload":    run_workload();
-      "core_reset":  run_core_reset();
-      "fab_reset":   run_fab_reset();
-      "link_reset":  run_link_reset();
-      "errors":      run_errors();
-      "lengths":     run_lengths();
-      "arbitration": run_arbitration();
-      "remap":       run_remap();
-      "registers":   run_registers();
-      "wide":        run_wide();
-      "replay":      run_replay();
-      default:       bench_error($sformatf("unknown test %s", test_name));
-    endcase
+    core_wait(4);
+  endtask
+
+  // Ends one test of the list
+  function automatic void test_done();
+    $display("test %s: frames checked %0d, cut by a flush %0d, dropped whole %0d", test_name, total_checked(), frames_cut, frames_dropped);
+    if (errors == 0 && total_checked() < min_frames)
+      bench_error($sformatf("test %s checked only %0d frames, %0d at least are needed", test_name, total_checked(), min_frames));
+  endfunction
+
+  // MAIN SEQUENCE
+  initial begin
+    string list;
+    string tests [$];
+    int from;
+    cycle = 0;
+    errors = 0;
+    fail_cycle = 0;
+    bench_live = 1'b0;
+    outputs_checked = 1'b0;
+    run_done = 1'b0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", list)) list = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    make_patterns();
+    rs_gen = rs_generator();
+
+    // tests in a comma list run one after another, each from a power-on reset
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (tests[t]) begin
+      bench_init(tests[t]);
+      case (test_name)
+        "workload":       run_workload();
+        "core_reset":     run_core_reset();
+        "fab_reset":      run_fab_reset();
+        "link_reset":     run_link_reset();
+        "errors":         run_errors();
+        "lengths":        run_lengths();
+        "arbitration":    run_arbitration();
+        "remap":          run_remap();
+        "registers":      run_registers();
+        "wide":           run_wide();
+        "replay":         run_replay();
+        "full_buffer":    run_full_buffer();
+        "channel_change": run_channel_change();
+        "block_slip":     run_block_slip();
+        default:          bench_error($sformatf("unknown test %s", test_name));
+      endcase
+      test_done();
+    end
 
     // the clock process ends the run, since a read here of what the runs set can be stale in Verilator
     run_done = 1'b1;
