@@ -472,15 +472,15 @@ Each slot of a lane is an independent connection in each direction. The sender
 numbers its packets from 0 (modulo 32) and keeps each one in its transmit
 buffer until it is acknowledged. At most 16 packets are outstanding. The
 receiver accepts only the packet that carries the expected sequence number and
-a good CRC, and only while the link is ready:
+a good CRC, and only while the link is ready and a receive slot is free:
 
 - ``seq`` equal to expected: accepted; expected advances.
 - ``seq`` 1 to 15 ahead of expected: discarded; a NAK is sent for expected,
   once for each value of expected.
 - ``seq`` 1 to 16 behind expected: a duplicate; discarded, and a STATUS is
   sent.
-- Bad CRC or bad block: discarded, nothing else; the sequence gap that follows
-  draws the NAK.
+- Bad CRC, bad block, or ``seq`` equal to expected with no free receive slot:
+  discarded, nothing else; the sequence gap that follows draws the NAK.
 
 The ack and credit fields of every DATA, STATUS and INIT header are running
 totals. An ack value ``a`` acknowledges every packet before ``a``; one that is

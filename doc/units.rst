@@ -158,12 +158,12 @@ and ``ack`` (oldest unacknowledged), with ``ack <= send <= new <= write <= ack +
 
 The receive buffer is laid out in the same way, with ``write`` (next slot to
 fill from the line) and ``read`` (next slot to forward). rx_pkt writes a
-packet's payload into the next slot as it arrives (``buf_wr_en``,
-``buf_wr_addr``, ``buf_wr_data``, with ``buf_start`` at its first word) and
-commits it with ``buf_commit`` and its descriptor (``buf_slot``,
-``buf_count``, ``buf_sof``, ``buf_eof``) once the CRC is good and the link is
-ready. reasm_buf takes the frame CRC as payload is written and keeps the result
-with the slot.
+packet's payload into the next slot as it arrives, only if its header finds
+that slot freed (``buf_wr_en``, ``buf_wr_addr``, ``buf_wr_data``, with
+``buf_start`` at its first word), and commits it with ``buf_commit`` and its descriptor
+(``buf_slot``, ``buf_count``, ``buf_sof``, ``buf_eof``) once the CRC is good
+and the link is ready. reasm_buf takes the frame CRC as payload is written and
+keeps the result with the slot.
 
 Block top
 ---------

@@ -12,6 +12,7 @@ module rx_pkt (
   input  wire         link_ready,
   input  wire         link_at_zero,
   input  wire         link_flush,
+  input  wire [9:0]   near_credit,     // receive slots freed, from reasm_buf
 
   output reg  [1:0]   far_ack_valid,
   output reg  [9:0]   far_ack,
@@ -163,7 +164,8 @@ module rx_pkt (
 
   // DATA HEADER
   reg       data_conn;
-  reg       data_match;                  // seq is the expected one: payload goes to the buffer
+  reg       data_match;                  // seq is the expected one and its receive slot is free
+  reg       data_full;                   // seq is the expected one and the buffer is full
   reg       data_ahead;                  // seq is 1 to 15 ahead of expected
   reg [4:0] data_ack;
   reg [4:0] data_credit;
@@ -172,11 +174,17 @@ module rx_pkt (
   reg [3:0] data_count;
 
   wire [4:0] seq_offset = dword0[28:24] - expected[dword0[29]];
+  wire [1:0] buf_full;
+
+  // Slot expected[3:0] still holds a packet while 16 are not yet freed
+  assign buf_full[0] = (expected[0] ^ near_credit[4:0]) == 5'b10000;
+  assign buf_full[1] = (expected[1] ^ near_credit[9:5]) == 5'b10000;
 
   always @(posedge core_clk) begin
     if (step[0] && header_is_data) begin
       data_conn   <= dword0[29];
-      data_match  <= seq_offset == 5'd0;
+      data_match  <= seq_offset == 5'd0 && !buf_full[dword0[29]];
+      data_full   <= seq_offset == 5'd0 && buf_full[dword0[29]];
       data_ahead  <= seq_offset != 5'd0 && !seq_offset[4];
       data_ack    <= dword0[23:19];
       data_credit <= dword0[18:14];
@@ -292,7 +300,9 @@ module rx_pkt (
   end
 
   // DATA PACKET OUTCOME
-  wire data_good = data_end && crc_ok && link_ready && !link_flush;
+  // A packet that finds the buffer full is dropped like one with a bad CRC. Only a damaged
+  // header gets there, since the far end keeps to its credit.
+  wire data_good = data_end && crc_ok && !data_full && link_ready && !link_flush;
   wire data_accept = data_good && data_match;
   wire data_behind = !data_match && !data_ahead;
 

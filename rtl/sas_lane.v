@@ -289,6 +289,7 @@ module sas_lane (
     .link_ready       (link_ready),
     .link_at_zero     (link_at_zero),
     .link_flush       (link_flush),
+    .near_credit      (near_credit),
     .far_ack_valid    (far_ack_valid),
     .far_ack          (far_ack),
     .far_credit_valid (far_credit_valid),

@@ -62,6 +62,7 @@ module tb_link_rx;
     .link_ready       (link_ready),
     .link_at_zero     (1'b0),
     .link_flush       (link_flush),
+    .near_credit      (near_credit),
     .far_ack_valid    (far_ack_valid),
     .far_ack          (far_ack),
     .far_credit_valid (far_credit_valid),
