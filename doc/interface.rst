@@ -189,6 +189,10 @@ group takes over is disabled at once for the same reason. ``CONN_STATUS``
 shows the applied values, with the enable clear for a connection that a group
 has taken over or whose channel or width change waits.
 
+A sof taken at an egress port in the cycle in which a change is applied comes
+too late to hold the change back. Its frame is discarded as above, and its
+credits come back on the channel applied until then.
+
 Arbitration
 ~~~~~~~~~~~
 

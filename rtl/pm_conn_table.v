@@ -23,7 +23,8 @@ module pm_conn_table #(
   output reg  [63:0]          accept,         // channel c starts frames of number n, bit 16c+n
   output reg  [8*LANES-1:0]   slot_leader,    // leader number of each lane-slot
   output reg  [4*LANES-1:0]   slot_channel,   // applied channel of that leader
-  output reg                  port_open
+  output reg                  port_open,
+  output wire                 route_hold      // a change was applied in the last two cycles
 );
 
   localparam N = 2 * LANES;
@@ -58,8 +59,10 @@ module pm_conn_table #(
   reg  [N-1:0]   applied_enable;
   reg  [N-1:0]   accept_last;
   reg            table_settled;
+  reg  [1:0]     applied_recently;
 
   wire [4*N-1:0] requested_leader;
+  wire [4*N-1:0] slot_leader_next;
   wire [N-1:0]   target_enable;
   wire [N-1:0]   change;
   wire [N-1:0]   apply;
@@ -72,6 +75,8 @@ module pm_conn_table #(
   wire [2*N-1:0] slot_channel_next;
 
   assign requested_leader = leaders(cfg_conn_width);
+  assign route_hold = |applied_recently;
+  assign slot_leader_next = leaders(conn_width);
 
   genvar n;
   genvar k;
@@ -96,11 +101,13 @@ module pm_conn_table #(
       assign accept_any[n] = accept[n] || accept[16+n] || accept[32+n] || accept[48+n];
 
       // A new channel or width waits until every lane-slot that it touches has been out of
-      // service for the two cycles that the accept table lags the applied enable.
-      assign quiet[n] = !applied_enable[n] && !conn_enable[n] && !accept_any[n] && !accept_last[n] && conn_idle[n];
+      // service for the two cycles that the accept table lags the applied enable. Idle must
+      // hold in this cycle too, since a beat that reached the ingress buffer a cycle ago would
+      // otherwise be granted on the old route and the connection's next frame on the new one.
+      assign quiet[n] = !applied_enable[n] && !conn_enable[n] && !accept_any[n] && !accept_last[n] && conn_idle[n] && idle[n];
       assign apply[n] = cfg_loaded && change[n] && &(quiet | ~requested_group);
 
-      assign slot_channel_next[2*n +: 2] = conn_channel[2*slot_leader[4*n +: 4] +: 2];
+      assign slot_channel_next[2*n +: 2] = conn_channel[2*slot_leader_next[4*n +: 4] +: 2];
 
       for (c = 0; c < 4; c = c + 1) begin : g_channel
         assign accept_next[16*c+n] = conn_enable[n] && conn_channel[2*n +: 2] == c;
@@ -126,16 +133,18 @@ module pm_conn_table #(
       slot_channel   <= {2*N{1'b0}};
       table_settled  <= 1'b0;
       port_open      <= 1'b0;
+      applied_recently <= 2'b00;
     end else begin
       applied_enable <= target_enable & ~change;
       conn_enable    <= applied_enable & ~covered;
       conn_idle      <= idle;
       accept         <= accept_next;
       accept_last    <= accept_any;
-      slot_leader    <= leaders(conn_width);
+      slot_leader    <= slot_leader_next;
       slot_channel   <= slot_channel_next;
       table_settled  <= cfg_loaded && &settled;
       port_open      <= port_open || table_settled;
+      applied_recently <= {applied_recently[0], |apply};
     end
   end
 

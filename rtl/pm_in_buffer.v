@@ -36,6 +36,8 @@ module pm_in_buffer (
   reg         back_read;                      // oldest back entry
   reg  [1:0]  frame_channel;
   reg  [3:0]  frame_conn;
+  reg  [1:0]  route_channel;                  // route of the cycle before, which granted a popped sof
+  reg  [3:0]  route_conn;
 
   wire        head_sof = head[64];
   wire        head_eof = head[65];
@@ -48,7 +50,7 @@ module pm_in_buffer (
   assign head_valid = count != 2'd0;
   assign empty = count == 2'd0;
   assign head_channel = head_sof ? leader_channel : frame_channel;
-  assign head_conn = head_sof ? leader : frame_conn;
+  assign head_conn = head_sof ? route_conn : frame_conn;
 
   // STORAGE
   // The head stays in its own register, so that the channels read registers without a
@@ -122,10 +124,14 @@ module pm_in_buffer (
       frame_arriving <= 1'b0;
       frame_channel  <= 2'd0;
       frame_conn     <= 4'd0;
+      route_channel  <= 2'd0;
+      route_conn     <= 4'd0;
     end else begin
+      route_channel <= leader_channel;
+      route_conn    <= leader;
       if (pop && head_sof) begin
-        frame_channel <= leader_channel;
-        frame_conn    <= leader;
+        frame_channel <= route_channel;
+        frame_conn    <= route_conn;
       end
       if (pop) begin
         frame_granted <= !head_eof && (head_sof || frame_granted);

@@ -63,6 +63,7 @@ module port_map #(
   wire [8*LANES-1:0]   slot_leader;
   wire [4*LANES-1:0]   slot_channel;
   wire                 port_open;
+  wire                 route_hold;
   wire [N-1:0]         number_busy;
   wire [N-1:0]         slot_busy;
 
@@ -124,7 +125,8 @@ module port_map #(
     .accept           (accept),
     .slot_leader      (slot_leader),
     .slot_channel     (slot_channel),
-    .port_open        (port_open)
+    .port_open        (port_open),
+    .route_hold       (route_hold)
   );
 
   genvar c;
@@ -201,18 +203,19 @@ module port_map #(
   pm_credit #(
     .LANES (LANES)
   ) u_credit (
-    .core_clk     (core_clk),
-    .rst_n        (rst_n),
-    .eg_credit    (eg_credit),
-    .claim        (claim),
-    .discard      (discard),
-    .slot_leader  (slot_leader),
-    .conn_channel (conn_channel),
-    .tp_eg_credit (tp_eg_credit),
-    .free_slots   (free_slots),
-    .claimed      (claimed),
-    .slot_busy    (credit_slot_busy),
-    .number_busy  (credit_number_busy)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .eg_credit     (eg_credit),
+    .claim         (claim),
+    .discard       (discard),
+    .slot_leader   (slot_leader),
+    .conn_channel  (conn_channel),
+    .number_active (number_busy),
+    .tp_eg_credit  (tp_eg_credit),
+    .free_slots    (free_slots),
+    .claimed       (claimed),
+    .slot_busy     (credit_slot_busy),
+    .number_busy   (credit_number_busy)
   );
 
   pm_steer #(
@@ -291,6 +294,10 @@ module port_map #(
   endgenerate
 
   // INGRESS CHANNELS
+  // No head is offered for two cycles after a change is applied, until the routing registers
+  // and the wide-port groups have taken it.
+  wire [N-1:0] head_offered = head_valid & {N{!route_hold}};
+
   generate
     for (c = 0; c < 4; c = c + 1) begin : g_in_channel
       pm_in_channel #(
@@ -300,7 +307,7 @@ module port_map #(
         .core_clk     (core_clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .head_valid   (head_valid),
+        .head_valid   (head_offered),
         .head_sof     (head_sof),
         .head_channel (head_channel),
         .head_conn    (head_conn),

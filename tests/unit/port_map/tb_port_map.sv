@@ -108,6 +108,10 @@ module tb_port_map;
     int lanes;
     int source;      // ingress: lane-slot it comes from
     int channel;     // ingress: channel it must leave on
+    int moved_channel; // ingress: channel and number of the route that a change may bring, or -1
+    int moved_conn;
+    int got_channel; // ingress: channel and number of its first beat
+    int got_conn;
     bit received;
     int lane;        // egress: lane that took it
   } frame_t;
@@ -193,6 +197,8 @@ module tb_port_map;
     frame.lanes = leader_lanes;
     frame.source = -1;
     frame.channel = channel;
+    frame.moved_channel = -1;
+    frame.moved_conn = -1;
     frame.received = 1'b0;
     frame.lane = -1;
     eg_frames[id] = frame;
@@ -209,6 +215,11 @@ module tb_port_map;
   endtask
 
   task automatic lane_frame(input int source, input int tag, input int channel, input int beats, input bit half, input bit err);
+    moving_frame(source, tag, channel, -1, -1, beats, half, err);
+  endtask
+
+  // A frame that may leave on either route while a change of the table is pending
+  task automatic moving_frame(input int source, input int tag, input int channel, input int moved_tag, input int moved_channel, input int beats, input bit half, input bit err);
     frame_t frame;
     beat_t  beat;
     int     id;
@@ -223,6 +234,8 @@ module tb_port_map;
     frame.lanes = 1;
     frame.source = source;
     frame.channel = channel;
+    frame.moved_channel = moved_channel;
+    frame.moved_conn = moved_tag;
     frame.received = 1'b0;
     frame.lane = -1;
     in_frames[id] = frame;
@@ -413,8 +426,14 @@ module tb_port_map;
             fail($sformatf("channel %0d gave a beat of unknown frame %0d", c, id));
           end else begin
             frame = in_frames[id];
-            if (frame.channel != c || frame.conn != number) begin
+            if ((frame.channel != c || frame.conn != number) && (frame.moved_channel != c || frame.moved_conn != number)) begin
               fail($sformatf("frame %0d from lane-slot %0d came on channel %0d as %0d, expected %0d as %0d", id, frame.source, c, number, frame.channel, frame.conn));
+            end
+            if (index == 0) begin
+              in_frames[id].got_channel = c;
+              in_frames[id].got_conn = number;
+            end else if (frame.got_channel != c || frame.got_conn != number) begin
+              fail($sformatf("frame %0d beat %0d came on channel %0d as %0d, its first beat on channel %0d as %0d", id, index, c, number, frame.got_channel, frame.got_conn));
             end
             if (tp_in_data[64*c +: 64] !== beat_data(id, index)) begin
               fail($sformatf("ingress frame %0d beat %0d data wrong", id, index));
@@ -618,6 +637,54 @@ module tb_port_map;
     end
     eg_frames.delete();
     in_frames.delete();
+  endtask
+
+  // Leader of a number under the requested widths
+  function automatic int requested_leader_of(input int conn);
+    int lead;
+    lead = conn;
+    for (int head = 0; head < LANES; head++) begin
+      int size;
+      size = 1 << cfg_conn_width[2*(2*head + conn%2) +: 2];
+      if (lead == conn && head % size == 0 && head + size <= LANES && conn/2 >= head && conn/2 < head + size) begin
+        lead = 2*head + conn%2;
+      end
+    end
+    return lead;
+  endfunction
+
+  function automatic bit table_applied();
+    return conn_enable == (cfg_conn_enable & applied_mask()) && conn_channel == cfg_conn_channel && conn_width == cfg_conn_width;
+  endfunction
+
+  // Frames keep arriving on the given lane-slots, one at a time with random gaps, until the
+  // requested table is applied or for 1,000 cycles, and may leave on the old route or on the
+  // requested one. The change needs a gap in the traffic, so the feed stops after that.
+  task automatic feed_until_applied(input logic [N-1:0] sources, input int percent, input int limit);
+    int waited;
+    int lead;
+    int next_lead;
+    waited = 0;
+    while (!table_applied() && waited < limit) begin
+      for (int k = 0; k < N; k++) begin
+        if (sources[k] && waited < 1000 && in_queue[k].size() == 0 && $urandom_range(99) < percent) begin
+          lead = leader_of(k);
+          next_lead = requested_leader_of(k);
+          moving_frame(k, lead, conn_channel[2*lead +: 2], next_lead, cfg_conn_channel[2*next_lead +: 2], 4 + $urandom_range(1), 1'b0, 1'b0);
+        end
+      end
+      step(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("table not applied in time under ingress traffic");
+    end
+    step(4);
+    for (int k = 0; k < N; k++) begin
+      if (sources[k]) begin
+        lane_frame(k, leader_of(k), conn_channel[2*leader_of(k) +: 2], 4 + $urandom_range(1), 1'b0, 1'b0);
+      end
+    end
   endtask
 
   // Random frames on every enabled leader, both ways
@@ -935,6 +1002,63 @@ module tb_port_map;
     random_traffic(4);
     drain(10000);
     check_complete("core reset");
+
+    // Channel changes while frames of the connection keep arriving from the lane. Each frame
+    // must leave whole on one channel, and the frames of a number one after another.
+    eg_gap = 20;
+    in_stall = 85;
+    in_gap = 30;
+    for (int round = 0; round < 200; round++) begin
+      int mover;
+      int from;
+      int to;
+      mover = N - 2 + round % 2;
+      from = conn_channel[2*mover +: 2];
+      to = (from + 1 + $urandom_range(2)) % 4;
+      moving_frame(mover, mover, from, mover, to, 4 + $urandom_range(1), 1'b0, 1'b0);
+      step($urandom_range(30));
+      configure(mover, 1'b0, to, 0);
+      feed_until_applied(1 << mover, 20, 4000);
+      drain(4000);
+    end
+    check_complete("channel change under ingress traffic");
+
+    // Width changes while frames arrive on every member lane
+    for (int round = 0; round < 40; round++) begin
+      int lead;
+      int code;
+      logic [N-1:0] members;
+      lead = (LANES == 8) ? 8 : 4;
+      code = (LANES == 8) ? 2 : 1;
+      members = '0;
+      for (int l = lead / 2; l < lead / 2 + (1 << code); l++) begin
+        members[2*l] = 1'b1;
+      end
+      if (round % 2 == 0) begin
+        configure(lead, 1'b0, 1 + $urandom_range(2), code);
+      end else begin
+        configure(lead, 1'b0, lead % 4, 0);
+      end
+      feed_until_applied(members, 4, 4000);
+      drain(4000);
+      take_table();
+    end
+    check_complete("width change under ingress traffic");
+
+    // Every entry back to its default at once, as after a fabric reset, under ingress traffic
+    for (int round = 0; round < 12; round++) begin
+      for (int n = 0; n < N; n++) begin
+        if (round % 2 == 0) begin
+          configure(n, 1'b0, 0, 0);
+        end else begin
+          configure(n, 1'b1, (n + round) % 4, 0);
+        end
+      end
+      feed_until_applied({N{1'b1}}, 5, 4000);
+      drain(6000);
+      take_table();
+    end
+    check_complete("defaults under ingress traffic");
 
     if (errors != 0) begin
       $fatal(1, "port_map unit test FAILED with %0d errors", errors);
