@@ -339,8 +339,10 @@ valid headers in a row, and lost when 16 of the last 64 headers were invalid.
 After lock the receiver does not know which block is A. It pairs blocks in one
 phase and checks each codeword's syndromes. A codeword with nonzero syndromes
 moves the pairing by one block; two codewords in a row with zero syndromes fix
-the phase, which then holds until lock is lost. Blocks received while the phase
-is not fixed are discarded, as bad blocks.
+the phase. After 32 uncorrectable codewords in a row the phase is searched
+again in the same way, from the block after the next codeword decoded, while
+lock holds. Blocks received while the phase is not fixed are discarded, as bad
+blocks.
 
 A codeword with one or two symbol errors is corrected and counted. A codeword
 that cannot be corrected marks both of its blocks bad. Bad blocks reach the

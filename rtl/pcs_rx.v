@@ -167,10 +167,14 @@ module pcs_rx (
 
   // PAIR PHASE
   // A codeword with nonzero syndromes moves the pairing by one block: its B becomes the next A.
-  // Two zero-syndrome codewords in a row fix the phase until lock is lost. The first block's sums are
-  // loaded at every block event. After a block B they matter only when its syndromes moved the
-  // pairing, so the other loads are harmless and the gate needs no syndrome check.
+  // Two zero-syndrome codewords in a row fix the phase. It is searched again after 32 uncorrectable
+  // codewords in a row, from the block B that starts the next decode, so that no block A is left
+  // waiting for a result. The first block's sums are loaded at every block event. After a block B
+  // they matter only when its syndromes moved the pairing, so the other loads are harmless and the
+  // gate needs no syndrome check.
   reg         phase_fixed;
+  reg         phase_retry;     // 32 uncorrectable codewords in a row
+  reg  [4:0]  bad_run;
   reg         expect_second;
   reg         zero_seen;
   reg  [39:0] first_message;
@@ -210,6 +214,10 @@ module pcs_rx (
         expect_second <= 1'b1;
       end else if (phase_fixed) begin
         expect_second <= 1'b0;
+        if (phase_retry) begin
+          phase_fixed <= 1'b0;
+          zero_seen <= 1'b0;
+        end
       end else if (syndrome_zero) begin
         expect_second <= 1'b0;
         zero_seen <= 1'b1;
@@ -258,6 +266,17 @@ module pcs_rx (
     .error_position_2 (error_position_2),
     .error_value_2    (error_value_2)
   );
+
+  // PHASE CHECK
+  always @(posedge core_clk) begin
+    if (!rx_rst_n || lock_lost || !phase_fixed) begin
+      bad_run <= 5'd0;
+      phase_retry <= 1'b0;
+    end else if (result_valid && !phase_retry) begin
+      bad_run <= result_bad ? bad_run + 5'd1 : 5'd0;
+      phase_retry <= result_bad && bad_run == 5'd31;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!rx_rst_n) begin
