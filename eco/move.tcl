@@ -80,6 +80,10 @@ foreach bterm $moved {
 
 # PORT CELLS
 # ECO_PORT_CELLS set to 0 leaves them where they stand, to measure the move of the pins alone.
+# The base keeps a strip free of cells under each landing span, which is given up here.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 # The highest row under the north edge
 set top_row ""
 foreach row [$block getRows] {

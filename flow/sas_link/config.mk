@@ -26,6 +26,8 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/sas_link/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/sas_link/floorplan.tcl
+# The pin shift of the I/O ECO revision (ECO_PIN_SHIFT of its make include), for the strips that the base keeps free
+export ECO_PIN_SHIFT = 153.024
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/sas_link/macros.tcl
 # Rows and the top's M5 straps stop 2 um from a lane's north and south edges, to leave the router room at its pins.
 export MACRO_PLACE_HALO = 0.54 2.0
@@ -53,6 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
 export LAYOUT_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 6
+# The repair aims 5 ps above zero, because sign-off times the port budgets from a reference register chosen on the
+# extracted wires and read a scan input path 1.7 ps lower than the flow's session did.
+export SETUP_SLACK_MARGIN = 5
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sas_link/final.tcl
