@@ -45,26 +45,27 @@ awaits its owner's approval.
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
    * - Status
-     - Signed off at release 1.0 (commit ``3926db2``): SIGNOFF PASS at both
-       levels, in the whole and the release runs
-     - Not signed off: SIGNOFF OPEN on setup misses on transport inputs at
-       370 ps, listed in ``signoff/pending`` and below (fifth attempt, after
-       release 1.0)
+     - Not signed off on the mended RTL: SIGNOFF OPEN on one listed setup
+       miss at SS, a scan input path 6.3 ps short (release 1.0, commit
+       ``3926db2``, was signed off on the frozen RTL)
+     - Not signed off: setup misses on transport inputs at 370 ps, at SS and
+       at TT, listed in ``signoff/pending`` and below
 
-At release 1.0 the ECO revision's sign-off read -56.0 ps of setup at SS on
-64 endpoints. After the fifth attempt (see "I/O ECO revision of the top,
-fifth attempt") it reads -18.4 ps on 41 endpoints, 0.24 ns in all, every one
-behind a transport input: ``tp_eg0_conn``, ``tp_eg0_half``, ``tp_eg0_sof``,
-``tp_eg2_eof`` and ``tp_eg2_sof`` into the egress entry registers,
-``tp_eg{0,1,2}_valid``, ``tp_in1_ready`` and ``tp_in2_ready``. Sign-off finds
-its outputs within 370 ps. Each of these inputs already misses at 370 ps on
-the routed base, where no pin moves. Until the ECO revision is signed off, a
-transport neighbour that drives these ports should count on an input delay
-of at most about 350 ps for them, not 370 ps. Flat timing, which counts the
-port budgets from another register near the mean clock arrival, finds
-outputs up to 27.1 ps late as well (``signoff/pending``), so until then the
-neighbour should also count on about 340 ps, not 370 ps, for the outputs
-that it samples.
+Both revisions are laid out from the RTL of commit ``ad4855b``
+(``runs/mends-1.rst``). The base revision's one miss is the scan input
+``scan_in[8]`` to lane 4's ``scan_in[0]``, timed through the lane's view.
+Flat timing through the lane's netlist, which counts the budget from another
+register near the mean clock arrival, passes it at +2.7 ps.
+
+The ECO revision's sign-off reads -87.8 ps of setup at SS on 111 endpoints
+(-5.25 ns in all) and -27.4 ps at TT on 45, every one behind a transport
+input, the worst from ``tp_in2_ready`` into channel 2's ingress output
+registers. Sign-off finds its outputs within 370 ps. On the frozen RTL's
+layout the fifth ECO attempt had reached -18.4 ps on 41 endpoints. Until the
+ECO revision is signed off, a transport neighbour that drives these ports
+should count on an input delay of at most about 280 ps for them, not
+370 ps. Flat timing, which counts the port budgets from another register
+near the mean clock arrival, finds -94.3 ps on the same inputs.
 
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,

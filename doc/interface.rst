@@ -15,8 +15,8 @@ The AHB-Lite port is synchronous to ``fab_clk``. Numbers are decimal unless
 written ``0x``. A dword is 32 bits. In a 64-bit beat, dword 0 is bits [31:0]
 and dword 1 is bits [63:32].
 
-This specification matches the RTL frozen at commit ``4a4a450``. A later
-change to either is made in both, with its reason.
+This specification matches the RTL at commit ``ad4855b``. A later change to
+either is made in both, with its reason.
 
 Block ports (``sas_link``)
 --------------------------

@@ -370,7 +370,12 @@ cells are legalized.
 
 - Port cells. Every top port has a buffer at its pin. The 326 buffers of the
   moved pins, or the hold buffer that stands in for one, are placed again in
-  the top row under the new pins, so that the pin nets stay short.
+  the top row under the new pins, so that the pin nets stay short. The base
+  keeps a strip 6 um deep under each landing span free of cells (a soft
+  placement blockage, 2 um wider than the span each side), which the ECO
+  removes first. Without it, channel 3's port cells landed over the base's
+  dense channel 2 ingress logic on the mended RTL's layout, and the router
+  left 217 violations there.
 - Repeaters. Each port cell's other net now runs about 150 um to the channel
   logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on a line, one for
   each 70 um of that line (479 on the 326 nets). On an input the line runs
@@ -420,5 +425,7 @@ fourth attempt's layout added 488 cells and moved 1,150
 (``eco/write_frozen.py``), 1,638 in all, as recorded in "I/O ECO revision of
 the top, fourth attempt"; the fifth attempt's adds 717 and moves 1,111,
 1,828 in all ("I/O ECO revision of the top, fifth attempt").
-Sign-off's frozen figures against the routed base DEF give the count, and
-``make budget-eco`` holds it to 1,876.
+On the mended RTL the routed base holds 61,578 cells of its own, so the
+bound is 1,847, and the ECO adds 715 and moves 1,125, 1,840 in all
+(``runs/mends-1.rst``). Sign-off's frozen figures against the routed base
+DEF give the count, and ``make budget-eco`` holds it to 3% of the base.

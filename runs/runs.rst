@@ -345,6 +345,33 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 717 added, 1,111 moved
+   * - mends-1
+     - lane
+     - GDS, whole sign-off, PASS
+     - +24.4
+     - 0
+     - +8.0
+     - routed clean
+     - 0
+     - 8,479 die
+   * - mends-1
+     - top
+     - GDS, whole sign-off; slack OPEN on one scan input
+     - -6.3 (sign-off); +2.7 (flat)
+     - -6 (1 end)
+     - +5.5
+     - routed clean
+     - 0
+     - 104,894 die, 8,598 of cells
+   * - mends-1
+     - ECO top
+     - GDS, whole sign-off; slack missed at SS and TT
+     - -87.8 (sign-off); -94.3 (flat)
+     - -5,246 (111 ends)
+     - +1.8
+     - routed clean
+     - 0
+     - 715 added, 1,125 moved
 
 The records:
 
@@ -398,6 +425,9 @@ The records:
 - ``eco-4.rst``: the fifth attempt at the ECO revision's timing, which takes
   the late transport inputs last in their logic, its trials, and the whole
   sign-off run and own checks of its layout.
+- ``mends-1.rst``: three RTL mends with their failing tests, the lane, the
+  base top and the ECO revision laid out again from them, the landing strips
+  that the ECO needed, and the whole sign-off runs and own checks.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only

@@ -1,48 +1,48 @@
 name,figure,value
-sas_lane,bench_cycles,15522
-sas_lane,bench_lane_frame_gbps,14.657
+sas_lane,bench_cycles,15570
+sas_lane,bench_lane_frame_gbps,14.681
 sas_lane,bench_lane_payload_gbps,19.206
-sas_lane,cell_area_um2,3694.76
+sas_lane,cell_area_um2,3697.55
 sas_lane,core_area_um2,8084.46
 sas_lane,die_area_um2,8479.29
 sas_lane,excepted_endpoints,0
 sas_lane,exceptions,2
-sas_lane,hold_slack_ns,0.007309
+sas_lane,hold_slack_ns,0.008033
 sas_lane,period_ns,0.709
-sas_lane,power_mw,46.0531
-sas_lane,setup_slack_ns,0.016353
-sas_lane,synth_cells,18479
-sas_lane,timed_endpoints,22272
-sas_lane,wire_length_um,123481
-sas_link,bench_cycles,15522
-sas_link,bench_lane_frame_gbps,14.657
+sas_lane,power_mw,46.0831
+sas_lane,setup_slack_ns,0.024401
+sas_lane,synth_cells,18488
+sas_lane,timed_endpoints,22300
+sas_lane,wire_length_um,125634
+sas_link,bench_cycles,15570
+sas_link,bench_lane_frame_gbps,14.681
 sas_link,bench_lane_payload_gbps,19.206
-sas_link,cell_area_um2,8600.71
+sas_link,cell_area_um2,8598.04
 sas_link,core_area_um2,103416
 sas_link,die_area_um2,104894
 sas_link,excepted_endpoints,656
 sas_link,exceptions,18
-sas_link,hold_slack_ns,0.006154
+sas_link,hold_slack_ns,0.005467
 sas_link,max_delays_ns,0.709
 sas_link,period_ns,0.709
-sas_link,power_mw,390.553
-sas_link,setup_slack_ns,0.009538
-sas_link,synth_cells,35962
-sas_link,timed_endpoints,42226
-sas_link,wire_length_um,709880
-sas_link-eco,bench_cycles,15522
-sas_link-eco,bench_lane_frame_gbps,14.657
+sas_link,power_mw,391.54
+sas_link,setup_slack_ns,-0.006271
+sas_link,synth_cells,36158
+sas_link,timed_endpoints,42746
+sas_link,wire_length_um,720707
+sas_link-eco,bench_cycles,15570
+sas_link-eco,bench_lane_frame_gbps,14.681
 sas_link-eco,bench_lane_payload_gbps,19.206
-sas_link-eco,cell_area_um2,8835.2
+sas_link-eco,cell_area_um2,8831.67
 sas_link-eco,core_area_um2,103416
 sas_link-eco,die_area_um2,104894
 sas_link-eco,excepted_endpoints,656
 sas_link-eco,exceptions,18
-sas_link-eco,hold_slack_ns,0.003773
+sas_link-eco,hold_slack_ns,0.00181
 sas_link-eco,max_delays_ns,0.709
 sas_link-eco,period_ns,0.709
-sas_link-eco,power_mw,393.679
-sas_link-eco,setup_slack_ns,-0.018399
-sas_link-eco,synth_cells,35962
-sas_link-eco,timed_endpoints,42226
-sas_link-eco,wire_length_um,758804
+sas_link-eco,power_mw,394.618
+sas_link-eco,setup_slack_ns,-0.08784
+sas_link-eco,synth_cells,36158
+sas_link-eco,timed_endpoints,42746
+sas_link-eco,wire_length_um,766148
