@@ -212,3 +212,12 @@ What is open
   bench and its effect on the mutant is not shown. The third, 102, is the
   equivalent one of ``mutants.rst``.
 - No hand-off folder and no release run were made of these layouts.
+
+CI
+--
+
+A clean clone at ``c19aa30`` ran ``.ci/run`` with an empty ``HOME``, beside
+the whole runs of the two tops: both streams exited 0 in 91 minutes. Its
+rebuilt layouts gave the same slack as the runs above (lane +24.4 ps, base
+top -6.3 ps, ECO revision -87.8 ps at SS), each listed miss OPEN. The
+commits after it change records and documents only.
