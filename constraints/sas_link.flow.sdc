@@ -2,6 +2,11 @@
 set scan_en_free 1
 source constraints/sas_link.func.sdc
 
+# Lane scan inputs
+# The rear lanes' scan inputs cross about 300 um of the top, and routing takes back more than the repair's margin on
+# them. Layout gives them 15 ps less of the budget; their hold has over 100 ps in hand at FF.
+set_input_delay {*}$core -max 300 [get_ports [lrange $core_scan_inputs 1 end-1]]
+
 # scan_en changes only between shift and capture, under the 10 ns shift clock, which is 14 core periods. Its paths get
 # that much time, with the hold check kept on the launching edge.
 set_multicycle_path -setup 14 -from [get_ports scan_en]
