@@ -11,7 +11,8 @@
 # 2. The late net is taken last. For each register input (or clock gate enable) E whose worst path runs from the late
 #    net L through two gates or more, the logic between L and E is copied twice, once with L at 0 and once at 1, each
 #    copy reduced by constant propagation from the cells' Liberty functions, and E then takes L ? F1 : F0 through one
-#    gate. The copies of a late net's ends are shared, and the complement of L is one inverter sized for its loads.
+#    gate. The copies of a late net's ends are shared. The complement of L comes from one inverter for every 12
+#    selects or fewer, each at the middle of its selects, and a buffer that drives L is made stronger for its loads.
 #    Where the copies load a net from outside with two pins or more, a buffer takes those loads over, so that the
 #    net's other loads keep their timing. The next state is the same function of the same registers and inputs, so
 #    that the netlist stays equivalent to the RTL, and the old logic that nothing reads any more is removed. The
@@ -366,14 +367,82 @@ proc logic_late_bar {late_bar_name late_name x y} {
   return $late_bar
 }
 
-# The complement of a late net drives every select of its group: its inverter takes a drive for its loads
+# The complement of a late net drives every select of its group, which can spread over a whole channel's output
+# registers, and one inverter for all of them switches slowly on that wire. The loads are cut in halves across their
+# longer extent until a part has 12 at most, and each part gets its own inverter from the late net at its middle.
+proc logic_inverter_size {loads} {
+  expr {$loads <= 3 ? 3 : $loads <= 6 ? 4 : $loads <= 12 ? 6 : $loads <= 18 ? 8 : 11}
+}
+
+proc logic_split_loads {points} {
+  if {[llength $points] <= 12} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [logic_split_loads [lrange $sorted 0 [expr {$half - 1}]]] [logic_split_loads [lrange $sorted $half end]]
+}
+
 proc logic_size_bar {late_bar} {
   if {$late_bar eq ""} return
-  set net [[ord::get_db_block] findNet $late_bar]
-  set loads [expr {[llength [$net getITerms]] - 1}]
+  set block [ord::get_db_block]
+  set net [$block findNet $late_bar]
   set driver [logic_driver $net]
-  set size [expr {$loads <= 3 ? 3 : $loads <= 6 ? 4 : $loads <= 12 ? 6 : $loads <= 18 ? 8 : 11}]
-  replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */INVx${size}_ASAP7_75t_SL] 0]
+  set inverter [[$driver getInst] getName]
+  set late_name [[[[$block findInst $inverter] findITerm A] getNet] getName]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  set parts [logic_split_loads $points]
+  set first 1
+  foreach part $parts {
+    set xs [lmap point $part {lindex $point 1}]
+    set ys [lmap point $part {lindex $point 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set master [lindex [get_lib_cells */INVx[logic_inverter_size [llength $part]]_ASAP7_75t_SL] 0]
+    if {$first} {
+      replace_cell [get_cells $inverter] $master
+      logic_place $inverter $x $y
+      set first 0
+      continue
+    }
+    set name [logic_new_cell [get_name $master] $x $y]
+    connect_pin $late_name $name/A
+    set part_net [logic_output_net $name Y]
+    incr ::logic_added
+    foreach point $part {
+      logic_move_pin $late_bar $part_net [lindex $point 0]
+    }
+  }
+  puts "take last: complement of $late_name drives [llength $points] selects from [llength $parts] inverters"
+}
+
+# The late net itself gains a select pin and a complement inverter for each rewritten end, on top of its old loads. A
+# buffer that drives it (a port buffer or a repeater) is made stronger for them; a resize in place costs no budget.
+proc logic_size_late {late_name} {
+  set net [[ord::get_db_block] findNet $late_name]
+  set driver [logic_driver $net]
+  if {$driver eq ""} return
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)} $master -> drive]} return
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set size [expr {$loads > 24 ? 16 : $loads > 12 ? 12 : 0}]
+  if {$size <= $drive} return
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */BUFx${size}f_ASAP7_75t_SL] 0]
+  $inst setDoNotTouch $kept
+  puts "take last: [$inst getName] drives $late_name with $loads loads, $master made BUFx${size}f"
 }
 
 # The copies read registers' and other gates' nets beside the old logic, whose other loads may lie on late paths of
@@ -698,6 +767,7 @@ proc logic_take_last {margin_ps max_cells} {
   }
   dict for {late_name entry} $state {
     logic_size_bar [dict get $entry late_bar]
+    logic_size_late $late_name
   }
   set removed [logic_sweep $old_nets]
   # Loads of swept gates are gone from the outside nets; the copies' loads stay
