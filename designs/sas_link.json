@@ -89,7 +89,7 @@
       "+test=registers",
       "+test=wide",
       "+test=replay",
-      "+test=full_buffer,channel_change,block_slip"
+      "+test=full_buffer,channel_change,block_slip,three_errors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -903,22 +903,70 @@ module sas_link_tb;
   function automatic void flip_symbol(int l, longint base, int k);
     longint position;
     logic [9:0] error;
-    if (k < 26) position = (k < 13) ? base + 10 * k : base + 150 + 10 * (k - 13);
-    else position = (k < 28) ? base + 130 + 10 * (k - 26) : base + 150 + 130 + 10 * (k - 28);
+    position = symbol_position(base, k);
     error = 10'(rand_range(1, 1023));
     for (int i = 0; i < 10; i++) if (error[i]) flip_bit(l, position + i);
   endfunction
 
-  // Makes count codewords in a row uncorrectable, from the second codeword ahead
+  function automatic longint symbol_position(longint base, int k);
+    if (k < 26) return (k < 13) ? base + 10 * k : base + 150 + 10 * (k - 13);
+    return (k < 28) ? base + 130 + 10 * (k - 26) : base + 150 + 130 + 10 * (k - 28);
+  endfunction
+
+  // Three symbol errors whose S0 to S2 are those of one error at a fourth symbol p, while S3 is
+  // not. The four symbols are drawn away from the sync headers (symbols 0 and 13), and the
+  // errors are the null vector of the four points with p's term left out. A decoder that
+  // trusts S0 to S2 alone corrects p and passes the codeword on as good.
+  function automatic void inject_false_single(int l);
+    logic [9:0] points [4];
+    logic [9:0] values [4];
+    int symbols [4];
+    logic [9:0] three;
+    logic [9:0] single;
+    longint flips [$];
+    longint base;
+    int pick;
+    bit used;
+    for (int i = 0; i < 4; i++) begin
+      do begin
+        pick = rand_range(1, 29);
+        used = (pick == 13);
+        for (int m = 0; m < i; m++) if (symbols[m] == pick) used = 1'b1;
+      end while (used);
+      symbols[i] = pick;
+      points[i] = gf_exp[29 - pick];
+    end
+    for (int i = 0; i < 4; i++) values[i] = null_weight(points, i);
+
+    // syndromes of the three errors against those of one error at p
+    single = values[3];
+    for (int j = 0; j < 4; j++) begin
+      three = power_sum(points, values, 3, j);
+      if (j < 3 && three != single)
+        bench_error($sformatf("bench: S%0d of the three errors on lane %0d is 0x%03h, not 0x%03h", j, l, three, single));
+      if (j == 3 && three == single)
+        bench_error($sformatf("bench: S3 of the three errors on lane %0d is that of one error", l));
+      single = gf_times(single, points[3]);
+    end
+
+    // The flips go through one call of flip_bit, for the same reason as in kill_run
+    base = ((tx_words[l] * 40) / 300 + 2) * 300;
+    flips.delete();
+    for (int i = 0; i < 3; i++) begin
+      for (int b = 0; b < 10; b++) if (values[i][b]) flips.push_back(symbol_position(base, symbols[i]) + b);
+    end
+    foreach (flips[n]) flip_bit(l, flips[n]);
+    note($sformatf("lane %0d: errors 0x%03h, 0x%03h, 0x%03h at symbols %0d, %0d, %0d look like 0x%03h at symbol %0d",
+                   l, values[0], values[1], values[2], symbols[0], symbols[1], symbols[2], values[3], symbols[3]));
+  endfunction
+
+  // Makes count codewords in a row uncorrectable, from the second codeword ahead. It is written as
+  // one flat loop because nested short loops are unrolled under a caller's loop over lanes, and the
+  // compiled bench then grows fourfold.
   function automatic void kill_run(int l, int count);
     longint base;
-    base = (tx_words[l] * 40) / 300 + 2;
-    for (int i = 0; i < count; i++) begin
-      for (int s = 0; s < 6; s++) begin
-        flip_bit(l, (base + i) * 300 + 20 + 40 * s);
-        flip_bit(l, (base + i) * 300 + 23 + 40 * s);
-      end
-    end
+    base = ((tx_words[l] * 40) / 300 + 2) * 300;
+    for (int n = 0; n < 12 * count; n++) flip_bit(l, base + 300 * (n / 12) + 40 * ((n % 12) / 2) + 20 + 3 * (n % 2));
   endfunction
 
   // Makes the sync headers of count blocks invalid, from the second block ahead
@@ -2845,8 +2893,8 @@ module sas_link_tb;
   endtask
 
   // Lane 2 loses exactly 150 bits and lane 5 gets 150 more, so that every sync header stays
-  // valid and every codeword pairs block B of one with block A of the next. Lane 6 then takes
-  // a burst of 31 uncorrectable codewords on a good phase.
+  // valid and every codeword pairs block B of one with block A of the next. Every lane then
+  // takes a burst of 31 uncorrectable codewords on a good phase.
   task automatic run_block_slip();
     logic [31:0] data;
     longint start;
@@ -2906,24 +2954,57 @@ module sas_link_tb;
       else expect_count(l, 1, 0, 0, "uncorrectable");
     end
 
-    // burst shorter than the run that starts a new search
+    // burst shorter than the run that starts a new search, on every lane at once
     read_counters(1'b0);
-    kill_run(6, 31);
+    for (int l = 0; l < LANES; l++) kill_run(l, 31);
     start = cycle;
     while (cycle - start < 1500) begin
       reg_read(REG_LINK_STATUS, data);
-      if (kept && (data[6] !== 1'b1 || data[22] !== 1'b1)) begin
-        bench_error($sformatf("LINK_STATUS 0x%08h after 31 uncorrectable codewords on lane 6", data));
+      if (kept && (data[LANES-1:0] !== '1 || data[16 +: LANES] !== '1)) begin
+        bench_error($sformatf("LINK_STATUS 0x%08h after 31 uncorrectable codewords on every lane", data));
         kept = 1'b0;
       end
     end
     read_counters(1'b1);
-    expect_count(6, 1, 31, 31, "uncorrectable in a burst");
+    for (int l = 0; l < LANES; l++) expect_count(l, 1, 31, 31, "uncorrectable in a burst of 31");
     reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
     for (int l = 0; l < LANES; l++) begin
       if (init_watch_count[l] != 0) bench_error($sformatf("lane %0d sent %0d INITs while every link stayed READY", l, init_watch_count[l]));
     end
     drain(30000);
+    expect_all_delivered();
+  endtask
+
+  // Every lane takes one codeword with three symbol errors that look like one error in S0 to S2,
+  // under traffic on a READY link. It must be counted uncorrectable and its packets resent.
+  task automatic run_three_errors();
+    logic [31:0] data;
+    loopback_setup();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ch_valid_pct[c] = 90;
+      in_ready_pct[c] = 90;
+    end
+    min_frames = 40;
+    power_on_reset();
+    write_table();
+    reg_write(REG_REPLAY_TIMEOUT, 32'h100);
+    traffic(1'b1);
+    wait_links('1, 30000);
+    core_wait(300);
+    read_counters(1'b0);
+
+    for (int l = 0; l < LANES; l++) inject_false_single(l);
+    core_wait(400);
+    read_counters(1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      expect_count(l, 0, 0, 0, "corrected, after three symbol errors");
+      expect_count(l, 1, 1, 1, "uncorrectable, after three symbol errors");
+    end
+    reg_read(REG_LINK_STATUS, data);
+    if (data[LANES-1:0] !== '1 || data[16 +: LANES] !== '1)
+      bench_error($sformatf("LINK_STATUS 0x%08h after three symbol errors on every lane", data));
+    reg_expect(REG_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS: no lane left READY");
+    drain(20000);
     expect_all_delivered();
   endtask
 
@@ -3091,6 +3172,7 @@ module sas_link_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     make_patterns();
     rs_gen = rs_generator();
+    gf_tables();
 
     // tests in a comma list run one after another, each from a power-on reset
     from = 0;
@@ -3117,6 +3199,7 @@ module sas_link_tb;
         "full_buffer":    run_full_buffer();
         "channel_change": run_channel_change();
         "block_slip":     run_block_slip();
+        "three_errors":   run_three_errors();
         default:          bench_error($sformatf("unknown test %s", test_name));
       endcase
       test_done();

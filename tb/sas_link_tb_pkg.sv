@@ -78,6 +78,51 @@ package sas_link_tb_pkg;
     return product[9:0];
   endfunction
 
+  // Log and antilog tables, for arithmetic at run time. Inlined calls of gf_mul in unrolled loops
+  // would make the compiled bench far larger.
+  logic [9:0] gf_exp [1023];
+  int         gf_log [1024];
+
+  function automatic void gf_tables();
+    logic [9:0] value;
+    value = 10'd1;
+    for (int e = 0; e < 1023; e++) begin
+      gf_exp[e] = value;
+      gf_log[value] = e;
+      value = {value[8:0], 1'b0} ^ (value[9] ? 10'h009 : 10'h000);
+    end
+    gf_log[0] = -1;
+  endfunction
+
+  function automatic logic [9:0] gf_times(logic [9:0] a, logic [9:0] b);
+    if (a == 10'd0 || b == 10'd0) return 10'd0;
+    return gf_exp[(gf_log[a] + gf_log[b]) % 1023];
+  endfunction
+
+  function automatic logic [9:0] gf_inverse(logic [9:0] a);
+    return gf_exp[(1023 - gf_log[a]) % 1023];
+  endfunction
+
+  // Weight of point i in the Lagrange identity over four distinct points x, 1 / prod (x[i] + x[m]).
+  // The four weights w give sum w[i] x[i]^j = 0 for j = 0, 1, 2 and 1 for j = 3, so they span the
+  // null space of the 3 x 4 Vandermonde matrix of the points.
+  function automatic logic [9:0] null_weight(logic [9:0] x [4], int i);
+    logic [9:0] product;
+    product = 10'd1;
+    for (int m = 0; m < 4; m++) if (m != i) product = gf_times(product, x[i] ^ x[m]);
+    return gf_inverse(product);
+  endfunction
+
+  // Power sum of y[i] x[i]^j over the first count points, which is syndrome S_j of those errors
+  function automatic logic [9:0] power_sum(logic [9:0] x [4], logic [9:0] y [4], int count, int j);
+    logic [9:0] sum;
+    sum = '0;
+    for (int i = 0; i < count; i++) begin
+      if (y[i] != 10'd0) sum = sum ^ gf_exp[(gf_log[y[i]] + j * gf_log[x[i]]) % 1023];
+    end
+    return sum;
+  endfunction
+
   // Generator (x + 1)(x + a)(x + a^2)(x + a^3), coefficients of x^0 to x^3
   function automatic logic [39:0] rs_generator();
     logic [9:0] poly [5];
