@@ -18,7 +18,10 @@ give them.
      - Scan shift, both clocks at 10 ns and ``scan_en`` held at 1
    * - ``sas_link.flow.sdc``, ``sas_lane.flow.sdc``
      - Synthesis and layout: the functional constraints with ``scan_en``
-       left free, so that the shift paths get hold repair as well
+       left free, so that the shift paths get hold repair as well. At the
+       top, the lanes' scan inputs take 300 ps of input delay in place of
+       285 ps, because they cross about 300 um of the top and routing takes
+       more than the repair's margin back on them
 
 Every mode has 21 ps of setup and 8 ps of hold uncertainty, and 5% early and
 late derates on cells and nets. The SRAMs have a typical view only and take

@@ -45,27 +45,22 @@ awaits its owner's approval.
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
    * - Status
-     - Not signed off on the mended RTL: SIGNOFF OPEN on one listed setup
-       miss at SS, a scan input path 6.3 ps short (release 1.0, commit
-       ``3926db2``, was signed off on the frozen RTL)
-     - Not signed off: setup misses on transport inputs at 370 ps, at SS and
-       at TT, listed in ``signoff/pending`` and below
+     - Signed off on the mended RTL, SIGNOFF PASS at both levels
+     - Not signed off: setup misses on transport inputs at 370 ps at SS,
+       listed in ``signoff/pending`` and below
 
-Both revisions are laid out from the RTL of commit ``ad4855b``
-(``runs/mends-1.rst``). The base revision's one miss is the scan input
-``scan_in[8]`` to lane 4's ``scan_in[0]``, timed through the lane's view.
-Flat timing through the lane's netlist, which counts the budget from another
-register near the mean clock arrival, passes it at +2.7 ps.
+Both revisions are laid out from the RTL of commit ``ad4855b`` (run records
+"Three RTL mends, both revisions laid out again" and "Scan input margin, ECO
+complement inverters and two bench tests").
 
-The ECO revision's sign-off reads -87.8 ps of setup at SS on 111 endpoints
-(-5.25 ns in all) and -27.4 ps at TT on 45, every one behind a transport
-input, the worst from ``tp_in2_ready`` into channel 2's ingress output
-registers. Sign-off finds its outputs within 370 ps. On the frozen RTL's
-layout the fifth ECO attempt had reached -18.4 ps on 41 endpoints. Until the
-ECO revision is signed off, a transport neighbour that drives these ports
-should count on an input delay of at most about 280 ps for them, not
-370 ps. Flat timing, which counts the port budgets from another register
-near the mean clock arrival, finds -94.3 ps on the same inputs.
+The ECO revision's sign-off reads -45.6 ps of setup at SS on 63 endpoints
+(-1.13 ns in all), 62 of them behind a transport input: the enables of the
+egress data clock gates behind ``tp_eg3_valid`` and ``tp_eg2_valid``, then
+``tp_in0_ready``, ``tp_in2_ready`` and the egress inputs of channel 0. TT is
+met, and sign-off finds its outputs within 370 ps. Until the ECO revision is
+signed off, a transport neighbour that drives these ports should count on an
+input delay of at most about 320 ps for them, not 370 ps. Flat timing finds
+the same worst path at -45.7 ps.
 
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,

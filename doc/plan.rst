@@ -403,7 +403,9 @@ cells are legalized.
   function, and the equivalence proof against the frozen RTL checks it; no
   flop is added or cloned. Copies that load another net with two pins or more
   get a buffer of their own, and the step adds at most 180 cells besides those
-  buffers.
+  buffers. The input's complement comes from one inverter for every 12
+  selects, placed at their middle, and a buffer that drives the input is
+  resized for its new loads.
 - Registers are not moved toward their pins. A port register also feeds the
   channel logic, and a moved register stays on its clock leaf, so its clock
   wire would grow and its skew against the tree change.
@@ -425,7 +427,7 @@ fourth attempt's layout added 488 cells and moved 1,150
 (``eco/write_frozen.py``), 1,638 in all, as recorded in "I/O ECO revision of
 the top, fourth attempt"; the fifth attempt's adds 717 and moves 1,111,
 1,828 in all ("I/O ECO revision of the top, fifth attempt").
-On the mended RTL the routed base holds 61,578 cells of its own, so the
-bound is 1,847, and the ECO adds 715 and moves 1,125, 1,840 in all
-(``runs/mends-1.rst``). Sign-off's frozen figures against the routed base
+On the mended RTL the routed base holds 62,682 cells of its own, so the
+bound is 1,880, and the ECO adds 693 and moves 1,051, 1,744 in all
+(``runs/mends-2.rst``). Sign-off's frozen figures against the routed base
 DEF give the count, and ``make budget-eco`` holds it to 3% of the base.

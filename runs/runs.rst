@@ -372,6 +372,24 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 715 added, 1,125 moved
+   * - mends-2
+     - top
+     - GDS, whole sign-off, PASS
+     - +5.9 (sign-off); +6.5 (flat)
+     - 0
+     - +8.0
+     - routed clean
+     - 0
+     - 104,894 die
+   * - mends-2
+     - ECO top
+     - GDS, whole sign-off; slack missed at SS
+     - -45.6 (sign-off); -45.7 (flat)
+     - -1,126 (63 ends)
+     - +5.6
+     - routed clean
+     - 0
+     - 693 added, 1,051 moved
 
 The records:
 
@@ -428,6 +446,12 @@ The records:
 - ``mends-1.rst``: three RTL mends with their failing tests, the lane, the
   base top and the ECO revision laid out again from them, the landing strips
   that the ECO needed, and the whole sign-off runs and own checks.
+- ``mutants-2.rst``: the two surviving mutants of the top that were real
+  gaps in the testbench, the burst on every lane and the test of three
+  errors that look like one.
+- ``mends-2.rst``: the lane scan inputs' margin in the layout constraints,
+  which signs the base top off, the ECO logic step's split complement and
+  stronger late-net buffer, and the whole sign-off runs on the new bench.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
