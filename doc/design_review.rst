@@ -160,7 +160,8 @@ I/O ECO review
 The ECO section of the plan was reviewed before its script was run, from the
 requirements and the plan alone. The reviewer's delays are estimates from the
 kit's wire and cell figures, not runs. The runs that cover each row are
-recorded in ``runs/eco-2.rst`` and in the ECO revision's sign-off record.
+recorded in the run records "I/O ECO revision of the top" and "Whole
+sign-off of the ECO revision".
 
 .. list-table::
    :header-rows: 1

@@ -178,11 +178,11 @@ The first synthesis gave 18,425 cells for a lane and 35,970 for the top's own
 logic, against the planned 34,000 and 28,000. Eight lanes and the top then come
 to 183,370 cells, and eight is the number of lanes within the accepted 5 to 8
 that comes nearest 300,000, so ``LANES`` is 8. The sizing record in ``runs/``
-gives the arithmetic. The frozen RTL synthesizes to 18,475 logic cells for a
-lane and 35,958 for the top, 183,758 in all, and the routed block holds
-234,631 cells as placed (21,511 in each lane and 62,543 in the top, with
-repair, clock-tree, tie and port buffer cells, without taps, filler and
-decap), 256,384 with its taps. Nothing was padded or cut to reach a size.
+gives the arithmetic. The RTL synthesizes to 18,492 cells for a lane and
+36,166 for the top, 184,102 in all, and the routed block holds 234,522 cells
+as placed (21,480 in each lane and 62,682 in the top, with repair,
+clock-tree, tie and port buffer cells, without taps, filler and decap),
+256,275 with its taps. Nothing was padded or cut to reach a size.
 
 - A lane at 56% starting utilization, with its four SRAMs (1,124 um2), is
   100.98 x 83.97 um. Its SRAMs stand in two pairs, each facing a 15 um channel,
@@ -417,17 +417,14 @@ cells are legalized.
 Cell budget
 ~~~~~~~~~~~
 
-The routed base top holds 62,543 cells of its own: 62,500 logic cells (with
-the port buffers, repair buffers, clock-tree cells and scan flops) and 43 tie
-cells. It also holds 8,673 tap cells, 120,095 filler and decap cells and the
-eight lanes, which are not counted, in the base or in the ECO revision. At
-most 3%, 1,876 cells, may be added or moved. The plan was 326 moved port
-cells, about 400 repeaters, and the sized cells that legalization moves. The
-fourth attempt's layout added 488 cells and moved 1,150
-(``eco/write_frozen.py``), 1,638 in all, as recorded in "I/O ECO revision of
-the top, fourth attempt"; the fifth attempt's adds 717 and moves 1,111,
-1,828 in all ("I/O ECO revision of the top, fifth attempt").
-On the mended RTL the routed base holds 62,682 cells of its own, so the
-bound is 1,880, and the ECO adds 693 and moves 1,051, 1,744 in all
-(``runs/mends-2.rst``). Sign-off's frozen figures against the routed base
-DEF give the count, and ``make budget-eco`` holds it to 3% of the base.
+The base top's own cells are its logic cells (with the port buffers, repair
+buffers, clock-tree cells and scan flops) and its tie cells. Its tap, filler
+and decap cells and the eight lanes are not counted, in the base or in the
+ECO revision. At most 3% of the own cells may be added or moved. The plan was
+326 moved port cells, about 400 repeaters, the cells of the logic step, and
+the sized cells that legalization moves. The routed base of the mended RTL
+holds 62,682 own cells, so the bound is 1,880, and the ECO adds 693 cells and
+moves 1,051, 1,744 in all (run record "Scan input margin, ECO complement
+inverters and two bench tests"). Sign-off's frozen figures against the routed
+base DEF give the count (``eco/write_frozen.py`` writes the table), and
+``make budget-eco`` holds it to 3% of the base.
