@@ -127,6 +127,21 @@ $(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/final.def $(TOP_BUILD)/final.def eco/writ
 eco-frozen: $(ECO_BUILD)/frozen.toml
 	cp $< signoff/sas_link_eco.frozen.toml
 
+# PROBES OF A STEP
+# The cell nearest each port's pin, for any step's database
+$(ECO_MEASURE)/%/port_cells.txt: $(ECO_RESULTS)/%.odb eco/port_cells.tcl
+	@mkdir -p $(@D)
+	$(call eco_step,eco/port_cells.tcl,port_cells_$*,ECO_INPUT=$*.odb PORT_CELLS_REPORT=$(abspath $@))
+	@grep -E "^(FAR [^ ]+ INPUT [0-9.]+ um eco_repeater|port cells)" $(ECO_BUILD)/port_cells_$*.log
+
+# The data clock gates of the moved egress channels in SLVT, timed on the final layout and left out of the ECO
+$(ECO_MEASURE)/trial_slvt_gates.log: $(ECO_BUILD)/final.def eco/trial_slvt_gates.tcl eco/load.tcl \
+  constraints/sas_link_eco.func.sdc
+	@mkdir -p $(@D)
+	$(call eco_step,eco/trial_slvt_gates.tcl,trial_slvt_gates,ECO_INPUT=6_final.odb \
+	  SDC_FILE=$(abspath constraints/sas_link_eco.func.sdc) SPEF=$(abspath $(ECO_RESULTS)/6_final.spef))
+	grep -E "^(RVT|SLVT) gates" $(ECO_BUILD)/trial_slvt_gates.log > $@
+
 # PICTURE
 runs/sas_link_eco.routed.png: $(ECO_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=3200 SHOW_CLOCK=1 DEF=$< IMAGE=$@ LEFS="$(CELL_LEFS) $(LANE_BUILD)/views/sas_lane.lef" openroad -exit -no_init scripts/layout_image.tcl
