@@ -62,6 +62,12 @@ signed off, a transport neighbour that drives these ports should count on an
 input delay of at most about 320 ps for them, not 370 ps. Flat timing finds
 the same worst path at -45.7 ps.
 
+In the ECO revision four moved inputs have no buffer at their pin:
+``tp_in2_ready``, ``tp_eg3_sof``, ``tp_eg3_half`` and ``tp_eg3_conn[2]``.
+Each pin drives about 50 um of wire to a ``BUFx12f`` repeater, 13 to 18 fF
+in all, against about 3 fF at the other moved inputs. Behind the sign-off's
+``BUFx4`` driver their pin slew is 53 to 70 ps at SS.
+
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,
 1, 3 from west to east, since a move of about 150 um takes channel 2 past
@@ -124,9 +130,9 @@ SDC to within 0.1 ps.
 
 The reports are copied only from sign-off runs that read exactly the DEF and
 GDS handed off, and the top's run exactly the lane's GDS and abstract. The
-hand-off folders of release 1.0 were built from the runs of that release,
-and their standalone SDCs agreed within 0.1 ps on both revisions (Release
-1.0, "Hand-off").
+hand-off folders of the present layouts were built from their whole runs,
+and their standalone SDCs agreed within 0.1 ps on both revisions (run record
+"Rebuild, the ECO revision's whole run and its port cells", "Hand-off").
 
 Pins and neighbours
 -------------------

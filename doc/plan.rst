@@ -368,9 +368,10 @@ The steps run in this order, each from the database that the one before it
 saved, and every cell that a step does not change is locked while the step's
 cells are legalized.
 
-- Port cells. Every top port has a buffer at its pin. The 326 buffers of the
-  moved pins, or the hold buffer that stands in for one, are placed again in
-  the top row under the new pins, so that the pin nets stay short. The base
+- Port cells. Every top port's net has a buffer, which the base's placement
+  puts at the pin or up to about 100 um toward its logic. The 326 buffers of
+  the moved pins, or the hold buffer that stands in for one, are placed again
+  in the top row under the new pins, so that the pin nets stay short. The base
   keeps a strip 6 um deep under each landing span free of cells (a soft
   placement blockage, 2 um wider than the span each side), which the ECO
   removes first. Without it, channel 3's port cells landed over the base's
@@ -395,7 +396,11 @@ cells are legalized.
 - Late inputs taken last (``eco/logic.tcl``, after the sizes and swaps). On
   the setup paths from a transport input that still miss, the delay buffers
   of the base's hold repair and buffers right behind another buffer come out
-  where hold keeps 6 ps. Then, for each register input or clock gate enable
+  where hold keeps 6 ps. The delay buffers are found by their names, so the
+  step also takes out four hold buffers that stood in as port cells of moved
+  inputs (``tp_in2_ready``, ``tp_eg3_sof``, ``tp_eg3_half`` and
+  ``tp_eg3_conn[2]``), and those pins drive about 50 um of wire to their
+  first repeater. Then, for each register input or clock gate enable
   that the late input reaches through two gates or more, the logic between
   them is copied with the input at 0 and at 1, reduced by constant
   propagation, and one gate selects between the two copies with the input

@@ -183,8 +183,9 @@ one run. The base top passed in 48 minutes, with setup +5.9 ps, hold
     SIGNOFF PASS sas_link: 29 passed
 
 The ECO revision's second run was cut off with its machine before it
-ended, and its report was lost with the build folder; its verdict stands on
-the first run and the reruns above.
+ended, and its report was lost with the build folder. It was run whole
+again on the same layout, rebuilt on a new machine, in "Rebuild, the ECO
+revision's whole run and its port cells": SIGNOFF OPEN on slack alone.
 
 Every other check of both runs passed: ``rtl`` and ``equiv``, ``frozen`` on
 the ECO revision, ``bench`` (12 runs), ``coverage`` (lines 99.73%, branches

@@ -390,6 +390,33 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 693 added, 1,051 moved
+   * - mends-3
+     - lane
+     - GDS rebuilt, whole sign-off, PASS
+     - +24.4
+     - 0
+     - +8.0
+     - routed clean
+     - 0
+     - 8,479 die
+   * - mends-3
+     - top
+     - GDS rebuilt, whole sign-off, PASS
+     - +5.9
+     - 0
+     - +8.0
+     - routed clean
+     - 0
+     - 104,894 die
+   * - mends-3
+     - ECO top
+     - GDS rebuilt, whole sign-off OPEN on slack at SS
+     - -45.6 (sign-off)
+     - -1,126 (63 ends)
+     - +5.6
+     - routed clean
+     - 0
+     - 693 added, 1,051 moved
 
 The records:
 
@@ -452,6 +479,10 @@ The records:
 - ``mends-2.rst``: the lane scan inputs' margin in the layout constraints,
   which signs the base top off, the ECO logic step's split complement and
   stronger late-net buffer, and the whole sign-off runs on the new bench.
+- ``mends-3.rst``: the same layouts rebuilt on a new machine, the ECO
+  revision's whole run that the machine had cut off, a clean-clone CI run,
+  further DRC draws, both hand-off folders, the four moved inputs that lost their port cell in the
+  logic step, and a trial SLVT clock gate.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
