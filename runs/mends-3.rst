@@ -50,7 +50,9 @@ CI
 A clean clone at ``ae9b8ba`` ran ``.ci/run`` under ``env -i`` with
 ``HOME=/nonexistent``. Both streams exited 0 in 42 minutes, and its routed
 levels read the slack of the whole runs: lane +24.4 ps, base top +5.9 ps,
-ECO revision -45.6 ps on 63 endpoints (listed).
+ECO revision -45.6 ps on 63 endpoints (listed). A second clean clone, at
+``8ce0f98`` with the two probes and this record, passed the same way in 35
+minutes on an otherwise idle machine, with the same slacks.
 
 Port cells of the moved inputs
 ------------------------------
