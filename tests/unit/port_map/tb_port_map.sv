@@ -473,6 +473,22 @@ module tb_port_map;
     end
   end
 
+  // Table changes only in a cycle in which no egress port is ready
+  logic [2*N-1:0] channel_before;
+  logic [2*N-1:0] width_before;
+  logic [3:0]     ready_before;
+  logic           reset_before = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && !reset_before && (conn_channel != channel_before || conn_width != width_before) && ready_before != 4'd0) begin
+      fail($sformatf("a channel or width change was applied with egress ready %b", ready_before));
+    end
+    channel_before <= conn_channel;
+    width_before <= conn_width;
+    ready_before <= tp_eg_ready;
+    reset_before <= !rst_n;
+  end
+
   // TEST HELPERS
   task automatic step(input int cycles);
     repeat (cycles) @(negedge clk);
