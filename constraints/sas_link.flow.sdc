@@ -7,6 +7,12 @@ source constraints/sas_link.func.sdc
 # them. Layout gives them 15 ps less of the budget; their hold has over 100 ps in hand at FF.
 set_input_delay {*}$core -max 300 [get_ports [lrange $core_scan_inputs 1 end-1]]
 
+# Transport channels
+# The I/O ECO revision keeps the base's clock tree and nearly all of its cells, and gives the transport 370 ps each way.
+# Layout times the transport ports at that budget already, so that their logic and its place suit both revisions.
+set_input_delay {*}$core -max 370 $transport_inputs
+set_output_delay {*}$core -max 370 $transport_outputs
+
 # scan_en changes only between shift and capture, under the 10 ns shift clock, which is 14 core periods. Its paths get
 # that much time, with the hold check kept on the launching edge.
 set_multicycle_path -setup 14 -from [get_ports scan_en]

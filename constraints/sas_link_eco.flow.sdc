@@ -2,6 +2,9 @@
 set scan_en_free 1
 source constraints/sas_link_eco.func.sdc
 
+# Lane scan inputs, with the base's 15 ps of margin
+set_input_delay {*}$core -max 300 [get_ports [lrange $core_scan_inputs 1 end-1]]
+
 # scan_en changes only between shift and capture, under the 10 ns shift clock, which is 14 core periods. Its paths get
 # that much time, with the hold check kept on the launching edge.
 set_multicycle_path -setup 14 -from [get_ports scan_en]

@@ -21,7 +21,12 @@ give them.
        left free, so that the shift paths get hold repair as well. At the
        top, the lanes' scan inputs take 300 ps of input delay in place of
        285 ps, because they cross about 300 um of the top and routing takes
-       more than the repair's margin back on them
+       more than the repair's margin back on them. The transport ports take
+       the ECO revision's 370 ps both ways, because that revision keeps the
+       base's cells and clock tree and can only size and buffer them
+   * - ``sas_link_eco.flow.sdc``
+     - The ECO steps: the ECO revision's functional constraints with
+       ``scan_en`` free, and the lanes' scan inputs at 300 ps as in the base
 
 Every mode has 21 ps of setup and 8 ps of hold uncertainty, and 5% early and
 late derates on cells and nets. The SRAMs have a typical view only and take

@@ -6,7 +6,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set strip_depth 6.0
+set strip_depth 10.0
 set strip_margin 2.0
 foreach channel {2 3} {
   set low ""
