@@ -12,7 +12,9 @@
 #    net L through two gates or more, the logic between L and E is copied twice, once with L at 0 and once at 1, each
 #    copy reduced by constant propagation from the cells' Liberty functions, and E then takes L ? F1 : F0 through one
 #    gate. The copies of a late net's ends are shared. The complement of L comes from one inverter for every 12
-#    selects or fewer, each at the middle of its selects, and a buffer that drives L is made stronger for its loads.
+#    selects or fewer, each at the middle of its selects. L's own loads are cut into parts of 12 or fewer in the same
+#    way, each part beyond the one nearest L's driver behind a buffer at its middle, and a buffer that drives L is
+#    made stronger for what stays on it.
 #    Where the copies load a net from outside with two pins or more, a buffer takes those loads over, so that the
 #    net's other loads keep their timing. The next state is the same function of the same registers and inputs, so
 #    that the netlist stays equivalent to the RTL, and the old logic that nothing reads any more is removed. The
@@ -426,6 +428,59 @@ proc logic_size_bar {late_bar} {
   puts "take last: complement of $late_name drives [llength $points] selects from [llength $parts] inverters"
 }
 
+# The late net's own loads spread as far as the complement's, and one repeater that drives them all switches slowly
+# at the far ones. The loads are cut into parts of 12 at most as for the complement. The part nearest the driver stays
+# on it, and every other part gets a buffer from the late net at its middle.
+proc logic_buffer_size {loads} {
+  expr {$loads <= 6 ? "4f" : "6f"}
+}
+
+proc logic_split_late {late_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $late_name]
+  set driver [logic_driver $net]
+  if {$driver eq ""} return
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
+  set parts [logic_split_loads $points]
+  if {[llength $parts] < 2} return
+  set middles {}
+  set nearest 0
+  set nearest_distance ""
+  foreach part $parts {
+    set xs [lmap point $part {lindex $point 1}]
+    set ys [lmap point $part {lindex $point 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest [llength $middles]
+      set nearest_distance $distance
+    }
+    lappend middles [list $x $y]
+  }
+  set index 0
+  foreach part $parts middle $middles {
+    if {$index != $nearest} {
+      lassign $middle x y
+      set name [logic_new_cell BUFx[logic_buffer_size [llength $part]]_ASAP7_75t_SL $x $y]
+      connect_pin $late_name $name/A
+      set part_net [logic_output_net $name Y]
+      incr ::logic_added
+      foreach point $part {
+        logic_move_pin $late_name $part_net [lindex $point 0]
+      }
+    }
+    incr index
+  }
+  puts "take last: $late_name drives [llength $points] loads through [expr {[llength $parts] - 1}] buffers and its own part"
+}
+
 # The late net itself gains a select pin and a complement inverter for each rewritten end, on top of its old loads. A
 # buffer that drives it (a port buffer or a repeater) is made stronger for them; a resize in place costs no budget.
 proc logic_size_late {late_name} {
@@ -772,6 +827,9 @@ proc logic_take_last {margin_ps max_cells} {
   set removed [logic_sweep $old_nets]
   # Loads of swept gates are gone from the outside nets; the copies' loads stay
   set isolated [logic_isolate $::logic_outside]
+  foreach late_name [dict keys $state] {
+    logic_split_late $late_name
+  }
   puts [format "take last: %d endpoints on %d late nets, %d cells added with %d buffers before the copies' loads,\
     %d old gates removed; worst setup %.1f ps, hold %.1f ps" $changed [dict size $state] $::logic_added $isolated \
     $removed [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -87,11 +87,19 @@ $(ECO_RESULTS)/eco_4_logic.odb: $(ECO_RESULTS)/eco_3_apply.odb eco/logic.tcl eco
 	  ECO_LOGIC_ENDS=$(abspath $(ECO_BUILD)/changes/logic_ends.txt))
 	@grep -E "^(before|after|buffers|take last|held|routed|logic)" $(ECO_BUILD)/eco_4_logic.log
 
+# SIZES AND SWAPS AGAIN
+# The logic step leaves a few late paths that a last round of sizes and swaps, as in the first, can still mend.
+$(ECO_RESULTS)/eco_5_size.odb: $(ECO_RESULTS)/eco_4_logic.odb eco/size.tcl eco/changes.tcl eco/load.tcl \
+  tools/hooks/eco_size.tcl tools/hooks/eco_route.tcl
+	$(call eco_step,eco/size.tcl,eco_5_size,ECO_INPUT=eco_4_logic.odb ECO_OUTPUT=eco_5_size.odb $(eco_route) \
+	  ECO_SIZE_TCL=$(abspath tools/hooks/eco_size.tcl) ECO_SETUP_MARGIN=$(ECO_REV_SETUP_MARGIN))
+	@grep -E "^(before|after|freed|routed|sizes)" $(ECO_BUILD)/eco_5_size.log
+
 # FILL, FINAL REPORT AND GDS
-$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_4_logic.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
-	$(call eco_step,eco/fill.tcl,eco_5_fill,ECO_INPUT=eco_4_logic.odb)
-	@grep -E "^fill" $(ECO_BUILD)/eco_5_fill.log
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_6_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_6_final.log; exit 1)
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/eco_5_size.odb eco/fill.tcl eco/changes.tcl eco/load.tcl
+	$(call eco_step,eco/fill.tcl,eco_6_fill,ECO_INPUT=eco_5_size.odb)
+	@grep -E "^fill" $(ECO_BUILD)/eco_6_fill.log
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_BUILD)/eco_7_final.log 2>&1 || (tail -30 $(ECO_BUILD)/eco_7_final.log; exit 1)
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
