@@ -44,7 +44,9 @@ module pm_eg_channel #(
   // The head's number and flags always sit in entry0, so that classification starts straight
   // from registers. The port writes whichever entry is free whenever ready is high, and valid
   // only steers the flags. Data goes to two entries in turn, written from the port alone, and
-  // is read only by the beat register.
+  // is read only by the beat register. While ready is high the entry that data_write names is
+  // free, so its clock gate opens on ready alone and the port's valid stays off the gate's
+  // enable, which sets up early on a clock that arrives early.
   reg  [6:0]  entry0;                         // {half, eof, sof, conn}
   reg  [6:0]  entry1;
   reg         valid0;
@@ -75,14 +77,14 @@ module pm_eg_channel #(
 
   clock_gate u_data0_gate (
     .clk         (core_clk),
-    .enable      (push && !data_write),
+    .enable      (tp_ready && !data_write),
     .test_enable (scan_en),
     .gated_clk   (data0_clk)
   );
 
   clock_gate u_data1_gate (
     .clk         (core_clk),
-    .enable      (push && data_write),
+    .enable      (tp_ready && data_write),
     .test_enable (scan_en),
     .gated_clk   (data1_clk)
   );
