@@ -473,16 +473,26 @@ module tb_port_map;
     end
   end
 
-  // Table changes only in a cycle in which no egress port is ready
+  // Table changes only in the first of three cycles in which no egress port is ready
   logic [2*N-1:0] channel_before;
   logic [2*N-1:0] width_before;
   logic [3:0]     ready_before;
   logic           reset_before = 1'b1;
+  bit             paused_next = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n && !reset_before && (conn_channel != channel_before || conn_width != width_before) && ready_before != 4'd0) begin
-      fail($sformatf("a channel or width change was applied with egress ready %b", ready_before));
+    if (rst_n && !reset_before && (conn_channel != channel_before || conn_width != width_before)) begin
+      if (ready_before != 4'd0) begin
+        fail($sformatf("a channel or width change was applied with egress ready %b", ready_before));
+      end
+      if (tp_eg_ready != 4'd0) begin
+        fail($sformatf("egress ready %b in the cycle after a channel or width change", tp_eg_ready));
+      end
     end
+    if (rst_n && paused_next && tp_eg_ready != 4'd0) begin
+      fail($sformatf("egress ready %b two cycles after a channel or width change", tp_eg_ready));
+    end
+    paused_next <= rst_n && !reset_before && (conn_channel != channel_before || conn_width != width_before);
     channel_before <= conn_channel;
     width_before <= conn_width;
     ready_before <= tp_eg_ready;
