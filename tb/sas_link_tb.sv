@@ -417,12 +417,33 @@ module sas_link_tb;
   longint       in_valid_since [CHANNELS];
   int           trigger_conn;              // egress frame offered as the last credit comes home, or -1
   int           trigger_channel;
+  int           trigger_delay;             // cycles from that credit to the offer
+  longint       trigger_home;              // cycle in which that credit came, or -1
   longint       trigger_cycle;
   int           trigger_fired;
   int           trigger_hits;              // first beats taken in the cycle right after that credit
   longint       ack_change_cycle [LANES];  // last change of a lane's ack totals, or -1
   int           credit_lag_min;
   int           credit_lag_max;
+
+  // channel moves of a sending connection, frames counted from the move's request
+  bit           move_open [CONNS];         // the change is not yet placed among the frames
+  int           move_from [CONNS];
+  int           move_to [CONNS];
+  longint       move_start [CONNS];
+  int           move_first [CONNS];        // serial of the first frame sent after the request
+  int           move_split [CONNS];        // first frame that starts after the change, or -1
+  int           move_slots [CONNS][$];     // credits spent by each frame
+  longint       move_sof [CONNS][$];       // cycle in which each frame's first beat was taken
+  longint       move_end [CONNS][$];       // cycle in which its last beat was taken, or -1
+  longint       move_pause [CONNS][$];     // last cycle before its first beat with no egress port ready
+  int           move_owed_before [CONNS];  // credits owed on the old channel at the request
+  int           move_old_back [CONNS];
+  int           move_new_back [CONNS];
+  longint       move_old_last [CONNS];     // cycle of the last credit on the old channel, or -1
+  longint       move_earliest [CONNS];     // first cycle in which the change could have been applied
+  int           moved_from [CONNS];        // old channel of the last settled move, or -1
+  longint       pause_last;                // last cycle with no egress port ready
   int           frames_cut;
   int           frames_dropped;
   int           in_ready_pct [CHANNELS];
@@ -1068,6 +1089,15 @@ module sas_link_tb;
   // EGRESS MODEL
   function automatic void credit_returned(int c, int n);
     credit_seen_now[n] = 1'b1;
+    if (move_open[n]) begin
+      move_credit(c, n);
+      return;
+    end
+    if (credit_owed[c][n] == 0 && c == moved_from[n]) begin
+      bench_error($sformatf("credit for connection %0d came on channel %0d after its move to channel %0d, and every frame started before the move has its credits back (%0d owed on channel %0d)",
+                            n, c, conn_channel[n], credit_owed[conn_channel[n]][n], conn_channel[n]));
+      return;
+    end
     if (credit_owed[c][n] == 0) begin
       bench_error($sformatf("credit for connection %0d came on channel %0d, which owes it none (%0d owed on channel %0d)",
                             n, c, credit_owed[conn_channel[n]][n], conn_channel[n]));
@@ -1087,6 +1117,7 @@ module sas_link_tb;
   function automatic void beat_taken(int c);
     int n;
     int beats;
+    int last;
     frame_t frame;
     if (ch_stray[c]) begin
       ch_stray[c] = 1'b0;
@@ -1096,9 +1127,17 @@ module sas_link_tb;
     n = ch_conn[c];
     frame = conn_frame[n];
     beats = (int'(frame.length) + 1) / 2;
+    if (conn_beat[n] == 0 && move_open[n]) begin
+      move_slots[n].push_back(0);
+      move_sof[n].push_back(cycle);
+      move_end[n].push_back(-1);
+      move_pause[n].push_back(pause_last);
+    end
+    last = move_slots[n].size() - 1;
     if (conn_beat[n] % 8 == 0) begin
       conn_credit[n]--;
-      credit_owed[c][n]++;
+      if (move_open[n]) move_slots[n][last] = move_slots[n][last] + 1;
+      else credit_owed[c][n]++;
       if (conn_credit[n] < 0) bench_error($sformatf("bench: connection %0d sent without credit", n));
     end
     if (conn_beat[n] == 0 && n == trigger_conn && cycle == trigger_cycle + 1) trigger_hits++;
@@ -1111,6 +1150,7 @@ module sas_link_tb;
     end
     conn_beat[n]++;
     if (conn_beat[n] == beats) begin
+      if (move_open[n]) move_end[n][last] = cycle;
       conn_open[n] = 1'b0;
       if (conn_frames_left[n] > 0) conn_frames_left[n]--;
     end
@@ -1189,6 +1229,7 @@ module sas_link_tb;
         end
       end
     end
+    if (!in_core_reset && eg_ready === 4'b0000) pause_last = cycle;
     for (int c = 0; c < CHANNELS; c++) begin
       if (in_core_reset) begin
         if (reset_checks && eg_ready[c] !== 1'b0) bench_error($sformatf("egress channel %0d ready in core reset", c));
@@ -1199,22 +1240,27 @@ module sas_link_tb;
         if (eg_ready[c] === 1'b1) beat_taken(c);
         else ch_stalls[c]++;
       end
-      if (!ch_offer[c] && trigger_channel == c && trigger_conn >= 0 && trigger_cycle < 0) offer_on_credit(c);
+      if (trigger_channel == c && trigger_conn >= 0 && trigger_cycle < 0) trigger_step(c);
       if (!ch_offer[c]) pick_beat(c);
       drive_channel(c);
     end
   endfunction
 
   // A first beat goes out in the cycle after the last credit of the connection comes home with
-  // no frame open, which is the first cycle in which a waiting change could be applied.
-  function automatic void offer_on_credit(int c);
+  // no frame open, which is the first cycle in which a waiting change could be applied, or
+  // trigger_delay cycles later. A beat of another connection that waits on the channel delays it.
+  function automatic void trigger_step(int c);
     int n;
     n = trigger_conn;
-    if (!credit_seen_now[n] || conn_open[n] || conn_credit[n] != conn_credit_max[n]) return;
+    if (trigger_home < 0 && credit_seen_now[n] && !conn_open[n] && conn_credit[n] == conn_credit_max[n]) trigger_home = cycle;
+    if (trigger_home < 0 || ch_offer[c] || cycle < trigger_home + trigger_delay) return;
     start_frame(n);
     ch_offer[c] = 1'b1;
     ch_conn[c] = n;
+    note($sformatf("connection %0d frame 0x%08h offered on channel %0d, %0d cycles after its last credit",
+                   n, conn_frame[n].tag, c, cycle - trigger_home));
     trigger_cycle = cycle;
+    trigger_home = -1;
     trigger_fired++;
   endfunction
 
@@ -1238,6 +1284,173 @@ module sas_link_tb;
     eg_sof[c] = 1'b1;
     eg_eof[c] = 1'b0;
     eg_half[c] = 1'b0;
+  endfunction
+
+  // CHANNEL MOVES UNDER TRAFFIC
+  // A change is applied while the connection is idle, in a cycle in which no port takes a beat.
+  // Frames before it were discarded and had every credit back on the old channel before it, and
+  // frames after it are delivered with their credits on the new one. Which frame came first after
+  // it is learnt from the first frame delivered or the first credit on the new channel.
+  function automatic void move_begin(int n, int target);
+    move_from[n] = conn_channel[n];
+    move_to[n] = target;
+    move_start[n] = cycle;
+    move_first[n] = conn_serial[n];
+    move_split[n] = -1;
+    move_slots[n].delete();
+    move_sof[n].delete();
+    move_end[n].delete();
+    move_pause[n].delete();
+    move_owed_before[n] = credit_owed[move_from[n]][n];
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != move_from[n] && credit_owed[c][n] != 0)
+        bench_error($sformatf("bench: connection %0d owes %0d credits on channel %0d at its move", n, credit_owed[c][n], c));
+    end
+    credit_owed[move_from[n]][n] = 0;
+    move_old_back[n] = 0;
+    move_new_back[n] = 0;
+    move_old_last[n] = -1;
+    move_earliest[n] = -1;
+    move_open[n] = 1'b1;
+    conn_fate[n] = FATE_MAY;
+    conn_channel[n] = target;
+    rx_channel_alt[n] = move_from[n];
+    rx_channel[n] = target;
+  endfunction
+
+  // Credits owed on the old channel if frame k is the first after the change
+  function automatic int move_owed_old(int n, int k);
+    int owed;
+    owed = move_owed_before[n];
+    for (int i = 0; i < k; i++) owed += move_slots[n][i];
+    return owed;
+  endfunction
+
+  function automatic int move_spent_after(int n, int k);
+    int spent;
+    spent = 0;
+    for (int i = k; i < move_slots[n].size(); i++) spent += move_slots[n][i];
+    return spent;
+  endfunction
+
+  function automatic logic [31:0] move_tag(int n, int k);
+    return {4'(n), 28'(move_first[n] + k)};
+  endfunction
+
+  // Frames ahead of frame k were discarded, and it and every later one must arrive
+  function automatic void move_split_at(int n, int k);
+    frame_t frame;
+    int dest;
+    int index;
+    move_split[n] = k;
+    conn_fate[n] = FATE_MUST;
+    note($sformatf("connection %0d frame 0x%08h, taken at cycle %0d, is the first after its move to channel %0d",
+                   n, move_tag(n, k), move_sof[n][k], move_to[n]));
+    dest = conn_dest[n];
+    for (int i = scoreboard[dest].size() - 1; i >= 0; i--) begin
+      frame = scoreboard[dest][i];
+      index = int'(frame.tag[27:0]) - move_first[n];
+      if (int'(frame.tag[31:28]) != n || index < 0) continue;
+      if (index < k) begin
+        scoreboard[dest].delete(i);
+      end else begin
+        frame.fate = 32'(FATE_MUST);
+        scoreboard[dest][i] = frame;
+      end
+    end
+    if (rx_open[dest] && int'(rx_frame[dest].tag[31:28]) == n && int'(rx_frame[dest].tag[27:0]) >= move_first[n] + k) begin
+      frame = rx_frame[dest];
+      frame.fate = 32'(FATE_MUST);
+      rx_frame[dest] = frame;
+    end
+  endfunction
+
+  // Every credit of the frames ahead of the change is home, so the rest is owed on the new channel
+  function automatic void move_close(int n);
+    int k;
+    k = move_split[n];
+    move_earliest[n] = move_start[n];
+    if (move_old_last[n] > move_earliest[n]) move_earliest[n] = move_old_last[n];
+    if (k > 0 && move_end[n][k - 1] + 1 > move_earliest[n]) move_earliest[n] = move_end[n][k - 1] + 1;
+    credit_owed[move_to[n]][n] = move_spent_after(n, k) - move_new_back[n];
+    moved_from[n] = move_from[n];
+    move_open[n] = 1'b0;
+  endfunction
+
+  function automatic void move_credit(int c, int n);
+    int k;
+    k = move_split[n];
+    if (c == move_from[n]) begin
+      if (k >= 0 && move_old_back[n] >= move_owed_old(n, k)) begin
+        bench_error($sformatf("credit for connection %0d came on channel %0d, but frame 0x%08h and every later one started after its move to channel %0d (%0d credits back on channel %0d, %0d owed there)",
+                              n, c, move_tag(n, k), move_to[n], move_old_back[n] + 1, c, move_owed_old(n, k)));
+        return;
+      end
+      if (move_old_back[n] >= move_owed_old(n, move_slots[n].size())) begin
+        bench_error($sformatf("credit for connection %0d came on channel %0d, which has all its credits back (%0d)",
+                              n, c, move_old_back[n]));
+        return;
+      end
+      move_old_back[n]++;
+      move_old_last[n] = cycle;
+    end else if (c == move_to[n]) begin
+      if (k < 0) begin
+        for (int i = 0; i < move_slots[n].size() && k < 0; i++) begin
+          if (move_owed_old(n, i) == move_old_back[n]) k = i;
+        end
+        if (k < 0) begin
+          bench_error($sformatf("credit for connection %0d came on channel %0d while frames started before its move still owe credits on channel %0d (%0d back)",
+                                n, c, move_from[n], move_old_back[n]));
+          return;
+        end
+        move_split_at(n, k);
+      end else if (move_old_back[n] < move_owed_old(n, k)) begin
+        bench_error($sformatf("credit for connection %0d came on channel %0d before frames started ahead of frame 0x%08h had their credits back on channel %0d (%0d of %0d)",
+                              n, c, move_tag(n, k), move_from[n], move_old_back[n], move_owed_old(n, k)));
+        return;
+      end
+      move_new_back[n]++;
+      if (move_new_back[n] > move_spent_after(n, k)) begin
+        bench_error($sformatf("connection %0d got %0d credits on channel %0d, more than the %0d spent by frames from 0x%08h on",
+                              n, move_new_back[n], c, move_spent_after(n, k), move_tag(n, k)));
+        return;
+      end
+    end else begin
+      bench_error($sformatf("credit for connection %0d came on channel %0d while it moves from channel %0d to %0d",
+                            n, c, move_from[n], move_to[n]));
+      return;
+    end
+    conn_credit[n]++;
+    if (conn_credit[n] > conn_credit_max[n])
+      bench_error($sformatf("connection %0d got more credits back than it spent (%0d held, %0d at most)",
+                            n, conn_credit[n], conn_credit_max[n]));
+    if (move_split[n] >= 0 && move_old_back[n] == move_owed_old(n, move_split[n])) move_close(n);
+  endfunction
+
+  // The first frame delivered since the request is the first after the change
+  function automatic void move_delivered(logic [31:0] tag);
+    int n;
+    int k;
+    n = int'(tag[31:28]);
+    k = int'(tag[27:0]) - move_first[n];
+    if (!move_open[n] || move_split[n] >= 0 || k < 0) return;
+    if (move_old_back[n] > move_owed_old(n, k))
+      bench_error($sformatf("connection %0d delivered frame 0x%08h, which started after its move to channel %0d, but %0d credits came back on channel %0d, where frames started before it owed %0d",
+                            n, tag, move_to[n], move_old_back[n], move_from[n], move_owed_old(n, k)));
+    move_split_at(n, k);
+    if (move_old_back[n] == move_owed_old(n, k)) move_close(n);
+  endfunction
+
+  // The change needs a cycle with no egress port ready after the credits and frames ahead of it
+  function automatic void move_check_pause(int n);
+    int k;
+    k = move_split[n];
+    if (move_sof[n][k] <= move_earliest[n])
+      bench_error($sformatf("connection %0d frame 0x%08h started on channel %0d after its move at cycle %0d, before the frames ahead of it had ended and had their credits back on channel %0d (cycle %0d)",
+                            n, move_tag(n, k), move_to[n], move_sof[n][k], move_from[n], move_earliest[n]));
+    else if (move_pause[n][k] < move_earliest[n])
+      bench_error($sformatf("connection %0d frame 0x%08h started on channel %0d after its move, but no egress port was held not ready in cycles %0d to %0d",
+                            n, move_tag(n, k), move_to[n], move_earliest[n], move_sof[n][k] - 1));
   endfunction
 
   // INGRESS MODEL
@@ -1333,6 +1546,7 @@ module sas_link_tb;
       if (!find_frame(n, in_data[c][31:0], frame)) return;
       rx_open[n] = 1'b1;
       rx_frame[n] = frame;
+      move_delivered(frame.tag);
       rx_pos[n] = 0;
       rx_frame_channel[n] = c;
       if (c == rx_channel[n] && rx_channel_alt[n] >= 0) begin
@@ -2892,6 +3106,126 @@ module sas_link_tb;
     $display("channel_change: %0d egress frames started in the cycle after the last credit of a connection whose move waited", trigger_hits);
   endtask
 
+  // Connections 15 and 14, both on lane 7, move to another egress channel while the transport
+  // goes on sending them on the new one. Frames sent while the change waits are discarded, with
+  // their credits on the old channel. A first beat is then offered in the cycle after the last
+  // credit comes home, or up to eight cycles later in further tries, each followed by frames back
+  // to back, so that frames start on both sides of the change. The first two moves have their two
+  // channels to themselves, and the last two share them with every other connection.
+  task automatic run_credit_channel();
+    int movers [4] = '{15, 14, 15, 14};
+    int targets [4] = '{1, 2, 0, 3};
+    int delays [6] = '{0, 1, 2, 3, 5, 8};
+    int tries [$];
+    int n;
+    int k;
+    int offered;
+    int close_starts;
+    longint start;
+    loopback_setup();
+    conn_channel[14] = 0;
+    conn_channel[15] = 3;
+    set_routes();
+    min_frames = 100;
+    close_starts = 0;
+    power_on_reset();
+    write_table();
+    conn_sending[14] = 1'b1;
+    conn_sending[15] = 1'b1;
+    wait_links('1, 30000);
+    core_wait(600);
+
+    for (int trial = 0; trial < 4; trial++) begin
+      n = movers[trial];
+
+      // every connection sends for the last two moves
+      if (trial == 2) begin
+        traffic(1'b1);
+        for (int c = 0; c < CHANNELS; c++) begin
+          ch_valid_pct[c] = 85;
+          in_ready_pct[c] = 90;
+        end
+        core_wait(800);
+      end
+
+      // request between frames, with credits still owed on the old channel
+      conn_frames_left[n] = -1;
+      conn_sending[n] = 1'b1;
+      start = cycle;
+      while (!(conn_open[n] && conn_credit[n] < conn_credit_max[n] - 4) && cycle - start < 4000) @(negedge core_clk);
+      conn_sending[n] = 1'b0;
+      while (conn_open[n]) @(negedge core_clk);
+      move_begin(n, targets[trial]);
+      conn_lengths[n].delete();
+      conn_lengths[n].push_back(rand_range(7, 263));
+      conn_lengths[n].push_back(241);
+      conn_frames_left[n] = 2;
+      conn_sending[n] = 1'b1;
+      reg_write(REG_CONN_CFG + 12'(4 * n), conn_cfg_value(n));
+
+      // tries until a frame has started after the change
+      tries.delete();
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        start = cycle;
+        while (!(conn_frames_left[n] == 1 && conn_open[n] && conn_beat[n] >= 8) && cycle - start < 8000) @(negedge core_clk);
+        if (!move_open[n] || move_split[n] >= 0) break;
+        conn_sending[n] = 1'b0;
+        conn_lengths[n] = '{49, 81, 240, rand_range(7, 263), 241};
+        trigger_delay = delays[attempt];
+        trigger_home = -1;
+        trigger_cycle = -1;
+        trigger_channel = targets[trial];
+        trigger_conn = n;
+        start = cycle;
+        while (trigger_cycle < 0 && cycle - start < 4000) @(negedge core_clk);
+        trigger_conn = -1;
+        trigger_channel = -1;
+        if (trigger_cycle < 0) begin
+          bench_error($sformatf("bench: no frame of connection %0d followed its last credit", n));
+          break;
+        end
+        tries.push_back(conn_serial[n] - 1 - move_first[n]);
+        conn_frames_left[n] = 5;
+        conn_sending[n] = 1'b1;
+      end
+      start = cycle;
+      while (!(conn_frames_left[n] == 0 && !conn_open[n]) && cycle - start < 8000) @(negedge core_clk);
+      conn_sending[n] = 1'b0;
+
+      // A change that waited for the transport to stop is placed by two frames sent once
+      // CONN_STATUS shows it.
+      if (move_open[n] && move_split[n] < 0) begin
+        wait_conn_status(n, 32'h31, conn_cfg_value(n), 3000);
+        conn_frames_left[n] = 2;
+        conn_sending[n] = 1'b1;
+      end
+      start = cycle;
+      while (move_open[n] && cycle - start < 6000) @(negedge core_clk);
+      if (move_open[n]) begin
+        bench_error($sformatf("the move of connection %0d to channel %0d was never placed among its frames", n, targets[trial]));
+        break;
+      end
+      move_check_pause(n);
+      wait_conn_status(n, 32'h31, conn_cfg_value(n), 2000);
+
+      // where the change fell
+      k = move_split[n];
+      offered = -1;
+      foreach (tries[i]) if (tries[i] == k) offered = delays[i];
+      if (move_sof[n][k] - move_pause[n][k] <= 4) close_starts++;
+      $display("credit_channel: connection %0d moved from channel %0d to %0d after %0d discarded frames in %0d tries; the next frame, %s, was taken %0d cycles after the ports were held",
+               n, moved_from[n], targets[trial], k, tries.size(),
+               offered < 0 ? "sent back to back" : $sformatf("offered %0d cycles after the last credit", offered),
+               move_sof[n][k] - move_pause[n][k]);
+      conn_frames_left[n] = -1;
+      conn_sending[n] = 1'b1;
+      core_wait(400);
+    end
+    drain(20000);
+    expect_all_delivered();
+    if (close_starts == 0) bench_error("bench: no frame started within 4 cycles of a change");
+  endtask
+
   // Lane 2 loses exactly 150 bits and lane 5 gets 150 more, so that every sync header stays
   // valid and every codeword pairs block B of one with block A of the next. Every lane then
   // takes a burst of 31 uncorrectable codewords on a good phase.
@@ -3029,8 +3363,11 @@ module sas_link_tb;
     switch_gap_min = -1;
     trigger_conn = -1;
     trigger_channel = -1;
+    trigger_delay = 0;
+    trigger_home = -1;
     trigger_cycle = -1;
     trigger_fired = 0;
+    pause_last = -1;
     trigger_hits = 0;
 
     // quiet inputs
@@ -3131,6 +3468,9 @@ module sas_link_tb;
       slot_open[n] = 1'b0;
       slot_open_tag[n] = '0;
       credit_seen_now[n] = 1'b0;
+      move_open[n] = 1'b0;
+      move_split[n] = -1;
+      moved_from[n] = -1;
       conn_lengths[n].delete();
       scoreboard[n].delete();
       for (int c = 0; c < CHANNELS; c++) credit_owed[c][n] = 0;
@@ -3198,6 +3538,7 @@ module sas_link_tb;
         "replay":         run_replay();
         "full_buffer":    run_full_buffer();
         "channel_change": run_channel_change();
+        "credit_channel": run_credit_channel();
         "block_slip":     run_block_slip();
         "three_errors":   run_three_errors();
         default:          bench_error($sformatf("unknown test %s", test_name));
