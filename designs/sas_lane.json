@@ -78,7 +78,8 @@
       "+test=registers",
       "+test=wide",
       "+test=replay",
-      "+test=full_buffer,channel_change,block_slip,three_errors"
+      "+test=full_buffer,channel_change,block_slip,three_errors",
+      "+test=credit_channel"
     ]
   },
   "spec": "doc/interface.rst",

@@ -135,8 +135,9 @@ Egress channels
 A beat is transferred in a cycle in which ``tp_eg{c}_valid`` and
 ``tp_eg{c}_ready`` are both high. While ready is low the transport may change
 or withdraw the beat that it offers. ``tp_eg{c}_ready`` is the state of a
-two-entry input buffer: it is low while the buffer is full and while the core
-domain is in reset. It is a registered output.
+two-entry input buffer: it is low while the buffer is full, while the core
+domain is in reset, and for three cycles at a time while a channel or width
+change is applied (see `Disabled connections`_). It is a registered output.
 
 Frames are whole dwords, from 7 to 263 dwords. Every frame starts with a beat
 that has ``sof`` and ends with a beat that has ``eof``. ``half`` may be set
@@ -189,9 +190,16 @@ group takes over is disabled at once for the same reason. ``CONN_STATUS``
 shows the applied values, with the enable clear for a connection that a group
 has taken over or whose channel or width change waits.
 
-A sof taken at an egress port in the cycle in which a change is applied comes
-too late to hold the change back. Its frame is discarded as above, and its
-credits come back on the channel applied until then.
+A change is applied in a cycle in which no egress port takes a beat. Once a
+connection with a change waiting is found disabled and idle, ``tp_eg{c}_ready``
+goes low on all four channels for three cycles, starting two cycles later, and
+the change is applied in the first of them if the connection is still idle;
+otherwise the pause passes without it. Every frame therefore starts either
+before the change, and its credits come back on the channel applied until then,
+or after the pause, and it is then handled by the new values, with its credits
+on the new channel. A transport that keeps offering frames of the connection
+can hold the change off, so it should send none from its request of the change
+until ``CONN_STATUS`` shows the new values.
 
 Arbitration
 ~~~~~~~~~~~

@@ -24,6 +24,7 @@ module pm_conn_table #(
   output reg  [8*LANES-1:0]   slot_leader,    // leader number of each lane-slot
   output reg  [4*LANES-1:0]   slot_channel,   // applied channel of that leader
   output reg                  port_open,
+  output wire                 pause_ports,    // every egress port is held not ready in the next cycle
   output wire                 route_hold      // a change was applied in the last two cycles
 );
 
@@ -60,11 +61,14 @@ module pm_conn_table #(
   reg  [N-1:0]   accept_last;
   reg            table_settled;
   reg  [1:0]     applied_recently;
+  reg  [1:0]     pause_left;                    // cycles of the pause from the next one on
+  reg            ports_paused;                  // first cycle of a pause
 
   wire [4*N-1:0] requested_leader;
   wire [4*N-1:0] slot_leader_next;
   wire [N-1:0]   target_enable;
   wire [N-1:0]   change;
+  wire [N-1:0]   ready_to_apply;
   wire [N-1:0]   apply;
   wire [N-1:0]   settled;
   wire [N-1:0]   covered;
@@ -76,6 +80,7 @@ module pm_conn_table #(
 
   assign requested_leader = leaders(cfg_conn_width);
   assign route_hold = |applied_recently;
+  assign pause_ports = pause_left != 2'd0;
   assign slot_leader_next = leaders(conn_width);
 
   genvar n;
@@ -105,7 +110,13 @@ module pm_conn_table #(
       // hold in this cycle too, since a beat that reached the ingress buffer a cycle ago would
       // otherwise be granted on the old route and the connection's next frame on the new one.
       assign quiet[n] = !applied_enable[n] && !conn_enable[n] && !accept_any[n] && !accept_last[n] && conn_idle[n] && idle[n];
-      assign apply[n] = cfg_loaded && change[n] && &(quiet | ~requested_group);
+      assign ready_to_apply[n] = cfg_loaded && change[n] && &(quiet | ~requested_group);
+
+      // The change is applied only in the first of three cycles in which no egress port is
+      // ready, so that no frame of the connection starts across it, and none is taken before
+      // the accept table follows the new enable two cycles later. The pause is set up from
+      // registers a cycle ahead, which keeps the transport inputs away from the table.
+      assign apply[n] = ready_to_apply[n] && ports_paused;
 
       assign slot_channel_next[2*n +: 2] = conn_channel[2*slot_leader_next[4*n +: 4] +: 2];
 
@@ -133,6 +144,8 @@ module pm_conn_table #(
       slot_channel   <= {2*N{1'b0}};
       table_settled  <= 1'b0;
       port_open      <= 1'b0;
+      pause_left     <= 2'd0;
+      ports_paused   <= 1'b0;
       applied_recently <= 2'b00;
     end else begin
       applied_enable <= target_enable & ~change;
@@ -144,6 +157,8 @@ module pm_conn_table #(
       slot_channel   <= slot_channel_next;
       table_settled  <= cfg_loaded && &settled;
       port_open      <= port_open || table_settled;
+      pause_left     <= pause_ports ? pause_left - 2'd1 : {2{|ready_to_apply}};
+      ports_paused   <= pause_left == 2'd3;
       applied_recently <= {applied_recently[0], |apply};
     end
   end

@@ -13,7 +13,6 @@ module pm_credit #(
   // TABLE
   input  wire [8*LANES-1:0]   slot_leader,
   input  wire [4*LANES-1:0]   conn_channel,
-  input  wire [2*LANES-1:0]   number_active,  // anything of the number in the top
 
   // RESULTS
   output reg  [63:0]          tp_eg_credit,
@@ -29,7 +28,6 @@ module pm_credit #(
   reg  [63:0]    discarded;
   reg  [4*N-1:0] increment;
   reg  [8*N-1:0] pending;
-  reg  [2*N-1:0] credit_channel;
 
   function [3:0] ones;
     input [N-1:0] bits;
@@ -107,23 +105,14 @@ module pm_credit #(
         end
       end
 
-      // A change is applied only while the number is idle, but a frame whose sof is taken at
-      // the port in that very cycle still belongs to the old channel. Its credits follow the
-      // channel of that cycle, and the new one is taken once the number is idle again.
-      always @(posedge core_clk) begin
-        if (!rst_n) begin
-          credit_channel[2*n +: 2] <= 2'd0;
-        end else if (!number_active[n]) begin
-          credit_channel[2*n +: 2] <= conn_channel[2*n +: 2];
-        end
-      end
-
+      // A change is applied only while nothing of the number is in flight, so every credit
+      // goes to the channel applied when it is returned.
       for (c = 0; c < 4; c = c + 1) begin : g_channel
         always @(posedge core_clk) begin
           if (!rst_n) begin
             tp_eg_credit[16*c+n] <= 1'b0;
           end else begin
-            tp_eg_credit[16*c+n] <= pulse && credit_channel[2*n +: 2] == c;
+            tp_eg_credit[16*c+n] <= pulse && conn_channel[2*n +: 2] == c;
           end
         end
       end

@@ -6,6 +6,7 @@ module pm_eg_channel #(
   input  wire                 rst_n,
   input  wire                 scan_en,
   input  wire                 port_open,
+  input  wire                 pause,          // not ready in the next cycle
 
   // TRANSPORT
   input  wire [63:0]          tp_data,
@@ -109,7 +110,7 @@ module pm_eg_channel #(
       valid1     <= full_next;
       data_write <= data_write ^ push;
       data_read  <= data_read ^ take;
-      tp_ready   <= port_open && !full_next;
+      tp_ready   <= port_open && !pause && !full_next;
     end
   end
 

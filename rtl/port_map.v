@@ -63,6 +63,7 @@ module port_map #(
   wire [8*LANES-1:0]   slot_leader;
   wire [4*LANES-1:0]   slot_channel;
   wire                 port_open;
+  wire                 pause_ports;
   wire                 route_hold;
   wire [N-1:0]         number_busy;
   wire [N-1:0]         slot_busy;
@@ -126,6 +127,7 @@ module port_map #(
     .slot_leader      (slot_leader),
     .slot_channel     (slot_channel),
     .port_open        (port_open),
+    .pause_ports      (pause_ports),
     .route_hold       (route_hold)
   );
 
@@ -143,6 +145,7 @@ module port_map #(
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .port_open  (port_open),
+        .pause      (pause_ports),
         .tp_data    (tp_eg_data[64*c +: 64]),
         .tp_conn    (tp_eg_conn[4*c +: 4]),
         .tp_sof     (tp_eg_sof[c]),
@@ -210,7 +213,6 @@ module port_map #(
     .discard       (discard),
     .slot_leader   (slot_leader),
     .conn_channel  (conn_channel),
-    .number_active (number_busy),
     .tp_eg_credit  (tp_eg_credit),
     .free_slots    (free_slots),
     .claimed       (claimed),
