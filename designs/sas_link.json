@@ -89,8 +89,7 @@
       "+test=registers",
       "+test=wide",
       "+test=replay",
-      "+test=full_buffer,channel_change,block_slip,three_errors",
-      "+test=credit_channel"
+      "+test=full_buffer,channel_change,block_slip,three_errors,credit_channel"
     ]
   },
   "spec": "doc/interface.rst",

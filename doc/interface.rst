@@ -15,7 +15,7 @@ The AHB-Lite port is synchronous to ``fab_clk``. Numbers are decimal unless
 written ``0x``. A dword is 32 bits. In a 64-bit beat, dword 0 is bits [31:0]
 and dword 1 is bits [63:32].
 
-This specification matches the RTL at commit ``ad4855b``. A later change to
+This specification matches the RTL at commit ``c27fff8``. A later change to
 either is made in both, with its reason.
 
 Block ports (``sas_link``)
