@@ -45,28 +45,34 @@ awaits its owner's approval.
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
    * - Status
-     - Signed off on the mended RTL, SIGNOFF PASS at both levels
-     - Not signed off: setup misses on transport inputs at 370 ps at SS,
-       listed in ``signoff/pending`` and below
+     - Lane signed off. Top not signed off: setup at SS missed by 2.0 ps on
+       two lane-to-top paths, and the clock skew across the hierarchy at
+       128.3 ps of 120, listed in ``signoff/pending``
+     - Not signed off: the base's two lane-to-top paths (-1.6 ps) and the
+       skew (131.8 ps), listed; every transport port meets 370 ps at sign-off
 
-Both revisions are laid out from the RTL of commit ``ad4855b`` (run records
-"Three RTL mends, both revisions laid out again" and "Scan input margin, ECO
-complement inverters and two bench tests").
+Both revisions are laid out from the RTL of commit ``c27fff8`` (run record
+"Credit channel after a change, and the base laid out for the ECO's
+budgets"). The base top is laid out with 370 ps on its transport ports, the
+ECO revision's budget, and signed off at 285 ps.
 
-The ECO revision's sign-off reads -45.6 ps of setup at SS on 63 endpoints
-(-1.13 ns in all), 62 of them behind a transport input: the enables of the
-egress data clock gates behind ``tp_eg3_valid`` and ``tp_eg2_valid``, then
-``tp_in0_ready``, ``tp_in2_ready`` and the egress inputs of channel 0. TT is
-met, and sign-off finds its outputs within 370 ps. Until the ECO revision is
-signed off, a transport neighbour that drives these ports should count on an
-input delay of at most about 320 ps for them, not 370 ps. Flat timing finds
-the same worst path at -45.7 ps.
+The ECO revision's sign-off meets the 370 ps budget at every transport port,
+inputs and outputs, at SS, TT and FF; its only setup miss is the base's own
+pair of paths from ``g_lane[6]`` into the top's ingress registers. Flat timing
+leaves two outputs short, ``tp_eg2_credit[10]`` by 8.5 ps and
+``tp_eg2_credit[4]`` by 4.4 ps, so a transport neighbour should allow about
+360 ps for those two outputs until they close.
 
-In the ECO revision four moved inputs have no buffer at their pin:
-``tp_in2_ready``, ``tp_eg3_sof``, ``tp_eg3_half`` and ``tp_eg3_conn[2]``.
-Each pin drives about 50 um of wire to a ``BUFx12f`` repeater, 13 to 18 fF
-in all, against about 3 fF at the other moved inputs. Behind the sign-off's
-``BUFx4`` driver their pin slew is 53 to 70 ps at SS.
+In the ECO revision 13 moved inputs have no buffer at their pin, since the
+ECO's logic step took out the hold buffers that stood in as their port cells:
+``tp_eg2_conn[0]``, ``tp_eg3_conn[2]``, ``tp_eg3_half`` and ten bits of
+``tp_eg2_data``. Each pin drives 49 to 65 um of wire to a ``BUFx12f``
+repeater, which sign-off's electrical check passes.
+
+A connection's channel or width change holds ``tp_eg{c}_ready`` low on all
+four channels for three cycles when it is applied, and the transport should
+send nothing of the connection from its request of the change until
+``CONN_STATUS`` shows it (interface specification, "Disabled connections").
 
 The lane is the same layout in both revisions, and its views and sign-off
 serve both. Along the edge the transport groups of the ECO revision run 0, 2,

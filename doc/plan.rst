@@ -179,10 +179,10 @@ logic, against the planned 34,000 and 28,000. Eight lanes and the top then come
 to 183,370 cells, and eight is the number of lanes within the accepted 5 to 8
 that comes nearest 300,000, so ``LANES`` is 8. The sizing record in ``runs/``
 gives the arithmetic. The RTL synthesizes to 18,492 cells for a lane and
-36,166 for the top, 184,102 in all, and the routed block holds 234,522 cells
-as placed (21,480 in each lane and 62,682 in the top, with repair,
+36,012 for the top, 183,948 in all, and the routed block holds 235,190 cells
+as placed (21,480 in each lane and 63,350 in the top, with repair,
 clock-tree, tie and port buffer cells, without taps, filler and decap),
-256,275 with its taps. Nothing was padded or cut to reach a size.
+256,943 with its taps. Nothing was padded or cut to reach a size.
 
 - A lane at 56% starting utilization, with its four SRAMs (1,124 um2), is
   100.98 x 83.97 um. Its SRAMs stand in two pairs, each facing a 15 um channel,
@@ -237,94 +237,69 @@ configuration with the same limits.
 What the change costs
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed base top, timed flat at the slow corner with 370 ps on every
-transport port (``build/sas_link_eco/measure/eco_0_base``), misses setup on
-158 of its 652 transport ports, by up to 79 ps, with hold at least +38.6 ps.
-Sign-off's slack check on the same layout (``--only slack``) reads -58 ps on
-131 endpoints and -31 ps on 29 outputs. The misses lie on every channel,
-because the port map's logic and the credit registers stand at x 250 to
-340 um, up to 290 um from the pins of channels 0 and 1, and the base closed
-these paths at 285 ps with chains of small repeaters.
-
-With the pins of channels 2 and 3 moved and their nets routed again, and no
-cell touched (``build/sas_link_eco/measure/eco_pins_only``), almost every port
-of those channels misses, by up to 220 ps on inputs and 279 ps on outputs:
-each new 150 um wire hangs on the port itself or on a small port buffer. The
-unmoved channels lose up to 39 ps too, where the router moved their wires to
-make room.
+The ECO can only size, swap and buffer what the base leaves, so the base's
+layout constraints give the transport ports the ECO revision's 370 ps both
+ways (sign-off still holds the base to 285 ps). The routed base then meets
+370 ps at its own pins on every channel: flat at SS with 370 ps on every
+transport port (``build/sas_link_eco/measure/eco_0_base``) its worst port has
++17.0 ps. What the ECO must carry is the move itself, about 150 um of new wire
+on each of the 326 moved nets, and the repeaters and sizes that it needs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 22 12 22 22 22
 
    * - Channel, direction
      - Ports
      - Base at 370 ps, worst
-     - Failing
-     - Pins moved, worst
-     - Failing
-     - Hold, worst
+     - ECO layout, worst
+     - ECO layout, hold
    * - 0 in
      - 73
-     - -56.5
-     - 9
-     - -82.4
-     - 9
-     - +38.6
+     - +31.2
+     - +19.8
+     - +64.0
    * - 0 out
      - 90
-     - -77.1
-     - 23
-     - -87.0
-     - 44
-     - +140.7
+     - +50.1
+     - +34.3
+     - +77.2
    * - 1 in
      - 73
-     - -60.4
-     - 8
-     - -78.1
-     - 9
-     - +53.4
+     - +17.3
+     - +23.1
+     - +49.9
    * - 1 out
      - 90
-     - -72.0
-     - 19
-     - -110.9
-     - 19
-     - +116.2
+     - +29.9
+     - +17.4
+     - +75.6
    * - 2 in
      - 73
-     - -58.1
-     - 8
-     - -220.3
-     - 73
-     - +60.7
+     - +17.2
+     - +4.0
+     - +23.8
    * - 2 out
      - 90
-     - -35.5
-     - 13
-     - -257.7
-     - 89
-     - +95.6
+     - +44.1
+     - -7.6 (2 ports)
+     - +107.4
    * - 3 in
      - 73
-     - -48.5
-     - 5
-     - -218.4
-     - 73
-     - +65.0
+     - +17.0
+     - +12.6
+     - +13.4
    * - 3 out
      - 90
-     - -78.6
-     - 73
-     - -278.6
-     - 90
-     - +93.9
+     - +44.1
+     - +5.7
+     - +96.7
 
-Slack is in ps, flat at SS with 5% OCV and 21 ps of uncertainty; hold is the
-worst at SS on the base. ``tp_in{c}_ready`` is the known risk: it loads the
-ingress data registers' enables through four copies of the valid flag, about
-70 flops, and its input path has about 300 ps after uncertainty and setup.
+Slack is in ps, flat at SS with 5% OCV and 21 ps of uncertainty
+(``eco/port_paths.tcl``); the ECO layout is that of the last sizes
+(``eco_5_size``). The two misses are the credit outputs of connections 10 and
+4 on channel 2 (``tp_eg2_credit[10]`` and ``[4]``), whose registers stand
+about 200 um from the moved pins.
 
 Moved pins
 ~~~~~~~~~~
@@ -372,11 +347,11 @@ cells are legalized.
   puts at the pin or up to about 100 um toward its logic. The 326 buffers of
   the moved pins, or the hold buffer that stands in for one, are placed again
   in the top row under the new pins, so that the pin nets stay short. The base
-  keeps a strip 6 um deep under each landing span free of cells (a soft
+  keeps a strip 10 um deep under each landing span free of cells (a soft
   placement blockage, 2 um wider than the span each side), which the ECO
-  removes first. Without it, channel 3's port cells landed over the base's
-  dense channel 2 ingress logic on the mended RTL's layout, and the router
-  left 217 violations there.
+  removes first. At 6 um the sizes step left 114 routing violations at
+  channel 3's landing span, where its nets turn east beside the control
+  group's pins.
 - Repeaters. Each port cell's other net now runs about 150 um to the channel
   logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on a line, one for
   each 70 um of that line (479 on the 326 nets). On an input the line runs
@@ -397,9 +372,9 @@ cells are legalized.
   the setup paths from a transport input that still miss, the delay buffers
   of the base's hold repair and buffers right behind another buffer come out
   where hold keeps 6 ps. The delay buffers are found by their names, so the
-  step also takes out four hold buffers that stood in as port cells of moved
-  inputs (``tp_in2_ready``, ``tp_eg3_sof``, ``tp_eg3_half`` and
-  ``tp_eg3_conn[2]``), and those pins drive about 50 um of wire to their
+  step also takes out the hold buffers that stood in as port cells of 13
+  moved inputs (``tp_eg2_conn[0]``, ``tp_eg3_conn[2]``, ``tp_eg3_half`` and
+  ten of ``tp_eg2_data``), and those pins drive 49 to 65 um of wire to their
   first repeater. Then, for each register input or clock gate enable
   that the late input reaches through two gates or more, the logic between
   them is copied with the input at 0 and at 1, reduced by constant
@@ -409,8 +384,16 @@ cells are legalized.
   flop is added or cloned. Copies that load another net with two pins or more
   get a buffer of their own, and the step adds at most 180 cells besides those
   buffers. The input's complement comes from one inverter for every 12
-  selects, placed at their middle, and a buffer that drives the input is
-  resized for its new loads.
+  selects, placed at their middle. The input's own loads are cut into parts
+  of 12 in the same way, and every part but the one nearest its driver gets a
+  buffer at its middle; the driver is resized for what stays on it. Without
+  the split, ``tp_in2_ready``'s last repeater drove 39 loads over channel 2's
+  ingress registers and the input missed by 51.8 ps.
+- Sizes and swaps again (``eco_5_size``), the first round's repair on the
+  logic step's result.
+- The egress data clock gates open on the registered ready alone (RTL), so
+  that no transport input reaches a clock gate's enable: a clock gate sets up
+  about 50 ps before a clock that reaches it well ahead of the registers.
 - Registers are not moved toward their pins. A port register also feeds the
   channel logic, and a moved register stays on its clock leaf, so its clock
   wire would grow and its skew against the tree change.
@@ -427,9 +410,10 @@ buffers, clock-tree cells and scan flops) and its tie cells. Its tap, filler
 and decap cells and the eight lanes are not counted, in the base or in the
 ECO revision. At most 3% of the own cells may be added or moved. The plan was
 326 moved port cells, about 400 repeaters, the cells of the logic step, and
-the sized cells that legalization moves. The routed base of the mended RTL
-holds 62,682 own cells, so the bound is 1,880, and the ECO adds 693 cells and
-moves 1,051, 1,744 in all (run record "Scan input margin, ECO complement
-inverters and two bench tests"). Sign-off's frozen figures against the routed
+the sized cells that legalization moves. The routed base holds 63,350 own cells, so the bound is 1,900. The ECO
+layout's frozen table lists 745 moved and 226 removed cells, and its top holds
+542 cells more than the base's; sign-off's figures of cells added and moved
+were not yet read for it (run record "Credit
+channel after a change, and the base laid out for the ECO's budgets"). Sign-off's frozen figures against the routed
 base DEF give the count (``eco/write_frozen.py`` writes the table), and
 ``make budget-eco`` holds it to 3% of the base.

@@ -417,6 +417,33 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 693 added, 1,051 moved
+   * - mends-4
+     - lane
+     - GDS, whole sign-off, PASS (before the last RTL change)
+     - +24.4
+     - 0
+     - +8.0
+     - routed clean
+     - 0
+     - 8,479 die
+   * - mends-4
+     - top
+     - GDS, whole sign-off, slack missed at SS (run unfinished)
+     - -2.0 (sign-off); +11.3 (flat)
+     - 0
+     - +9.2
+     - routed clean
+     - 0
+     - 104,894 die
+   * - mends-4
+     - ECO top
+     - GDS, whole sign-off, OPEN on slack at SS (run unfinished)
+     - -1.6 (sign-off); -8.5 (flat)
+     - -2.8 (2 ends)
+     - +5.9
+     - routed clean
+     - 0
+     - 745 moved, 226 removed
 
 The records:
 
@@ -483,6 +510,11 @@ The records:
   revision's whole run that the machine had cut off, a clean-clone CI run,
   further DRC draws, both hand-off folders, the four moved inputs that lost their port cell in the
   logic step, and a trial SLVT clock gate.
+- ``mends-4.rst``: credits on the old channel after a channel change, mended
+  by applying a change under a three-cycle pause of the egress ports, and the
+  ECO revision's setup, brought from -45.6 ps to -1.6 ps by laying the
+  base out at the ECO's budgets, opening the egress data clock gates on the
+  registered ready, and splitting late nets' loads in the logic step.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
