@@ -48,7 +48,7 @@ revision of the top"). The causes, and what was done:
 - The enables of the egress data clock gates took ``tp_eg{c}_valid`` through
   one gate, and a clock gate sets up 52 ps before a clock that reaches it
   about 137 ps ahead of the registers' mean. The gates now open on the
-  registered ready alone (RTL ``7efe441``).
+  registered ready alone (RTL ``3b4494a``).
 - The base was laid out for 285 ps, and the ECO can only size, swap and
   buffer. The base's layout constraints now give the transport ports 370 ps
   both ways. With inputs alone at 370 ps, the ECO's outputs missed by up to
