@@ -1,7 +1,9 @@
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own for its two clock pins (25 fF each), beside the leaf buffer of its former clock net
 # that stands nearest to it and on the same parent net, so that it is clocked with the registers of that leaf. On the
-# leaf net itself the pins doubled the load and slowed the leaf's registers by 70 ps.
+# leaf net itself the pins doubled the load and slowed the leaf's registers by 70 ps. The buffer is a BUFx12f whatever
+# the leaf's size: a copy of a BUFx4 leaf took 79 ps to drive the two pins, and the SRAMs then came 47 ps after the
+# lane's last register, which the view's insertion delay and so the top's tree followed.
 proc clock_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -42,6 +44,7 @@ foreach entry $::sram_clocks {
   lassign $entry name pin root
   dict lappend srams $name [list $pin $root]
 }
+set sram_clock_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set index 0
 dict for {name pins} $srams {
   set inst [$block findInst $name]
@@ -60,7 +63,7 @@ dict for {name pins} $srams {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block $sram_clock_cell sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
