@@ -129,6 +129,78 @@ foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
 }
 puts "placed $placed port cells under the [llength $ports] moved pins"
 
+# BASE REPEATERS
+# The base's own repeaters ran each moved net from its logic to the old pin. Left in, they would take the net there and
+# back: an output of ingress channel 3, whose register stands 17 um from its new pin, ran 160 um east to the old pin
+# and 150 um back. A run of plain buffers between the port cell and the logic, each driving the next alone, is taken
+# out, so the port cell joins the logic's own net. Hold buffers on an input stay, since the input's short path needs
+# them at FF.
+proc plain_buffer {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|HB)} [$master getName]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  expr {$signals == 2}
+}
+
+proc buffer_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {($direction eq "input") == [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no $direction pin"
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+set unwound {}
+foreach port [expr {$::env(ECO_PORT_CELLS) ? $ports : {}}] {
+  set bterm [$block findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set cell [$iterm getInst]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # Back from the port cell's input, through buffers that drive nothing else
+      set net [[buffer_pin $cell input] getNet]
+      while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "" || ![plain_buffer $driver] || [llength [net_loads $net]] != 1 || [$net isSpecial]} break
+        lappend unwound [$driver getName]
+        set net [[buffer_pin $driver input] getNet]
+      }
+    } else {
+      # On from the port cell's output, through buffers that are their net's only load
+      set net [[buffer_pin $cell output] getNet]
+      while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1 || $net eq "NULL"} break
+        set load [[lindex $loads 0] getInst]
+        if {![plain_buffer $load] || [string match hold* [$load getName]]} break
+        lappend unwound [$load getName]
+        set net [[buffer_pin $load output] getNet]
+      }
+    }
+  }
+}
+if {[llength $unwound]} {
+  remove_buffers {*}$unwound
+}
+puts "took out [llength $unwound] base repeaters on the moved nets"
+
 # LONG NETS
 # Each moved port cell now drives, or is driven by, a net of about 150 um to the channel logic, which took up to 250 ps
 # on the crowded lower layers (M6 and M7 have no room for them). Such a net gets repeaters evenly spaced on a line, one
