@@ -209,13 +209,13 @@ sign-off of the ECO revision".
      - Channel 3's pins move to the other side of base repeaters that stay
        in place, so its nets run out and back.
      - medium
-     - Seen in eco-2 on ``tp_in3_data[5]``: the base's repeaters stay, so the
-       net runs east and back past its register. Taking them out or moving
-       them is left with the register moves. In eco-3, sizes and swaps on
-       those repeaters and the port cells, with the output repeaters driving
-       the port cell alone, brought every output of channel 3 to 370 ps
-       (+8.3 ps flat); the detour stays.
-     - eco-2: channel 3 per step; eco-3: channel 3 out
+     - Seen in eco-2 on ``tp_in3_data[5]``, and again on the base of skew-1
+       (-16.4 ps flat on ``tp_in3_data[14]``, whose register stands 17 um from
+       its new pin). The move step now takes out the run of plain buffers
+       between each moved port's cell and its logic before it plans the
+       repeaters (246 buffers); hold buffers on inputs stay. Channel 3's
+       outputs then read +16.1 ps flat.
+     - eco-2: channel 3 per step; skew-1: ECO flat timing and ports
    * - E5
      - Hold at FF is not measured after the moves, and channel 3's inputs
        get shorter.

@@ -45,29 +45,17 @@ awaits its owner's approval.
      - ``signoff/sas_link.toml``
      - ``signoff/sas_link_eco.toml`` (``sas_link-eco``)
    * - Status
-     - Lane signed off. Top not signed off: setup at SS missed by 2.0 ps on
-       two lane-to-top paths, and the clock skew across the hierarchy at
-       128.3 ps of 120, listed in ``signoff/pending``
-     - Not signed off: the base's two lane-to-top paths (-1.6 ps) and the
-       skew (131.8 ps), listed; every transport port meets 370 ps at sign-off
+     - Lane and top signed off (SIGNOFF PASS)
+     - Signed off (SIGNOFF PASS)
 
-Both revisions are laid out from the RTL of commit ``c27fff8`` (run record
-"Credit channel after a change, and the base laid out for the ECO's
-budgets"). The base top is laid out with 370 ps on its transport ports, the
-ECO revision's budget, and signed off at 285 ps.
+Both revisions are laid out from the RTL of commit ``c27fff8`` and the layout
+scripts of ``3a214fa`` (run record "Clock skew across the hierarchy and the
+lane's SRAM clocks"). The base top is laid out with 370 ps on its transport
+ports, the ECO revision's budget, and signed off at 285 ps.
 
 The ECO revision's sign-off meets the 370 ps budget at every transport port,
-inputs and outputs, at SS, TT and FF; its only setup miss is the base's own
-pair of paths from ``g_lane[6]`` into the top's ingress registers. Flat timing
-leaves two outputs short, ``tp_eg2_credit[10]`` by 8.5 ps and
-``tp_eg2_credit[4]`` by 4.4 ps, so a transport neighbour should allow about
-360 ps for those two outputs until they close.
-
-In the ECO revision 13 moved inputs have no buffer at their pin, since the
-ECO's logic step took out the hold buffers that stood in as their port cells:
-``tp_eg2_conn[0]``, ``tp_eg3_conn[2]``, ``tp_eg3_half`` and ten bits of
-``tp_eg2_data``. Each pin drives 49 to 65 um of wire to a ``BUFx12f``
-repeater, which sign-off's electrical check passes.
+inputs and outputs, at SS, TT and FF, and so does flat timing at SS. Every
+moved input has its port buffer within 20 um of its pin.
 
 A connection's channel or width change holds ``tp_eg{c}_ready`` low on all
 four channels for three cycles when it is applied, and the transport should
@@ -137,8 +125,9 @@ SDC to within 0.1 ps.
 The reports are copied only from sign-off runs that read exactly the DEF and
 GDS handed off, and the top's run exactly the lane's GDS and abstract. The
 hand-off folders of the present layouts were built from their whole runs,
-and their standalone SDCs agreed within 0.1 ps on both revisions (run record
-"Rebuild, the ECO revision's whole run and its port cells", "Hand-off").
+and their standalone SDCs agreed within 0.1 ps at every port and corner, for
+both modes of the lane and of both revisions (run record "Clock skew across
+the hierarchy and the lane's SRAM clocks").
 
 Pins and neighbours
 -------------------

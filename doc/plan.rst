@@ -179,10 +179,10 @@ logic, against the planned 34,000 and 28,000. Eight lanes and the top then come
 to 183,370 cells, and eight is the number of lanes within the accepted 5 to 8
 that comes nearest 300,000, so ``LANES`` is 8. The sizing record in ``runs/``
 gives the arithmetic. The RTL synthesizes to 18,492 cells for a lane and
-36,012 for the top, 183,948 in all, and the routed block holds 235,190 cells
-as placed (21,480 in each lane and 63,350 in the top, with repair,
+36,012 for the top, 183,948 in all, and the routed block holds 233,055 cells
+as placed (21,390 in each lane and 61,935 in the top, with repair,
 clock-tree, tie and port buffer cells, without taps, filler and decap),
-256,943 with its taps. Nothing was padded or cut to reach a size.
+254,808 with its taps (``scripts/placed_cells.py``). Nothing was padded or cut to reach a size.
 
 - A lane at 56% starting utilization, with its four SRAMs (1,124 um2), is
   100.98 x 83.97 um. Its SRAMs stand in two pairs, each facing a 15 um channel,
@@ -219,6 +219,54 @@ each SRAM at about 10 mW and a lane at about 46 mW.
   band, within about 0.4 um of each. The floorplan check fails a lane whose
   middle lies over 1 um from an M8 strap of either rail.
 
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge. At the top a root buffer
+beside the pin drives two half-trunk buffers, each midway over two lane
+columns, and these drive one column buffer in the strip above each lane
+column, so that the four columns sit at the same depth and wire length. Each
+column net carries the clock pins of its two lanes and the top's own
+registers and clock gates nearest to it, and the tree builder puts the leaves
+under it (``flow/sas_link/cts.tcl``). It balances the top's registers against
+each lane's clock pin plus the insertion delay of the lane's timing view,
+with 40 ps of skew allowed among the top's sinks.
+
+A lane's tree is built with 25 ps of skew allowed. The SRAMs' clock pins are
+taken off the net while it is built, so that they get no macro tree of their
+own. Afterwards each SRAM gets a ``BUFx12f`` beside the leaf buffer nearest
+to it, on that leaf's parent net, which drives its two clock pins (25 fF
+each) and clocks it with the leaf's registers (``flow/sas_lane/cts_post.tcl``).
+
+The view's insertion delay is that of the lane's latest sink, and the top
+follows it. The SRAM buffer must therefore be strong: a copy of a ``BUFx4``
+leaf took 79 ps to drive the two pins, the SRAMs came up to 47 ps after the
+lane's last register, and the top's registers were balanced about 35 ps after
+the lane registers that they exchange data with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - At SS
+     - Base revision
+     - ECO revision
+   * - Lane view insertion delay, earliest and latest sink
+     - 153.1 and 195.4 ps
+     - the same lane
+   * - ``core_clk`` arrival at every sink, late
+     - 317.1 to 399.1 ps
+     - 320.3 to 402.9 ps
+   * - Worst skew on a path across a lane's edge (limit 120 ps)
+     - 108.9 ps
+     - 109.6 ps
+
+The arrivals and skews are flat timing of the routed layouts of ``3a214fa``
+(``make flat-timing`` and ``make flat-timing-eco``, run record "Clock skew across the hierarchy and the
+lane's SRAM clocks"). The skew of a path is its capture clock's latency less
+its launch clock's, derated as the check uses them, with the common path
+credited.
+
 I/O ECO revision
 ----------------
 
@@ -242,7 +290,7 @@ layout constraints give the transport ports the ECO revision's 370 ps both
 ways (sign-off still holds the base to 285 ps). The routed base then meets
 370 ps at its own pins on every channel: flat at SS with 370 ps on every
 transport port (``build/sas_link_eco/measure/eco_0_base``) its worst port has
-+17.0 ps. What the ECO must carry is the move itself, about 150 um of new wire
++11.2 ps. What the ECO must carry is the move itself, about 150 um of new wire
 on each of the 326 moved nets, and the repeaters and sizes that it needs.
 
 .. list-table::
@@ -256,50 +304,53 @@ on each of the 326 moved nets, and the repeaters and sizes that it needs.
      - ECO layout, hold
    * - 0 in
      - 73
-     - +31.2
-     - +19.8
-     - +64.0
+     - +34.4
+     - +27.7
+     - +34.7
    * - 0 out
      - 90
-     - +50.1
-     - +34.3
-     - +77.2
+     - +18.2
+     - +17.5
+     - +91.0
    * - 1 in
      - 73
-     - +17.3
-     - +23.1
-     - +49.9
+     - +65.8
+     - +43.4
+     - +21.7
    * - 1 out
      - 90
-     - +29.9
-     - +17.4
-     - +75.6
+     - +11.2
+     - +19.2
+     - +78.7
    * - 2 in
      - 73
-     - +17.2
-     - +4.0
-     - +23.8
+     - +41.1
+     - +6.1
+     - +38.3
    * - 2 out
      - 90
-     - +44.1
-     - -7.6 (2 ports)
-     - +107.4
+     - +49.3
+     - +1.3
+     - +120.8
    * - 3 in
      - 73
-     - +17.0
-     - +12.6
-     - +13.4
+     - +42.2
+     - +11.9
+     - +47.2
    * - 3 out
      - 90
-     - +44.1
-     - +5.7
-     - +96.7
+     - +44.4
+     - +16.1
+     - +42.4
 
 Slack is in ps, flat at SS with 5% OCV and 21 ps of uncertainty
-(``eco/port_paths.tcl``); the ECO layout is that of the last sizes
-(``eco_5_size``). The two misses are the credit outputs of connections 10 and
-4 on channel 2 (``tp_eg2_credit[10]`` and ``[4]``), whose registers stand
-about 200 um from the moved pins.
+(``eco/port_paths.tcl``), on the routed base (``eco_0_base``) and on the
+final ECO layout (``6_final``). These flat figures count the budgets from one
+register near the mean clock arrival, taken at its early arrival for an output
+check, and they move by up to 16 ps with the
+register that a run picks (channel 2's outputs read -14.6 ps on the layout of
+the last sizes step, ``eco_5_size``, whose run picked another one). Sign-off
+takes the reference at its late arrival for both, and judges the port budgets.
 
 Moved pins
 ~~~~~~~~~~
@@ -352,9 +403,16 @@ cells are legalized.
   removes first. At 6 um the sizes step left 114 routing violations at
   channel 3's landing span, where its nets turn east beside the control
   group's pins.
-- Repeaters. Each port cell's other net now runs about 150 um to the channel
-  logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on a line, one for
-  each 70 um of that line (479 on the 326 nets). On an input the line runs
+- Base repeaters out. The base's repeaters ran each moved net from its logic
+  to the old pin, and left in they would take it there and back (the data
+  outputs of ingress channel 3, whose registers stand 17 um from their new
+  pins, ran 160 um east and 150 um back). A run of plain buffers between a
+  moved port's cell and its logic, each driving the next alone, is taken out,
+  so that the port cell joins the logic's own net (246 buffers). Hold buffers
+  on an input stay, since its short path needs them at FF.
+- Repeaters. Each port cell's other net now runs up to about 150 um to the
+  channel logic. It gets ``BUFx12f`` SLVT repeaters, evenly spaced on a line, one for
+  each 70 um of that line (471 on the 326 nets). On an input the line runs
   from the port cell to the middle of its loads; on an output it runs from the
   net's driver to the port cell, and the repeaters drive the port cell alone,
   since the driver often has other loads beside it. Keeping these nets to M6
@@ -366,16 +424,15 @@ cells are legalized.
   cell, and the top's session applies them under a hold guard of 6 ps at both
   corners. A register may take its SLVT twin alone. Where the twin's scan link
   to the next register's scan input then falls below the hold margin at FF, a
-  ``BUFx2`` RVT buffer goes ahead of that scan input (8 such buffers). The
-  sizing repair added one hold buffer of its own.
+  ``BUFx2`` RVT buffer goes ahead of that scan input (none was needed on the
+  present layout).
 - Late inputs taken last (``eco/logic.tcl``, after the sizes and swaps). On
   the setup paths from a transport input that still miss, the delay buffers
   of the base's hold repair and buffers right behind another buffer come out
   where hold keeps 6 ps. The delay buffers are found by their names, so the
-  step also takes out the hold buffers that stood in as port cells of 13
-  moved inputs (``tp_eg2_conn[0]``, ``tp_eg3_conn[2]``, ``tp_eg3_half`` and
-  ten of ``tp_eg2_data``), and those pins drive 49 to 65 um of wire to their
-  first repeater. Then, for each register input or clock gate enable
+  step may take out a hold buffer that stands in as a moved input's port
+  cell; on the present layout every moved input keeps a buffer within 20 um
+  of its pin. Then, for each register input or clock gate enable
   that the late input reaches through two gates or more, the logic between
   them is copied with the input at 0 and at 1, reduced by constant
   propagation, and one gate selects between the two copies with the input
@@ -410,10 +467,10 @@ buffers, clock-tree cells and scan flops) and its tie cells. Its tap, filler
 and decap cells and the eight lanes are not counted, in the base or in the
 ECO revision. At most 3% of the own cells may be added or moved. The plan was
 326 moved port cells, about 400 repeaters, the cells of the logic step, and
-the sized cells that legalization moves. The routed base holds 63,350 own cells, so the bound is 1,900. The ECO
-layout's frozen table lists 745 moved and 226 removed cells, and its top holds
-542 cells more than the base's; sign-off's figures of cells added and moved
-were not yet read for it (run record "Credit
-channel after a change, and the base laid out for the ECO's budgets"). Sign-off's frozen figures against the routed
+the sized cells that legalization moves. The routed base holds 61,935 own cells, so the bound is 1,858. Sign-off's
+frozen figures of the ECO layout count 715 cells added and 514 moved, 1,229
+in all; 345 cells were removed, mostly the base's repeaters on the moved
+nets, and 611 resized (run record "Clock skew across the hierarchy and the
+lane's SRAM clocks"). Sign-off's frozen figures against the routed
 base DEF give the count (``eco/write_frozen.py`` writes the table), and
 ``make budget-eco`` holds it to 3% of the base.

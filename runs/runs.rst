@@ -444,6 +444,33 @@ count of faults. The top is timed by the lanes' views, not flat.
      - routed clean
      - 0
      - 745 moved, 226 removed
+   * - skew-1
+     - lane
+     - GDS, whole sign-off, PASS
+     - +26.7
+     - 0
+     - +8.2
+     - routed clean
+     - 0
+     - 8,479 die
+   * - skew-1
+     - top
+     - GDS, whole sign-off, PASS
+     - +18.4 (sign-off); +16.8 (flat)
+     - 0
+     - +5.4
+     - routed clean
+     - 0
+     - 104,894 die
+   * - skew-1
+     - ECO top
+     - GDS, whole sign-off, PASS
+     - +5.9 (sign-off); +1.3 (flat)
+     - 0
+     - +5.7
+     - routed clean
+     - 0
+     - 514 moved, 345 removed
 
 The records:
 
@@ -515,6 +542,10 @@ The records:
   ECO revision's setup, brought from -45.6 ps to -1.6 ps by laying the
   base out at the ECO's budgets, opening the egress data clock gates on the
   registered ready, and splitting late nets' loads in the logic step.
+- ``skew-1.rst``: the clock skew across the hierarchy traced to the lane's
+  SRAM clock buffers, which set the lane view's insertion delay that the
+  top's tree follows; the ECO's move step taking out the base's repeaters on
+  the moved nets; whole sign-off runs of all three layouts at one commit.
 
 placement-5 repeats the top with a 78 nm cut pitch on the grid's M5 to M8 via
 stacks. The grid builder then drops 24 VSS stacks where an M8 strap only
